@@ -567,16 +567,29 @@ Floorplan
 ---------
 
 The bounding box is W x H, and the notch takes its northeast quarter. The
-first outline has quadrants of 1,520 x 1,010 um (W = 3,040, H = 2,020). Each
-macro keeps a 20 um halo. The NW quadrant holds slot buffer 0 as a two-by-two
-block and the SE quadrant holds slot buffer 1. In both, the two rows turn
-their read ports toward a shared middle channel, which holds the read-capture
-registers, and the write ports face the outer margins. The read-address
+first outline had quadrants of 1,520 x 1,010 um (W = 3,040, H = 2,020). The
+outline fixed at RTL freeze has quadrants of 1,550.66 x 1,030.88 um
+(W = 3,101.32, H = 2,061.76), which is the 46% outline for the cells placed at
+freeze, rounded up so that the notch corner falls on the site and row grid.
+Each macro keeps a 20 um halo. The NW quadrant holds slot buffer 0 as a
+two-by-two block and the SE quadrant holds slot buffer 1, with 40 um from the
+quadrant's hub-side edges to the macros, a 90 um gap between the two macro
+columns and an 80 um channel between the two rows.
+
+An unflipped macro has its read port on the top edge and its write port on
+the bottom edge. The SE quadrant's middle channel opens west onto the hub, so
+both of its rows turn their read ports into that channel and their write
+ports toward the outer margins. The NW quadrant lies north of the hub, and a
+channel between its rows reaches the hub only through the column gap and the
+side margins. Both of its rows are flipped, so that the bottom row reads
+straight into the hub and the middle channel carries only the top row's read
+port and the bottom row's write port. Every slot-buffer register that drives
+a macro pin, or captures one, is placed beside that pin, and the read-address
 registers sit at each macro's right-hand end. The SW quadrant (the hub) holds
-the pattern library at (40, 40), the decision store at (900, 40) and all other
-logic. The sample pins sit on the notch's inner horizontal edge, the soft-bit
-pins on the south edge and the APB, clock, reset and scan pins on the west
-edge. The notch carries no cell, wire or strap.
+the pattern library at (40, 40), the decision store at (900, 40) and all
+other logic. The sample pins sit on the notch's inner horizontal edge, the
+soft-bit pins on the south edge and the APB, clock, reset and scan pins on the
+west edge. The notch carries no cell, wire or strap.
 
 Each phase loop must close in one cycle with almost no wire, so placement
 gathers it. A loop's registers and the logic that feeds them (about 12,500
@@ -585,7 +598,9 @@ centroid of a first placement, and the placer starts again from there. The
 boxes keep 400 um from the hub's east edge, where the nets to slot buffer 1
 take the rows, and 60 um from its north edge. The slot buffers' outer margins
 are blocked during global placement, because spread cells drifted into these
-thin rows.
+thin rows. The NW quadrant is blocked above its south margin as well. Hub
+logic that the placer had spread into its channels reached the hub across the
+bottom row's macros, where no track is free (run p10).
 
 The utilization is the standard-cell area after scan replacement, taps
 included, over the L's core less macros and halos. The first outline gives

@@ -53,21 +53,25 @@ set big_master [[ord::get_db] findMaster $sram_big]
 set big_width [expr {[$big_master getWidth] / double($dbu)}]
 set big_height [expr {[$big_master getHeight] / double($dbu)}]
 
-# Each slot buffer is a two-by-two block in its quadrant. Both rows face their
-# read ports (dout1, the top edge of an unflipped macro) into the middle
-# channel, and their write ports toward the outer margins. Banks 0 and 1 form
-# the bottom row and banks 2 and 3 the top row, west to east. A lane reads
+# Each slot buffer is a two-by-two block in its quadrant, banks 0 and 1 in
+# the bottom row and banks 2 and 3 in the top row, west to east. A lane reads
 # every second sample, so it alternates between the two banks of one column.
-foreach {buffer quadrant_x quadrant_y} [list \
-        u_buffer0 0.0 $quadrant_height \
-        u_buffer1 $quadrant_width 0.0] {
+# An unflipped macro has its read port (dout1) on the top edge and its write
+# port on the bottom edge. In the SE quadrant both rows face their read ports
+# into the middle channel, which opens west onto the hub. In the NW quadrant
+# the hub lies south, across the bottom row, so the bottom row is flipped to
+# read straight into the hub, and the middle channel carries only the top
+# row's read port and the bottom row's write port.
+foreach {buffer quadrant_x quadrant_y bottom_orient} [list \
+        u_buffer0 0.0 $quadrant_height MX \
+        u_buffer1 $quadrant_width 0.0 R0] {
     set left_x [expr {$quadrant_x + $macro_margin}]
     set right_x [expr {$left_x + $big_width + $column_gap}]
     set bottom_y [expr {$quadrant_y + $macro_margin}]
     set top_y [expr {$bottom_y + $big_height + $middle_channel}]
     foreach {bank x y orient} [list \
-            0 $left_x $bottom_y R0 \
-            1 $right_x $bottom_y R0 \
+            0 $left_x $bottom_y $bottom_orient \
+            1 $right_x $bottom_y $bottom_orient \
             2 $left_x $top_y MX \
             3 $right_x $top_y MX] {
         set inst [find_macro $sram_big "*${buffer}*bank${bank}*"]

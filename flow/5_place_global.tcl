@@ -47,6 +47,14 @@ foreach {quadrant hub_side} {northwest south southeast west} {
         if {$side eq $hub_side || $x2 <= $x1 || $y2 <= $y1} continue
         lappend margin_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     }
+
+    # The NW quadrant's channels lie north of its bottom row, so any logic
+    # that the placer spreads into them reaches the hub across that row's
+    # macros. The whole quadrant above the south margin is blocked as well,
+    # and the macros' own registers are moved to their pins afterwards.
+    if {$quadrant eq "northwest"} {
+        lappend margin_blockages [odb::dbBlockage_create $block $low_x $macro_low_y $high_x $high_y]
+    }
 }
 
 # GLOBAL PLACEMENT
@@ -196,6 +204,69 @@ foreach region [lsort -real -decreasing -index 2 $regions] {
 # after repair_design, and the placer's fences count every macro of the die
 # against a fence's free area and then diverge.
 global_placement -density $place_density -skip_initial_place
+
+# MACRO REGISTERS
+# Each slot-buffer register that drives a macro pin, or takes its data from
+# one, is moved just outside the halo beside that pin, directly or through
+# one inverter or buffer. The legalizer later spreads the registers that
+# share a spot along the nearest rows.
+proc macro_pin_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[[$other getInst] isBlock]} { return $other }
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq [$iterm getInst] || [[$inst getMaster] isSequential]} continue
+        if {![regexp {__(inv|buf|clkbuf|clkinv)_} [[$inst getMaster] getName]]} continue
+        foreach next [$inst getITerms] {
+            if {[$next getSigType] ne "SIGNAL" || $next eq $other} continue
+            set far [$next getNet]
+            if {$far eq "NULL"} continue
+            foreach pin [$far getITerms] {
+                if {[[$pin getInst] isBlock]} { return $pin }
+            }
+        }
+    }
+    return ""
+}
+
+set moved_registers 0
+set step [expr {round(($macro_halo + 3.0) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![string match u_slot_buffer.bank_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $register_only_pins} continue
+        set pin [macro_pin_of $iterm]
+        if {$pin ne ""} break
+    }
+    if {$pin eq ""} continue
+    set macro [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edge_distance [dict create \
+        south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}] \
+        west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $edge_distance] 0]
+    switch $edge {
+        south { set y [expr {[$macro yMin] - $step}] }
+        north { set y [expr {[$macro yMax] + $step}] }
+        west { set x [expr {[$macro xMin] - $step}] }
+        east { set x [expr {[$macro xMax] + $step}] }
+    }
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    incr moved_registers
+}
+puts "macro registers moved to their pins: $moved_registers"
+if {$moved_registers == 0} {
+    error "no slot-buffer register was found beside a macro pin"
+}
+
 foreach blockage $margin_blockages {
     odb::dbBlockage_destroy $blockage
 }

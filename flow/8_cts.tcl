@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 set port_net [$block findNet clk]
 set root_net [odb::dbNet_create $block clk_root]
 $root_net setSigType CLOCK
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root_buffer]
 foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $root_net

@@ -40,11 +40,13 @@ set synth_driver sky130_fd_sc_hd__buf_2
 set synth_load_ff 10
 
 # FLOORPLAN
-# The die is the bounding box less its northeast quadrant (the notch).
-set die_width 3040.0
-set die_height 2020.0
-set quadrant_width [expr {$die_width / 2}]
-set quadrant_height [expr {$die_height / 2}]
+# The die is the bounding box less its northeast quadrant (the notch). The
+# outline gives 46% utilization for the cells placed at RTL freeze, with the
+# notch corner rounded up onto the site and row grid.
+set quadrant_width 1550.66   ;# 3,371 sites
+set quadrant_height 1030.88  ;# 379 rows
+set die_width [expr {2 * $quadrant_width}]
+set die_height [expr {2 * $quadrant_height}]
 set core_margin_x 5.52      ;# twelve sites
 set core_margin_y 5.44      ;# two rows
 set site unithd
@@ -52,7 +54,7 @@ set site_width 0.46
 
 set macro_halo 20.0
 set macro_margin 40.0        ;# quadrant edge to the first macro
-set column_gap 60.0          ;# between the two macro columns of a slot buffer
+set column_gap 90.0          ;# between the two macro columns of a slot buffer
 set middle_channel 80.0      ;# between the read edges of the two macro rows
 set hub_library_x 40.0
 set hub_store_x 900.0

@@ -96,6 +96,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after synthesis, and the chains are stitched by placement onto the scan ports that the RTL ties off"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_handshake.request_level", "u_apb_regs.u_handshake.acknowledge_level", "u_apb_regs.core_alive"]
+reason = "the handshake's request and acknowledge levels and the core-running flag each enter a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_rst_core.stage1", "u_sync_rst_core.stage2"]
+modes = ["func"]
+reason = "rst_n asserts the core reset at once and is released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_sync_rst_apb.stage1", "u_sync_rst_apb.stage2"]
+modes = ["func"]
+reason = "presetn asserts the APB reset at once and is released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["library_address", "library_write", "u_apb_regs.access_address", "u_apb_regs.access_data"]
+reason = "the request word is loaded only while the handshake is idle and held until the acknowledge has returned, and the core reads it only from target_start on, which follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.source_response"]
+to = ["apb_rdata", "apb_slverr"]
+reason = "the response word is loaded with target_done and held, and apb_rdata and apb_slverr load it only on source_done, which follows the acknowledge synchronizer"
+
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0, sky130_sram_1kbyte_1rw1r_8x1024_8 = 1.5 }
 
