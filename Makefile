@@ -111,7 +111,7 @@ $(BUILD_DIR)/6_resize.odb: $(STAMPS)/6_resize.key
 	$(call run_openroad,6_resize)
 
 $(STAMPS)/7_place_detail.key: FORCE $(BUILD_DIR)/6_resize.odb
-	$(call write_key,flow/7_place_detail.tcl $(FLOW_COMMON) $(BUILD_DIR)/6_resize.odb,$(call sections,KIT PLACEMENT LEGALIZATION ROUTING "POWER GRID"))
+	$(call write_key,flow/7_place_detail.tcl $(FLOW_COMMON) $(BUILD_DIR)/6_resize.odb,$(call sections,KIT PLACEMENT LEGALIZATION ROUTING "POWER GRID" "TIMING REPAIR"))
 
 $(BUILD_DIR)/7_place_detail.odb: $(STAMPS)/7_place_detail.key
 	$(call run_openroad,7_place_detail)
@@ -245,3 +245,6 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
+
+# STEPPING B
+include eco/stepping_b.mk

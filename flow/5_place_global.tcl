@@ -235,7 +235,7 @@ proc macro_pin_of {iterm} {
 set moved_registers 0
 set step [expr {round(($macro_halo + 3.0) * $dbu)}]
 foreach inst [$block getInsts] {
-    if {![string match u_slot_buffer.bank_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![string match u_slot_buffer.* [$inst getName]] || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
     set pin ""
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $register_only_pins} continue

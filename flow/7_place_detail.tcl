@@ -5,6 +5,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # LEGALIZATION
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement -max_displacement $max_displacement
+
+# REPAIR AFTER LEGALIZATION
+# The global placer leaves a few cells in the notch and over the macros, and
+# the repair buffers on nets that cross the notch land there too. The
+# legalizer moves them by up to several hundred microns, so slew, load and
+# setup are repaired again on the legal positions.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 

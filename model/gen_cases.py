@@ -115,7 +115,7 @@ def case_basic():
         {'tag': 0x03, 'bursts': pair(90, 14, 140, 1, 256), 'accept': spacing(2)},
         {'tag': 0x04, 'bursts': pair(30, 7, 133, 3, 256), 'accept': spacing(3)},
     ]
-    return {'seed': 11, 'config': config, 'slots': slots, 'noise': 60.0, 'stepping_b': True}
+    return {'seed': 11, 'config': config, 'slots': slots, 'noise': 60.0}
 
 
 def case_workload():
@@ -214,7 +214,7 @@ def case_offset():
         {'tag': 0x70, 'bursts': pair(150, 3, 20, 7, 1024, offset_b=0.001)},
         {'tag': 0x71, 'bursts': pair(40, 12, 131, 6, 1024, offset_b=0.001, phase_b=-2.0)},
     ]
-    return {'seed': 17, 'config': config, 'slots': slots, 'noise': 50.0, 'stepping_b': True}
+    return {'seed': 17, 'config': config, 'slots': slots, 'noise': 50.0}
 
 
 def case_samepreamble():
@@ -335,10 +335,8 @@ def build(case):
     if outcomes != [planned_outcome(plan) for plan in case['slots']] or expected['open_slot'] is not None:
         raise RuntimeError('stream outcomes %s differ from the plan' % outcomes)
 
-    stepping_b = None
-    if case.get('stepping_b'):
-        stepping_b = model.run_stream(stream, library_bytes, model.registers_from_config(config), midwrites,
-                                      stepping_b=True)
+    stepping_b = model.run_stream(stream, library_bytes, model.registers_from_config(config), midwrites,
+                                  stepping_b=True)
     return {'writes': writes, 'stream': stream, 'midwrites': midwrites, 'expected': expected,
             'stepping_b': stepping_b}
 
@@ -372,12 +370,8 @@ def write_case(name, built):
     elif os.path.exists(midwrites_path):
         os.remove(midwrites_path)
 
-    stepping_b_path = os.path.join(folder, 'beats_b.hex')
-    if built['stepping_b']:
-        write_hex(stepping_b_path, [(last << 32) | (tag << 24) | data
-                                    for last, tag, data in built['stepping_b']['beats']], 9)
-    elif os.path.exists(stepping_b_path):
-        os.remove(stepping_b_path)
+    write_hex(os.path.join(folder, 'beats_b.hex'),
+              [(last << 32) | (tag << 24) | data for last, tag, data in built['stepping_b']['beats']], 9)
 
 
 def summary(name, built):

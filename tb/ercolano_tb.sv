@@ -107,6 +107,8 @@ module ercolano_tb;
   string       test_name;
   string       case_name;
   string       next_case;                 // case whose slots follow, after a pause
+  string       stepping;                  // a, or b for the gain drop
+  string       beats_file;
   int unsigned seed;
   real         period_ns;
   real         pclk_offset_ns;
@@ -255,7 +257,7 @@ module ercolano_tb;
     directory = {"tests/cases/", case_name};
     $readmemh({directory, "/config.hex"}, config_vector);
     $readmemh({directory, "/samples.hex"}, sample_vector);
-    $readmemh({directory, "/beats.hex"}, beat_vector);
+    $readmemh({directory, "/", beats_file}, beat_vector);
     $readmemh({directory, "/status.hex"}, status_vector);
     config_count = int'(config_vector[0]);
     sample_count = int'(sample_vector[0]);
@@ -265,7 +267,7 @@ module ercolano_tb;
     if (sample_count < 1 || sample_count > MAX_SAMPLES)
       fail($sformatf("%s/samples.hex holds %0d entries", directory, sample_count));
     if (beat_count < 0 || beat_count > MAX_BEATS)
-      fail($sformatf("%s/beats.hex holds %0d entries", directory, beat_count));
+      fail($sformatf("%s/%s holds %0d entries", directory, beats_file, beat_count));
     if (status_vector[0] != 16'd3)
       fail($sformatf("%s/status.hex holds %0d entries, not 3", directory, status_vector[0]));
     for (int k = 1; k <= 3; k++)
@@ -292,9 +294,9 @@ module ercolano_tb;
     end
     expected_slots = slot;
     if (beat_count > 0 && symbol != 0)
-      fail("beats.hex does not end with sb_last");
+      fail($sformatf("%s does not end with sb_last", beats_file));
     if (expected_slots > MAX_SLOTS)
-      fail("beats.hex holds too many slots");
+      fail($sformatf("%s holds too many slots", beats_file));
   endtask
 
   // CLOCKS
@@ -1189,6 +1191,17 @@ module ercolano_tb;
       period_ns = 12.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // Stepping B expects the model's beats with the gain drop.
+    if (!$value$plusargs("stepping=%s", stepping))
+      stepping = "a";
+    case (stepping)
+      "a": beats_file = "beats.hex";
+      "b": beats_file = "beats_b.hex";
+      default: begin
+        beats_file = "beats.hex";
+        fail($sformatf("unknown stepping %s", stepping));
+      end
+    endcase
 
     case (test_name)
       "basic":        test_number = 1;
@@ -1280,8 +1293,8 @@ module ercolano_tb;
     apb_wdata = 32'h0;
     apb_idle();
     drive_idle_sample();
-    $display("test %s, case %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns",
-             test_name, case_name, seed, period_ns, pclk_offset_ns);
+    $display("test %s, case %s, stepping %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns",
+             test_name, case_name, stepping, seed, period_ns, pclk_offset_ns);
   endtask
 
   task automatic measure_core_access();

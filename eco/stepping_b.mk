@@ -1,0 +1,60 @@
+# STEPPING B
+# The gain drop is a patch on a copy of rtl/, synthesized by the project's own
+# flow into its own build folder, and laid into stepping A's final database by
+# eco/stepping_b.tcl. Stepping A's sources and build stay as they are.
+STEPPING_B_JSON    := design_b.json
+STEPPING_B_DIR     := build/$(DESIGN)_b
+STEPPING_B_SRC     := $(STEPPING_B_DIR)/src
+STEPPING_B_STAMPS  := $(STEPPING_B_DIR)/stamps
+STEPPING_B_START   ?= build/$(DESIGN)/final.odb
+STEPPING_B_A_SYNTH ?= build/$(DESIGN)/1_synth.v
+STEPPING_B_CHAINS  ?= build/$(DESIGN)/reports/5_scan_chains.txt
+STEPPING_B_OUT     ?= build/signoff/$(DESIGN)_b
+
+.PHONY: stepping-b-rtl stepping-b-synth stepping-b-eco stepping-b-gds signoff-b
+
+# PATCHED SOURCES
+$(STEPPING_B_STAMPS)/rtl.key: FORCE
+	@mkdir -p $(STEPPING_B_STAMPS)
+	$(call write_key,eco/stepping_b.patch rtl/*.v,true)
+
+$(STEPPING_B_SRC)/patched: $(STEPPING_B_STAMPS)/rtl.key
+	rm -rf $(STEPPING_B_SRC)
+	mkdir -p $(STEPPING_B_SRC)
+	cp -r rtl $(STEPPING_B_SRC)/
+	patch -p1 --quiet --forward -d $(STEPPING_B_SRC) < eco/stepping_b.patch
+	@touch $@
+
+stepping-b-rtl: $(STEPPING_B_SRC)/patched
+
+# SYNTHESIS
+# The stage's key holds the files that design_b.json names, so it follows
+# the patched copy.
+stepping-b-synth: stepping-b-rtl
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(STEPPING_B_JSON) BUILD_DIR=$(STEPPING_B_DIR)
+
+# LAYOUT ECO
+$(STEPPING_B_STAMPS)/eco.key: FORCE stepping-b-synth $(STEPPING_B_START)
+	$(call write_key,eco/stepping_b.tcl $(FLOW_COMMON) $(STEPPING_B_START) $(STEPPING_B_A_SYNTH) $(STEPPING_B_CHAINS) $(STEPPING_B_DIR)/1_synth.v,$(call sections,KIT PLACEMENT LEGALIZATION ROUTING "DETAILED ROUTING" "GLOBAL ROUTE"))
+
+$(STEPPING_B_DIR)/final.odb: $(STEPPING_B_STAMPS)/eco.key
+	@mkdir -p $(STEPPING_B_DIR)/logs
+	@echo "openroad eco/stepping_b.tcl"
+	@ECO_START_DB=$(STEPPING_B_START) ECO_A_SYNTH=$(STEPPING_B_A_SYNTH) ECO_CHAINS=$(STEPPING_B_CHAINS) \
+		BUILD_DIR=$(STEPPING_B_DIR) KIT_VIEWS=$(STEPPING_B_DIR)/kit \
+		$(OPENROAD) eco/stepping_b.tcl > $(STEPPING_B_DIR)/logs/eco.log 2>&1 \
+		|| { tail -30 $(STEPPING_B_DIR)/logs/eco.log; exit 1; }
+	@grep -E '^(eco|cells)' $(STEPPING_B_DIR)/logs/eco.log
+
+stepping-b-eco: $(STEPPING_B_DIR)/final.odb
+
+$(STEPPING_B_DIR)/final.gds: $(STEPPING_B_DIR)/final.odb
+	@echo "klayout flow/gds.py (stepping B)"
+	@BUILD_DIR=$(STEPPING_B_DIR) KIT_VIEWS=$(STEPPING_B_DIR)/kit klayout -zz -r flow/gds.py > $(STEPPING_B_DIR)/logs/gds.log 2>&1 \
+		|| { tail -30 $(STEPPING_B_DIR)/logs/gds.log; exit 1; }
+
+stepping-b-gds: $(STEPPING_B_DIR)/final.gds
+
+# SIGN-OFF
+signoff-b: $(STEPPING_B_DIR)/final.gds
+	$(SIGNOFF) run signoff/$(DESIGN)_b.toml --out $(STEPPING_B_OUT)
