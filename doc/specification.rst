@@ -577,15 +577,17 @@ quadrant's hub-side edges to the macros, a 90 um gap between the two macro
 columns and an 80 um channel between the two rows.
 
 An unflipped macro has its read port on the top edge and its write port on
-the bottom edge. The SE quadrant's middle channel opens west onto the hub, so
-both of its rows turn their read ports into that channel and their write
-ports toward the outer margins. The NW quadrant lies north of the hub, and a
-channel between its rows reaches the hub only through the column gap and the
-side margins. Both of its rows are flipped, so that the bottom row reads
-straight into the hub and the middle channel carries only the top row's read
-port and the bottom row's write port. Every slot-buffer register that drives
-a macro pin, or captures one, is placed beside that pin, and the read-address
-registers sit at each macro's right-hand end. The SW quadrant (the hub) holds
+the bottom edge. Every slot-buffer macro is flipped. The bottom row then reads
+into the margin that faces the hub in the NW quadrant and into the south
+margin in the SE quadrant, the top row reads into the middle channel, and the
+write ports face the middle channel and the far margin. In the SE quadrant
+all three channels run east to west and open onto the hub. In the NW
+quadrant the bottom row's reads enter the hub directly, and the middle
+channel and the north margin reach it through the column gap and the side
+margins, which carry only the top row's read port and the write bus. Every
+slot-buffer register that drives a macro pin, or captures one, is placed
+beside that pin, and the read-address registers sit at each macro's
+right-hand end. The SW quadrant (the hub) holds
 the pattern library at (40, 40), the decision store at (900, 40) and all
 other logic. The sample pins sit on the notch's inner horizontal edge, the
 soft-bit pins on the south edge and the APB, clock, reset and scan pins on the
@@ -598,9 +600,10 @@ centroid of a first placement, and the placer starts again from there. The
 boxes keep 400 um from the hub's east edge, where the nets to slot buffer 1
 take the rows, and 60 um from its north edge. The slot buffers' outer margins
 are blocked during global placement, because spread cells drifted into these
-thin rows. The NW quadrant is blocked above its south margin as well. Hub
-logic that the placer had spread into its channels reached the hub across the
-bottom row's macros, where no track is free (run p10).
+thin rows. The NW quadrant is blocked above its south margin as well, and
+the SE quadrant east of its first macro column. Hub logic that the placer
+had spread into these channels reached the hub across the macros, where no
+track is free (runs c4 and p10).
 
 The utilization is the standard-cell area after scan replacement, taps
 included, over the L's core less macros and halos. The first outline gives

@@ -48,12 +48,22 @@ foreach {quadrant hub_side} {northwest south southeast west} {
         lappend margin_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     }
 
-    # The NW quadrant's channels lie north of its bottom row, so any logic
-    # that the placer spreads into them reaches the hub across that row's
-    # macros. The whole quadrant above the south margin is blocked as well,
-    # and the macros' own registers are moved to their pins afterwards.
+    # Logic that the placer spreads into a quadrant's inner channels reaches
+    # the hub across the macros. The NW quadrant is blocked above its south
+    # margin, and the SE quadrant east of its first macro column, so that
+    # only the middle channel's western half next to the hub stays open
+    # there. The macros' own registers are moved to their pins afterwards.
     if {$quadrant eq "northwest"} {
         lappend margin_blockages [odb::dbBlockage_create $block $low_x $macro_low_y $high_x $high_y]
+    } else {
+        set first_column_x $high_x
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] < $low_x || [$box yMax] > $high_y} continue
+            set first_column_x [expr {min($first_column_x, [$box xMax] + $halo_dbu)}]
+        }
+        lappend margin_blockages [odb::dbBlockage_create $block $first_column_x $low_y $high_x $high_y]
     }
 }
 

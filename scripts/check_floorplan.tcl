@@ -80,7 +80,7 @@ foreach inst $macros {
         fail "$name is [$inst getPlacementStatus], not fixed"
     }
     if {[regexp {u_buffer([01]).*bank([0-3])} $name -> buffer bank]} {
-        set expected [expr {$bank < 2 && $buffer == 1 ? "R0" : "MX"}]
+        set expected MX
         set quadrant [expr {$buffer == 0 ? "nw" : "se"}]
     } else {
         set expected R0

@@ -1,6 +1,9 @@
 include = "signoff/ercolano.limits.toml"
 design = "design.json"
 
+# Tool time-outs are stretched for a flat block of about 85,000 cells.
+patience = 4
+
 # The flow's build folder. Another build of the same design is judged with
 # -D build=FOLDER.
 [vars]
