@@ -7,11 +7,10 @@ STEPPING_B_DIR     := build/$(DESIGN)_b
 STEPPING_B_SRC     := $(STEPPING_B_DIR)/src
 STEPPING_B_STAMPS  := $(STEPPING_B_DIR)/stamps
 STEPPING_B_START   ?= build/$(DESIGN)/final.odb
-STEPPING_B_A_SYNTH ?= build/$(DESIGN)/1_synth.v
 STEPPING_B_CHAINS  ?= build/$(DESIGN)/reports/5_scan_chains.txt
 STEPPING_B_OUT     ?= build/signoff/$(DESIGN)_b
 
-.PHONY: stepping-b-rtl stepping-b-synth stepping-b-eco stepping-b-gds signoff-b
+.PHONY: stepping-b-rtl stepping-b-synth stepping-b-eco stepping-b-check-scan stepping-b-scan-sim stepping-b-gds signoff-b
 
 # PATCHED SOURCES
 $(STEPPING_B_STAMPS)/rtl.key: FORCE
@@ -35,18 +34,28 @@ stepping-b-synth: stepping-b-rtl
 
 # LAYOUT ECO
 $(STEPPING_B_STAMPS)/eco.key: FORCE stepping-b-synth $(STEPPING_B_START)
-	$(call write_key,eco/stepping_b.tcl $(FLOW_COMMON) $(STEPPING_B_START) $(STEPPING_B_A_SYNTH) $(STEPPING_B_CHAINS) $(STEPPING_B_DIR)/1_synth.v,$(call sections,KIT PLACEMENT LEGALIZATION ROUTING "DETAILED ROUTING" "GLOBAL ROUTE"))
+	$(call write_key,eco/stepping_b.tcl $(FLOW_COMMON) $(STEPPING_B_START) $(STEPPING_B_CHAINS) $(STEPPING_B_DIR)/1_synth.v,$(call sections,KIT "POWER GRID" "SCAN CHAINS" PLACEMENT LEGALIZATION ROUTING "DETAILED ROUTING"))
 
 $(STEPPING_B_DIR)/final.odb: $(STEPPING_B_STAMPS)/eco.key
 	@mkdir -p $(STEPPING_B_DIR)/logs
 	@echo "openroad eco/stepping_b.tcl"
-	@ECO_START_DB=$(STEPPING_B_START) ECO_A_SYNTH=$(STEPPING_B_A_SYNTH) ECO_CHAINS=$(STEPPING_B_CHAINS) \
+	@ECO_START_DB=$(STEPPING_B_START) ECO_CHAINS=$(STEPPING_B_CHAINS) \
 		BUILD_DIR=$(STEPPING_B_DIR) KIT_VIEWS=$(STEPPING_B_DIR)/kit \
 		$(OPENROAD) eco/stepping_b.tcl > $(STEPPING_B_DIR)/logs/eco.log 2>&1 \
 		|| { tail -30 $(STEPPING_B_DIR)/logs/eco.log; exit 1; }
 	@grep -E '^(eco|cells)' $(STEPPING_B_DIR)/logs/eco.log
 
 stepping-b-eco: $(STEPPING_B_DIR)/final.odb
+
+# The new flops sit in the core chains, so the chain list that the ECO wrote
+# is checked and shifted on its database.
+stepping-b-check-scan: $(STEPPING_B_DIR)/final.odb
+	CHECK_DB=$< CHECK_CHAINS=$(STEPPING_B_DIR)/reports/5_scan_chains.txt $(OPENROAD) scripts/check_scan.tcl > $(STEPPING_B_DIR)/reports/check_scan.txt 2>&1 \
+		|| { grep -v '^ok' $(STEPPING_B_DIR)/reports/check_scan.txt | tail -30; exit 1; }
+	@grep -E '^(ok|info chain|SCAN)' $(STEPPING_B_DIR)/reports/check_scan.txt
+
+stepping-b-scan-sim: $(STEPPING_B_DIR)/final.odb
+	BUILD_DIR=$(STEPPING_B_DIR) SCAN_SIM_DB=final.odb $(OPENROAD) tests/scan/run.tcl
 
 $(STEPPING_B_DIR)/final.gds: $(STEPPING_B_DIR)/final.odb
 	@echo "klayout flow/gds.py (stepping B)"
@@ -57,4 +66,7 @@ stepping-b-gds: $(STEPPING_B_DIR)/final.gds
 
 # SIGN-OFF
 signoff-b: $(STEPPING_B_DIR)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN)_b.toml --out $(STEPPING_B_OUT)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_b.toml --out $(STEPPING_B_OUT) || status=1; \
+	$(MAKE) --no-print-directory stepping-b-check-scan stepping-b-scan-sim || status=1; \
+	exit $$status

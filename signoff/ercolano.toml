@@ -99,6 +99,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after synthesis, and the chains are stitched by placement onto the scan ports that the RTL ties off"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "a transfer is taken on apb_sel alone, which also catches an access whose setup cycle fell inside the APB reset, so the access phase tells the slave nothing that apb_sel does not"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

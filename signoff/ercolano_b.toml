@@ -1,6 +1,9 @@
 include = "signoff/ercolano_b.limits.toml"
 design = "design_b.json"
 
+# Tool time-outs are stretched for a flat block of about 85,000 cells.
+patience = 4
+
 # Stepping B is stepping A's final database with the gain drop laid in by
 # eco/stepping_b.tcl. Another start is judged with -D start=FILE.
 [vars]
@@ -96,6 +99,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after synthesis, and the chains are stitched by placement onto the scan ports that the RTL ties off"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "a transfer is taken on apb_sel alone, which also catches an access whose setup cycle fell inside the APB reset, so the access phase tells the slave nothing that apb_sel does not"
 
 # CROSSINGS
 [[crossing]]
