@@ -229,7 +229,8 @@ ci:
 
 # SIGN-OFF
 # The whole sign-off run and the clock check at each corner on the
-# extracted views. Every step runs, and the target fails if any of them did.
+# extracted views, then stepping B's ECO and its sign-off. Every step runs,
+# and the target fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
@@ -244,6 +245,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 
 # STEPPING B

@@ -110,10 +110,13 @@ foreach gain {kp ki} {
 }
 
 # The loads of the held gains are taken before any new cell joins them.
+# Antenna diodes on a routed net are inputs with no output, and carry no gain.
 proc input_loads {net} {
+    global diode_master
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $diode_master} continue
+        lappend loads $iterm
     }
     return $loads
 }
@@ -574,7 +577,20 @@ if {$routed} {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    # On a start database that was routed with overflow or with its
+    # detailed route cut short, the same switches as stages 10 and 11 let
+    # the ECO finish; their warnings stay in the log.
+    set incremental_args {}
+    if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+        set incremental_args -allow_congestion
+        puts "WARNING global route may leave overflow (ROUTE_ALLOW_CONGESTION)"
+    }
+    if {[info exists ::env(ROUTE_END_ITERATION)]} {
+        set route_end_iteration $::env(ROUTE_END_ITERATION)
+        set antenna_route_rounds 0
+        puts "WARNING detailed route stops after iteration $route_end_iteration, without antenna rounds (ROUTE_END_ITERATION)"
+    }
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $report_dir/eco_congestion.rpt
     set route_args [list -droute_end_iter $route_end_iteration -output_drc $report_dir/eco_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
 
