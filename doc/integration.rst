@@ -71,8 +71,15 @@ Scan chains
 
 The flow stitches the chains after global placement, in order of location,
 and writes their order to ``reports/5_scan_chains.txt`` in the build folder.
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The figures below are
-those of run p9.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the last flop reaches
+its port through an AND with ``test_mode``. The scan outputs therefore carry
+no functional path and need no functional-mode budget at the chip level
+(runs c5 and c6 missed by up to 2.9 ns on that path before the gate was
+added, since a chain's last flop can sit far from the west edge). The
+figures below are
+those of runs p9 and p12. Stepping B's ECO inserts its seven new flops into
+the chains beside nearby flops (in run c6 all seven went into chain 2) and
+writes its own chain order under ``build/ercolano_b/reports``.
 
 .. list-table::
    :header-rows: 1

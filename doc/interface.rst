@@ -305,4 +305,5 @@ In shift mode (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 50 ns) each
 ``scan_in[k]`` shifts through chain k to ``scan_out[k]``. The core chains 0 to
 7 are balanced within 10%, and chain 8 holds the APB domain's flops. The
 chains' lengths and order are written by the flow and listed in the
-integration notes.
+integration notes. Each ``scan_out[k]`` is the last flop of its chain ANDed
+with ``test_mode``, so it stays low while ``test_mode`` is 0.

@@ -606,7 +606,9 @@ had spread into these channels reached the hub across the macros, where no
 track is free (runs c4 and p10).
 
 The utilization is the standard-cell area after scan replacement, taps
-included, over the L's core less macros and halos. The first outline gives
-4.61 mm2 of L, 2.68 mm2 of macros and 0.44 mm2 of halos, which leaves
-1.48 mm2, so 46% holds 0.68 mm2 of cells. At RTL freeze the outline becomes
-the smallest L that gives 46% for the measured area.
+included, over the L's core less macros and halos. The first outline gave
+4.61 mm2 of L, 2.68 mm2 of macros and 0.44 mm2 of halos, which left
+1.48 mm2, so 46% held 0.68 mm2 of cells. At RTL freeze the outline became
+the smallest L that gives 46% for the measured area (0.742 mm2). The frozen
+outline leaves 1.616 mm2 of core less macros and halos, and run p12's placed
+cells take 46.5% of it.

@@ -232,15 +232,25 @@ foreach order $chains {
     }
 
     # The synthesized netlist drives each scan_out port through a buffer from
-    # the tie-low net. The buffer stays as the port driver and takes the last Q.
+    # the tie-low net. The buffer stays as the port driver and takes the last Q
+    # through an AND with test_mode. The port then stays low in the functional
+    # mode, so the last flop, which can sit far from the west edge, has no
+    # functional path to the port.
     set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
     set driver [$port_net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
         error "scan_out\[$chain\] is not driven by a buffer"
     }
     set buffer_input [[$driver getInst] findITerm A]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_master] scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm X] connect $gated
     $buffer_input disconnect
-    $buffer_input connect $previous
+    $buffer_input connect $gated
+    $gate setLocation {*}[[$driver getInst] getLocation]
+    $gate setPlacementStatus PLACED
     incr chain
 }
 

@@ -96,6 +96,7 @@ set scan_core_clock clk
 set scan_apb_clock pclk
 set scan_core_chains 8
 set scan_balance_limit 1.10  ;# longest over shortest core chain
+set scan_out_gate_master sky130_fd_sc_hd__and2_1
 
 # PLACEMENT
 set place_density 0.56

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run is the make flow at the commit named, 8 threads, on the first
-outline (3,040 x 2,020 um bounding box). Setup and hold are read at ss
+outline (3,040 x 2,020 um bounding box) up to run c4, and on the frozen
+outline (3,101.32 x 2,061.76 um) from run p10 on. Setup and hold are read at ss
 1.60 V 100 C and ff 1.95 V -40 C in the ``func`` mode (test pins held at 0),
 with 5% OCV, 360 ps setup and 50 ps hold uncertainty and ideal clocks before
 the tree. Runs p1 and p2 were read without wire parasitics, which leaves out
@@ -127,10 +128,72 @@ loop's registers.
      - not recorded
      - 57% (after the tree)
 
+   * - p10
+     - bb9a282
+     - global route (five rounds, no setup repair after the tree)
+     - -4.29 (after detailed placement)
+     - -1,599
+     - -4.29
+     - +0.07
+     - 24,730
+     - not routed
+     - 73,746
+     - 743,025
+     - 46.0%, 51.1% (global)
+   * - p11
+     - 371ae51
+     - clock tree; setup repair after it stopped after 24 minutes
+     - -2.76 (after detailed placement)
+     - -1,585
+     - -2.76
+     - +0.07
+     - not run
+     - not routed
+     - 73,746
+     - not recorded
+     - 51.1% (global)
+   * - p12
+     - 6613ac4
+     - global route (five rounds, no setup repair after the tree)
+     - -2.52 (after detailed placement), -2.79 (after the tree), -5.66 (global route)
+     - -665, -698, -2,554
+     - -2.52
+     - +0.07, -0.065, -0.177
+     - 15,606
+     - not routed
+     - 73,746
+     - 751,663
+     - 46.5%, 54.0% (global)
+   * - c5
+     - stages 10 to 12 of 6613ac4, by hand on p10's tree
+     - detailed route, first iteration only; GDS; whole sign-off
+     - see ``c5_c6_first_pass.rst``
+     - 
+     - 
+     - 
+     - 24,730
+     - 35,291
+     - 73,746
+     - 
+     - 55% (routed)
+   * - c6
+     - 6613ac4 (p12 continued)
+     - detailed route, first iteration only; GDS
+     - see ``c5_c6_first_pass.rst``
+     - 
+     - 
+     - 
+     - 15,606
+     - see record
+     - 73,746
+     - 
+     - 
+
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
 flow at the commit that adds this row. Runs p5 to p8 led to it and are in
 ``p5_loop_boxes.rst``. For p1 and p2
 the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase_loop.rst``,
 ``c2_clock_tree.rst``, ``p3_lane_pipeline.rst``, ``p4_timing_driven.rst``,
-``p5_loop_boxes.rst``, ``c3_back_end.rst`` and ``c4_global_route.rst``.
+``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
+``p10_floorplan.rst`` and ``c5_c6_first_pass.rst``.

@@ -231,10 +231,16 @@ dict for {chain order} $chains {
         set expected [list $inst Q]
         incr position
     }
+    # The port takes the last Q through an AND whose other input is test_mode.
     set port [$block findBTerm $scan_out]
+    set gate {}
+    if {$port ne "NULL"} { set gate [source_of [$port getNet]] }
     if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} {
         fail "chain $chain: $scan_out is not an output port"
-    } elseif {[source_of [$port getNet]] ne $expected} {
+    } elseif {[llength $gate] != 2 || ![string match *__and2_* [[[lindex $gate 0] getMaster] getName]]
+              || [source_of [[[lindex $gate 0] findITerm B] getNet]] ne "test_mode"} {
+        fail "chain $chain: $scan_out is not driven through an AND with test_mode"
+    } elseif {[source_of [[[lindex $gate 0] findITerm A] getNet]] ne $expected} {
         fail "chain $chain: $scan_out is not driven by the last flop's Q"
     }
 }

@@ -9,20 +9,22 @@ subtracts the other burst's rebuilt signal, for up to three passes. It is one
 flat block on sky130hd (sky130_fd_sc_hd) with a 12.0 ns core clock, ten SRAM
 macros and an L-shaped outline.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed design of run p9 in `runs/runs.rst`, drawn by
-`scripts/layout_png.py`: the eight slot-buffer macros in the NW and SE
-quadrants, the pattern library and decision store in the hub, cancellation
-lanes in red, search and LS in blue and egress in purple.
+The picture shows the routed design of run c6 in `runs/runs.rst` (p12's
+placement, first detailed-route iteration), drawn by `scripts/layout_png.py`:
+the eight slot-buffer macros in the NW and SE quadrants, the pattern library
+and decision store in the hub, cancellation lanes in red, search and LS in
+blue and egress in purple.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
-mutants and coverage, and the flow places it on the L-shaped floorplan with
-its scan chains stitched. Setup is not closed after placement (the two phase
-loops miss by about 2.7 ns). The clock tree and global route run on this
-placement (run c4) but global route overflows, so detailed routing, GDS and
-the whole sign-off run are not reached, and the cell count is nearly twice the
-plan. The open items are listed below and in
+mutants and coverage. The flow takes it to a routed database and a GDS on
+the frozen L-shaped outline, and the whole sign-off has run on that layout
+(run c6), but setup is not closed (the two phase loops miss by about 2.5 ns
+after placement), global route still overflows in the hub, detailed routing
+was stopped after its first iteration with about 29,000 violations, and the
+cell count is nearly twice the plan. Stepping B's ECO is laid into that
+database by a 45-cell netlist patch. The open items are listed below and in
 `signoff/pending`.
 
 The correlator lanes stay at CORR_LANES = 3. The count of 73,746 cells comes
@@ -33,46 +35,61 @@ schedule margin at NOM = 700.
 The locked limits plan 78,000 cells, twice the requirements' "about 39,000".
 That row is listed in `signoff/pending` as a misstatement of the requirements.
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at the commit that adds this section. Later changes need a
-reason from a report, a review or a failing test. The first is already known:
-the phase loop's logic must become shorter to close at 12.0 ns after
-placement (`runs/p5_loop_boxes.rst`).
+The RTL is frozen at ae0f73d. Later changes need a reason from a report, a
+review or a failing test. The first is already known: the phase loop's logic
+must become shorter to close at 12.0 ns after placement
+(`runs/p5_loop_boxes.rst`).
 
-The outline for the frozen RTL keeps the L with the notch in the northeast
-quarter and gives 46% of the core less macros and halos for p9's placed cell
-area (741,765 um2, taps and repair buffers included, clock tree not yet):
-a bounding box of 3,101.18 x 2,060.65 um, with 4,792,841 um2 of L-shaped die.
-`scripts/check_floorplan.tcl` recomputes it for every database that it reads.
-The flow still runs on the first outline (3,040 x 2,020 um), where p9 sits at
-52.0%.
+The outline keeps the L with the notch in the northeast quarter and gives
+46% of the core less macros and halos for p9's placed cell area at freeze
+(741,765 um2, taps and repair buffers included, clock tree not yet). That is
+a bounding box of 3,101.18 x 2,060.65 um, which the flow rounds up to
+3,101.32 x 2,061.76 um (6,394,178 um2 of bounding box, 4,795,633 um2 of
+L-shaped die) so that the notch corner falls on the site and row grid. The
+flow has run on this outline since run p10. `scripts/check_floorplan.tcl`
+recomputes the 46% outline for every database that it reads.
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.76 ns WNS (TNS -2,043 ns) after detailed placement with placement parasitics; the phase loops | p9, 3c0a06c |
-| placed timing | within about 5% of the period | missed: -2.76 ns against -0.60 ns, after three approaches (p3, p4, p9) | p9, 3c0a06c |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -4.34 ns WNS, 828 endpoints, TNS -1,163 ns at sign-off (extracted, first routing iteration); -2.52 ns (TNS -665 ns) after detailed placement | c6 and p12, 6613ac4 |
+| placed timing | within about 5% of the period | missed: -2.52 ns against -0.60 ns; four placements (p3, p4, p9, p12), the phase loops first | p12, 6613ac4 |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings) | loop rework, b04d7ee |
-| hold at ff, 50 ps | slack >= 0 | +0.09 ns before the tree (flow mode); not read after the tree | p9, 3c0a06c |
-| slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, ce34dc0 |
-| bench | all runs pass | 12 of 12 | signoff `--only design,bench`, ce34dc0 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `--only mutants`, ce34dc0 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff `--only coverage`, ce34dc0 |
-| gate-level simulation of the synthesized netlist | every run from three random starts and all ones | all 12 runs pass on the frozen RTL's synthesized netlist from three random starts and all ones; the final netlist does not exist yet | signoff `--only gatesim`, p9 netlist, 3c0a06c |
-| scan chains | 8 core chains within 10%, 1 APB chain | 1,095 to 1,096 flops (ratio 1.001), 88 on pclk; shift simulation passes and fails on a broken chain | p9, `make check-scan scan-sim` |
-| utilization | 46% of core less macros and halos | 44.6% after global placement, 52.0% after repair on the first outline | p9, 3c0a06c |
-| hub density after global placement | at most 55% | 52.5% | p9, 3c0a06c |
-| clock tree | 0.30 ns skew, 2.5 ns insertion at ss (project's own) | 0.37 ns and 5.75 ns, every sink with the SRAM pins | c4, stages 8 to 10 of 3196bd8 on p9 |
-| global route | no overflow | 24,696 overflows, about half over and beside the SRAMs; setup -8.07 ns, hold -0.080 ns on its parasitics without setup repair | c4, stages 8 to 10 of 3196bd8 on p9 |
-| detailed route, DRC | no violation | 1,112,020 after the first iteration on p3's placement; stopped | c3, 3196bd8 |
-| static IR drop | at most 3% per rail | not yet run | |
-| cells | about 39,000 | 73,746 at synthesis, macros included | p9, 3c0a06c |
-| sign-off | SIGNOFF PASS | `--early` on the stitched placement passes (PARTIAL); the whole run not reached | p9, 3c0a06c |
+| hold at ff, 50 ps | slack >= 0 | -0.11 ns at ff, 4 endpoints (sign-off) | c6, 6613ac4 |
+| slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 6613ac4 |
+| bench | all runs pass | 12 of 12 on RTL; 24 of 24 on the final netlist (gatesim) | c6, 6613ac4 |
+| mutants | 26 of 30, 14 of 20 control | pass | c6, 6613ac4 |
+| coverage | 90% of lines and branches | pass (100% of lines, 99.5% of branches at ce34dc0) | c6, 6613ac4 |
+| equivalence, final against synthesized | proved | pass | c6, 6613ac4 |
+| crossings | every crossing listed and of its scheme | pass, 7 items | c6, 6613ac4 |
+| scan chains | 8 core chains within 10%, 1 APB chain | 1,095 to 1,096 flops, 88 on pclk (chain check on p12); the shift simulation passes and fails on a broken chain (p9) | p12 and p9, `make check-scan scan-sim` |
+| utilization | 46% of core less macros and halos | 39.6% after global placement, 46.5% after repair | p12, 6613ac4 |
+| hub density after global placement | at most 55% | 54.0% | p12, 6613ac4 |
+| clock tree | 0.30 ns skew, 2.5 ns insertion at ss (project's own) | 1.69 ns and 6.95 ns at ss, 0.65 ns and 2.54 ns at ff, every sink with the SRAM pins, on the extracted views of the unfinished route (0.30 ns and 5.27 ns on placement estimates) | c6, `scripts/check_clock.tcl`, 6613ac4 |
+| global route | no overflow | 15,606 after five rounds, 11,733 of them in the hub | c6, 6613ac4 |
+| detailed route, DRC | no violation | 28,798 router markers after the first iteration (stopped there) | c6, 6613ac4 |
+| antennas | none | 152 nets | c6, 6613ac4 |
+| static IR drop | at most 3% per rail | 0.04% (vccd1) and 0.05% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c6, 6613ac4 |
+| cells | about 39,000 | 73,746 at synthesis, macros included | p9 to p12 |
+| stepping B ECO | at most 200 cells added or moved; proved equal | 45 added, none moved; equiv and frozen pass on p10's tree | `eco/stepping_b.tcl`, ef4df67 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; the failing checks are listed in `signoff/pending` | c6, 6613ac4 |
 
 The design is one flat block with no hardened partition, so flat timing across
 a hierarchy has nothing to judge.
+
+## Stepping B
+
+Stepping B carries the gain drop of the phase loops (Ercolano-SIC
+specification, section Stepping B option). Its RTL is stepping A's with
+`eco/stepping_b.patch` applied to a copy, and its layout is stepping A's final
+database with the change laid in by `eco/stepping_b.tcl`, a netlist patch of
+45 cells (seven flops) that moves the loads of the held gains to the new
+gain cells. `doc/stepping_b.rst` describes it. `signoff/ercolano_b.toml`
+judges it with the same limits, a `[frozen]` table and a goal of at most 200
+cells added or moved.
 
 ## Reading of the requirements
 
@@ -120,6 +137,7 @@ project's sign-off.
 | `make cts` | the clock tree and the repair after it |
 | `make finish` | the flow to the final database and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
-| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run and the clock check at each corner (written; never run end to end, since detailed routing has not converged) |
+| `make stepping-b-eco` | stepping B: patched RTL, its synthesis and the layout ECO on stepping A's final database |
+| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run, the clock check at each corner and stepping B's ECO and sign-off (written; never run end to end, since detailed routing has not converged: runs c5 and c6 ran the stages by hand with the switches that cut routing short) |
 
 `build/` holds every result and is never committed.
