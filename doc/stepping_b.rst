@@ -280,15 +280,60 @@ ff, before and after the ECO on the same start.
 No new path misses hold, so no hold repair was added. The design's worst
 hold endpoint (-0.063 ns) is the same before and after.
 
+On stepping A's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO then ran on run c6's final database (``build/p12/final.odb``, routed
+with the detailed router stopped after its first iteration), with the same
+switches as that run's routing stages and 6 threads:
+
+.. code-block:: text
+
+   ROUTE_END_ITERATION=0 ROUTE_ALLOW_CONGESTION=1 make stepping-b-eco NUM_THREADS=6 \
+       STEPPING_B_START=build/p12/final.odb STEPPING_B_CHAINS=build/p12/reports/5_scan_chains.txt
+   ROUTE_END_ITERATION=0 ROUTE_ALLOW_CONGESTION=1 make signoff-b NUM_THREADS=6 \
+       STEPPING_B_START=build/p12/final.odb STEPPING_B_CHAINS=build/p12/reports/5_scan_chains.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - cells added, removed, resized, moved
+     - 45, 0, 0, 0 (69 nets touched)
+   * - gain loads moved
+     - 24 buffer inputs and 15 gate pins, 3 inverters cloned
+   * - router markers after the ECO's routing pass
+     - 20,711 (28,798 in the start; the pass reruns the first iteration over
+       the whole block)
+   * - antenna nets
+     - 159 (152 in the start)
+   * - sign-off ``frozen`` and ``equiv``
+     - both PASS
+   * - sign-off ``lock``, ``design``, ``bench``, ``size``, ``structure``,
+       ``crossings``, ``gatesim``, ``coverage``, ``mutants``, ``power``,
+       ``ir`` and the other layout and constraint checks
+     - PASS
+   * - sign-off ``slack``
+     - FAIL: setup -19.26 ns at ss from ``kp_held[1]`` through the gain cells;
+       hold -0.75 ns at ss on the new scan link into ``gain_count[0]``
+   * - sign-off ``electrical``
+     - FAIL: the new nets carry up to 866 fF and 21.5 ns of slew at ss
+   * - sign-off ``rtl``, ``routing``, ``antenna``, ``clocks``, ``lvs``
+     - FAIL as on stepping A (``rtl`` on the same 42 registers)
+
+The new cells sit within about 30 um of each other (``gain_sum[4]`` joins an
+``xor2`` and an ``and2b`` 30 um apart), yet that net carries 690 fF, so the
+congested first-iteration route gave the new nets long detours. The ECO's
+timing is therefore read only once stepping A routes clean.
+
 Open points
 -----------
 
-* The gain cells add one cell to every path from a held gain. Those paths
-  lose 0.5 to 1.2 ns of setup at ss, and the total negative slack of the
-  design grows by 198 ns. They are not the worst paths yet, since the design
-  misses by 5.35 ns at this stage, but they can become so once stepping A
-  closes. The held gains change only at ``pass_start``, and no timing
-  exception is taken for that.
-* The routing part has not run, because no routed database of stepping A
-  existed yet. ``equiv`` and ``frozen`` have to be run again on the routed
-  result, with the rest of ``signoff-b``.
+* The gain cells add one cell to every path from a held gain. On placement
+  parasitics those paths lose 0.5 to 1.2 ns of setup at ss, and the total
+  negative slack of the design grows by 198 ns. The held gains change only at
+  ``pass_start``, and no timing exception is taken for that.
+* On the routed start the new nets are routed with long detours, and setup,
+  hold (one new scan link) and slew fail there. Buffering and hold repair of
+  the new nets must fit the rest of the 200-cell budget (155 cells).

@@ -23,7 +23,11 @@ taken on by make at 6613ac4, with these commands:
    make BUILD_DIR=build/p12 NUM_THREADS=3 views
    signoff run signoff/ercolano.toml -D build=build/p12 --out build/signoff/c6 --record
 
-c5's sign-off ran the same way on its own folder, without ``--record``.
+c5's sign-off ran the same way on its own folder, without ``--record``. c6's
+whole run took 57 minutes and ended in SIGNOFF FAIL (21 checks passed), its
+pending list not yet holding the checks below. ``runs/signoff.csv`` holds the
+figures that its ``--record`` wrote (setup -4.343 ns, hold -0.109 ns, cell
+area 788,639 um2, power 157.9 mW on the bench's workload).
 
 Routing
 -------
@@ -115,7 +119,7 @@ Sign-off
      - fail: 32,364 markers (12,013 met1 shorts, 10,089 met1 spacing)
    * - drc
      - not finished (stopped after 35 minutes to free the machine)
-     - C6_DRC
+     - fail: 16,925 (m1.2 10,051, m2.2 3,966, m3.2 1,431, m1.7 1,049 and eight more rules), 52 minutes
    * - lvs
      - fail: 61,447 wires on the 512x32 macros' inner met1, 690 on the 1024x8, 3,619 shorts
      - fail: 4,492 wires on the 512x32 macros' inner met1, 4,885 on the 1024x8, 3,648 shorts

@@ -165,29 +165,29 @@ loop's registers.
      - 751,663
      - 46.5%, 54.0% (global)
    * - c5
-     - stages 10 to 12 of 6613ac4, by hand on p10's tree
-     - detailed route, first iteration only; GDS; whole sign-off
-     - see ``c5_c6_first_pass.rst``
-     - 
-     - 
-     - 
+     - p10 (bb9a282) with stages 10 to 12 run by hand
+     - detailed route, first iteration only; GDS; whole sign-off (stopped in DRC)
+     - -17.72 (sign-off, ss)
+     - -4,274
+     - not read
+     - -0.41 (ss), -0.24 (ff)
      - 24,730
-     - 35,291
+     - 35,291 (router)
      - 73,746
-     - 
+     - not recorded
      - 55% (routed)
    * - c6
      - 6613ac4 (p12 continued)
-     - detailed route, first iteration only; GDS
-     - see ``c5_c6_first_pass.rst``
-     - 
-     - 
-     - 
+     - detailed route, first iteration only; GDS; whole sign-off
+     - -4.34 (sign-off, ss)
+     - -1,163
+     - -4.34
+     - -0.109 (ff)
      - 15,606
-     - see record
+     - 28,798 (router), 16,925 (deck)
      - 73,746
-     - 
-     - 
+     - 788,639 (sign-off)
+     - 62.3% hub (placed)
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
@@ -196,4 +196,5 @@ flow at the commit that adds this row. Runs p5 to p8 led to it and are in
 the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase_loop.rst``,
 ``c2_clock_tree.rst``, ``p3_lane_pipeline.rst``, ``p4_timing_driven.rst``,
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
-``p10_floorplan.rst`` and ``c5_c6_first_pass.rst``.
+``p10_floorplan.rst`` and ``c5_c6_first_pass.rst``. ``signoff.csv`` holds
+the figures that ``signoff run --record`` wrote for run c6.

@@ -24,8 +24,9 @@ the frozen L-shaped outline, and the whole sign-off has run on that layout
 after placement), global route still overflows in the hub, detailed routing
 was stopped after its first iteration with about 29,000 violations, and the
 cell count is nearly twice the plan. Stepping B's ECO is laid into that
-database by a 45-cell netlist patch. The open items are listed below and in
-`signoff/pending`.
+database by a 45-cell netlist patch, which sign-off proves equal to the
+patched RTL and leaves the frozen parts unchanged. The open items are listed
+below and in `signoff/pending`.
 
 The correlator lanes stay at CORR_LANES = 3. The count of 73,746 cells comes
 mostly from the two cancellation lanes, so no lane count brings the block near
@@ -74,8 +75,11 @@ recomputes the 46% outline for every database that it reads.
 | antennas | none | 152 nets | c6, 6613ac4 |
 | static IR drop | at most 3% per rail | 0.04% (vccd1) and 0.05% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c6, 6613ac4 |
 | cells | about 39,000 | 73,746 at synthesis, macros included | p9 to p12 |
-| stepping B ECO | at most 200 cells added or moved; proved equal | 45 added, none moved; equiv and frozen pass on p10's tree | `eco/stepping_b.tcl`, ef4df67 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL; the failing checks are listed in `signoff/pending` | c6, 6613ac4 |
+| stepping B ECO | at most 200 cells added or moved; proved equal | 45 added, none moved; equiv and frozen pass on the routed result; setup -19.26 ns and hold -0.75 ns at ss on its new nets, which the congested route detoured | ECO and `make signoff-b` on c6, 3a61a58 |
+| DRC (kit deck) | no violation | 16,925, from the unfinished route | c6, 6613ac4 |
+| LVS | clean | 4,492 and 4,885 wires on the SRAMs' inner met1 at their edges, 3,648 shorts | c6, 6613ac4 |
+| power on the bench workload | (figure only) | 157.9 mW | c6, 6613ac4 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; failed rtl, routing, antenna, drc, lvs, slack, clocks and electrical, each now listed in `signoff/pending` | c6, 6613ac4 |
 
 The design is one flat block with no hardened partition, so flat timing across
 a hierarchy has nothing to judge.
