@@ -57,6 +57,41 @@ lane A's box. The rest is over the macros next to their pins (3,189). The
 hub holds 54.0% after global placement and 62.3% after repair, which is the
 cell count's doing: 73,746 cells against about 39,000 planned.
 
+c6's global-route overflow, binned at 60 um by ``scripts/congestion_map.py``
+(z: cells without capacity, over the macros next to their pins; o: fewer
+than 100 overflows; O: 100 or more; rows above 1,440 um are clean). The two
+dense columns at 480 to 900 um and 1,200 to 1,560 um in x lie over the
+phase-loop boxes and east of lane A's box:
+
+.. code-block:: text
+
+     1440 ...............o...z........................
+     1380 ...................z........................
+     1320 ...................z........................
+     1260 ...................z.....z..................
+     1200 ...................z........................
+     1140 .........zzz.zzz...zzzzzz...................
+     1080 ........zzzz.zzz...zzzzzzzzz................
+     1020 ........zzozoozz...zzoOzzzzzo..........zzz..
+      960 ........ooOOOoo......oOOOoooo..........oOo..
+      900 ........oOOOOOo.....oOOOOozzzzzozz.....zzzzo
+      840 o.......ooOOOOoo.o.ooOOOOozzzzz.z......zzzz.
+      780 .........ooOoooooo.ooOOOo...zzz.z...........
+      720 .........ooooooo..oooOOoooo.zzz.z...........
+      660 ........oooooooo.o.ooOOo....zzz.z...........
+      600 ........oooooooooooooOOo....zzz.z...........
+      540 .......ooooo.oooooooooo...zzzzz.z...........
+      480 ...oozzooo...ooozozzoooo.oozzoooz...........
+      420 .......zo.....oz..zzzzzo..zzooooz...........
+      360 ..................zzzzz.....................
+      300 ...............zzzzzzzz.....................
+      240 ...............zzzzzzzz.....................
+      180 ............o..zzzzzzzz.....................
+      120 ..........ooo...............................
+       60 ..........oo................................
+        0 ...........o...zoo..........................
+   overflow in cells with capacity 12336, without 3189
+
 c5's router markers by class (from sign-off's routing check):
 
 .. code-block:: text
@@ -123,6 +158,39 @@ Sign-off
    * - lvs
      - fail: 61,447 wires on the 512x32 macros' inner met1, 690 on the 1024x8, 3,619 shorts
      - fail: 4,492 wires on the 512x32 macros' inner met1, 4,885 on the 1024x8, 3,648 shorts
+
+Worst paths of c6 at sign-off (slack in ns; the ``tt`` corner is the
+kit's typical one, which sign-off also times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ss
+     - tt
+     - ff
+     - worst path
+   * - setup, func
+     - -4.343
+     - +0.274
+     - +0.743
+     - at ss lane B's loop (``u_loop.multiples_p[102]`` to
+       ``phase_error_prev[11]``); at tt and ff ``scan_in[7]`` to a scan input
+   * - hold, func
+     - +0.070
+     - -0.089
+     - -0.109
+     - lane B's ``sample6[4]`` to lane A's ``gain_im[10]`` scan input
+   * - setup, shift
+     - +2.918
+     - +7.461
+     - +9.210
+     - ``library_address[8]`` (pclk) to ``config_thr_abs[9]`` (clk)
+   * - hold, shift
+     - +0.070
+     - -0.089
+     - -0.109
+     - the same scan input as in func
 
 The setup miss at ss in c6 is the phase loop itself (lane B, into
 ``phase_error_prev``), 4.34 ns on extracted parasitics against 2.52 ns

@@ -118,7 +118,7 @@ bursts, 2,048-sample buffers and 192-sample window cannot all hold at once.
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | the project's own checks (floorplan, logs, scan chains, clock tree) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, logs, scan chains, clock tree), the layout picture and the congestion map |
 | `tests/scan/` | the shift simulation through every scan chain |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
