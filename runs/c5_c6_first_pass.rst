@@ -205,7 +205,12 @@ The ``rtl`` check pairs the RTL's and the final netlist's registers by name.
 Only the registers of slot-buffer macro 1 (its read and write address and
 write data) and that macro's inputs come out different, while ``equiv``
 proves the final netlist equal to the synthesized one and the bench passes
-on the final netlist. The cause was not traced in this pass.
+on the final netlist. Tracing the netlist showed why: synthesis names each
+8-entry register array of the slot buffer as two rows of four entries, so
+``bank_read_address[1][0]`` is entry 4 (it drives ``u_buffer1_bank0``'s
+``addr1[0]``) and ``bank_read_address[0][9]`` is entry 1. The check pairs
+the RTL's entry 1 with the netlist's entry 4. Names per entry, in synthesis
+or in the RTL, would remove it; that change is not made.
 
 Clock tree
 ----------
