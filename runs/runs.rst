@@ -1,12 +1,15 @@
 Runs
 ====
 
-Every run is the make flow at the commit named, 8 threads, on the first
+Every run is the make flow at the commit named, on 8 threads unless its
+record says otherwise (p11 and p12 ran on 6, c6's routing on 7), on the first
 outline (3,040 x 2,020 um bounding box) up to run c4, and on the frozen
-outline (3,101.32 x 2,061.76 um) from run p10 on. Setup and hold are read at ss
-1.60 V 100 C and ff 1.95 V -40 C in the ``func`` mode (test pins held at 0),
-with 5% OCV, 360 ps setup and 50 ps hold uncertainty and ideal clocks before
-the tree. Runs p1 and p2 were read without wire parasitics, which leaves out
+outline (3,101.32 x 2,061.76 um) from run p10 on. Up to global route, setup
+and hold are read at ss 1.60 V 100 C and ff 1.95 V -40 C in the ``func`` mode
+(test pins held at 0 up to run c4; from p10 on, the stage reports with the
+flow's constraints, which leave the test pins free), with 5% OCV, 360 ps
+setup and 50 ps hold uncertainty and ideal clocks before the tree. Figures marked
+sign-off come from ``signoff run`` on the extracted layout. Runs p1 and p2 were read without wire parasitics, which leaves out
 most of what placement costs (see p3, read both ways). Area is standard-cell area after scan
 replacement, taps included. The loop column is the worst slack into the phase
 loop's registers.
