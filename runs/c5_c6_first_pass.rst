@@ -209,8 +209,11 @@ on the final netlist. Tracing the netlist showed why: synthesis names each
 8-entry register array of the slot buffer as two rows of four entries, so
 ``bank_read_address[1][0]`` is entry 4 (it drives ``u_buffer1_bank0``'s
 ``addr1[0]``) and ``bank_read_address[0][9]`` is entry 1. The check pairs
-the RTL's entry 1 with the netlist's entry 4. Names per entry, in synthesis
-or in the RTL, would remove it; that change is not made.
+the RTL's entry 1 with the netlist's entry 4. Names per entry would remove
+it. A trial that declared each macro's registers in its generate block (not
+kept) passed the bench, but synthesis then named the registers after the
+module's wire arrays, as ``bank_read_address[0]`` to ``[71]``, so the rename
+belongs in synthesis; it is not made yet.
 
 Clock tree
 ----------
