@@ -319,8 +319,18 @@ switches as that run's routing stages and 6 threads:
        hold -0.75 ns at ss on the new scan link into ``gain_count[0]``
    * - sign-off ``electrical``
      - FAIL: the new nets carry up to 866 fF and 21.5 ns of slew at ss
-   * - sign-off ``rtl``, ``routing``, ``antenna``, ``clocks``, ``lvs``
-     - FAIL as on stepping A (``rtl`` on the same 42 registers)
+   * - sign-off ``rtl``, ``routing``, ``antenna``, ``clocks``, ``drc``,
+       ``lvs``
+     - FAIL as on stepping A (``rtl`` on the same 42 registers, ``drc`` and
+       ``lvs`` from the unfinished route)
+   * - sign-off ``goals`` (at most 200 cells added or moved)
+     - PASS
+   * - sign-off verdict
+     - SIGNOFF FAIL, 22 checks passed, in 57 minutes; ``record`` has no row
+       for stepping B yet
+   * - ``scripts/check_scan.tcl`` on the result
+     - every chain rule passes (8,860 flops, core chains of 1,095 to 1,103)
+       but the scan_out gate, which the stitching stage added after run c6
 
 The new cells sit within about 30 um of each other (``gain_sum[4]`` joins an
 ``xor2`` and an ``and2b`` 30 um apart), yet that net carries 690 fF, so the
