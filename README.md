@@ -75,7 +75,7 @@ recomputes the 46% outline for every database that it reads.
 | antennas | none | 152 nets | c6, 6613ac4 |
 | static IR drop | at most 3% per rail | 0.04% (vccd1) and 0.05% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c6, 6613ac4 |
 | cells | about 39,000 | 73,746 at synthesis, macros included | p9 to p12 |
-| stepping B ECO | at most 200 cells added or moved; proved equal | 45 added, none moved; equiv and frozen pass on the routed result; setup -19.26 ns and hold -0.75 ns at ss on its new nets, which the congested route detoured | ECO and `make signoff-b` on c6, 3a61a58 |
+| stepping B ECO | at most 200 cells added or moved; proved equal | 45 added, none moved (goals pass); equiv and frozen pass on the routed result; setup -19.26 ns and hold -0.75 ns at ss on its new nets, which the congested route detoured; whole sign-off FAIL with 22 checks passed | ECO and `make signoff-b` on c6, 3a61a58 |
 | DRC (kit deck) | no violation | 16,925, from the unfinished route | c6, 6613ac4 |
 | LVS | clean | 4,492 and 4,885 wires on the SRAMs' inner met1 at their edges, 3,648 shorts | c6, 6613ac4 |
 | power on the bench workload | (figure only) | 157.9 mW | c6, 6613ac4 |
