@@ -57,21 +57,26 @@ set big_height [expr {[$big_master getHeight] / double($dbu)}]
 # the bottom row and banks 2 and 3 in the top row, west to east. A lane reads
 # every second sample, so it alternates between the two banks of one column.
 # An unflipped macro has its read port (dout1) on the top edge and its write
-# port on the bottom edge. Every slot-buffer macro is flipped: the bottom row
-# reads into the margin on the hub's side (NW) or into the south margin (SE),
-# the top row reads into the middle channel, and the write ports face the
-# middle channel and the far margin. In both quadrants each of these
-# channels then reaches the hub without crossing a macro.
-foreach {buffer quadrant_x quadrant_y} [list \
-        u_buffer0 0.0 $quadrant_height \
-        u_buffer1 $quadrant_width 0.0] {
+# port on the bottom edge. In the NW quadrant both rows are flipped: the
+# bottom row reads into the margin on the hub's side, the top row reads into
+# the middle channel, and the write ports face the middle channel and the far
+# margin, which the write bus reaches through the column gap and the side
+# margins. In the SE quadrant only the bottom row is flipped, so that both
+# write ports face the middle channel and the two rows read into the south
+# and north margins. The write bus enters the hub's NE corner from the
+# ingress, and with write ports on both sides of the top row its nets had
+# Steiner points over that row (c12).
+foreach {buffer quadrant_x quadrant_y top_orient} [list \
+        u_buffer0 0.0 $quadrant_height MX \
+        u_buffer1 $quadrant_width 0.0 R0] {
     set left_x [expr {$quadrant_x + $macro_margin}]
     set right_x [expr {$left_x + $big_width + $column_gap}]
     set bottom_y [expr {$quadrant_y + $macro_margin}]
     set top_y [expr {$bottom_y + $big_height + $middle_channel}]
-    foreach {bank x y} [list 0 $left_x $bottom_y 1 $right_x $bottom_y 2 $left_x $top_y 3 $right_x $top_y] {
+    foreach {bank x y orient} [list 0 $left_x $bottom_y MX 1 $right_x $bottom_y MX \
+            2 $left_x $top_y $top_orient 3 $right_x $top_y $top_orient] {
         set inst [find_macro $sram_big "*${buffer}*bank${bank}*"]
-        place_sram $inst $x $y MX
+        place_sram $inst $x $y $orient
     }
 }
 

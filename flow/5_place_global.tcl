@@ -51,20 +51,14 @@ foreach {quadrant hub_side} {northwest south southeast west} {
 
     # Logic that the placer spreads into a quadrant's inner channels reaches
     # the hub across the macros. The NW quadrant is blocked above its south
-    # margin, and the SE quadrant east of its first macro column, so that
-    # only the middle channel's western half next to the hub stays open
-    # there. The macros' own registers are moved to their pins afterwards.
+    # margin, and the SE quadrant east of its west margin. In c12 lane logic
+    # placed in the SE middle channel's western half reached the hub over
+    # the macros' corners. The macros' own registers are moved to their pins
+    # afterwards.
     if {$quadrant eq "northwest"} {
         lappend margin_blockages [odb::dbBlockage_create $block $low_x $macro_low_y $high_x $high_y]
     } else {
-        set first_column_x $high_x
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            if {[$box xMin] < $low_x || [$box yMax] > $high_y} continue
-            set first_column_x [expr {min($first_column_x, [$box xMax] + $halo_dbu)}]
-        }
-        lappend margin_blockages [odb::dbBlockage_create $block $first_column_x $low_y $high_x $high_y]
+        lappend margin_blockages [odb::dbBlockage_create $block $macro_low_x $low_y $high_x $high_y]
     }
 }
 

@@ -57,7 +57,7 @@ set site_width 0.46
 set macro_halo 20.0
 set macro_margin 40.0        ;# quadrant edge to the first macro
 set column_gap 90.0          ;# between the two macro columns of a slot buffer
-set middle_channel 80.0      ;# between the read edges of the two macro rows
+set middle_channel 80.0      ;# between the two macro rows
 set hub_library_x 40.0
 set hub_store_x 900.0
 
@@ -121,7 +121,10 @@ set max_displacement 1000
 set signal_layers met1-met4
 set clock_layers met3-met4
 set max_signal_layer met4
-set routing_adjustment {met1 0.45 met2 0.35 met3 0.25 met4 0.15}
+# met3 and met4 carry no cell pins, so they keep 90% of their tracks. On
+# c12's tree database global route left 1,746 overflows with these values and
+# 6,032 with 0.25 and 0.15 (e1), most of the rest on nets over macros.
+set routing_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # TIMING REPAIR
 set setup_margin 0.05

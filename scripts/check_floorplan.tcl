@@ -81,7 +81,7 @@ foreach inst $macros {
         fail "$name is [$inst getPlacementStatus], not fixed"
     }
     if {[regexp {u_buffer([01]).*bank([0-3])} $name -> buffer bank]} {
-        set expected MX
+        set expected [expr {$buffer == 1 && $bank >= 2 ? "R0" : "MX"}]
         set quadrant [expr {$buffer == 0 ? "nw" : "se"}]
     } else {
         set expected R0
