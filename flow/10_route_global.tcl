@@ -38,16 +38,18 @@ set setup_repair [expr {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_
 if {!$setup_repair} {
     puts "setup repair skipped (SKIP_SETUP_REPAIR)"
 }
-# The incremental route is opened before the repairs, so that every net that
-# they touch or that legalization moves is routed again when it closes.
+# The repairs route the nets that they change themselves. Opened before
+# them, the incremental route made repair_design give no progress line in
+# 35 minutes (c12) where it had ended within the stage before (c9).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_repair} {
     repair_functional_setup {*}$tree_repair_args
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
+# Legalization moves cells, so the incremental route opens before it.
+global_route -start_incremental
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement -max_displacement $max_displacement
 check_placement
