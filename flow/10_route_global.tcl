@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set input_db 9_cts_repair.odb
 source flow/load.tcl
+set_dont_use $delay_cells
 
 # ROUTING RESOURCES
 # The layer adjustments are set here only: the placer reads them too, and
@@ -46,7 +47,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_repair} {
     repair_functional_setup {*}$tree_repair_args
 }
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $delay_cells
 
 # Legalization moves cells, so the incremental route opens before it.
 global_route -start_incremental

@@ -1,5 +1,6 @@
 set input_db 5_scan_chains.odb
 source flow/load.tcl
+set_dont_use $delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

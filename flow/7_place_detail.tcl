@@ -1,5 +1,6 @@
 set input_db 6_resize.odb
 source flow/load.tcl
+set_dont_use $delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # LEGALIZATION

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set input_db 8_cts.odb
 source flow/load.tcl
+set_dont_use $delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
@@ -19,7 +20,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_repair} {
     repair_functional_setup {*}$tree_repair_args
 }
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $delay_cells
 
 # LEGALIZATION
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding

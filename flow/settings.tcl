@@ -127,6 +127,10 @@ set max_signal_layer met4
 set routing_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # TIMING REPAIR
+# Delay cells serve hold repair alone. Sizing for slew and setup took them
+# for buffers otherwise: c12's placement held 61 dlymetal6s2s_1, one of them
+# 0.94 ns in a phase-loop path with global-route parasitics.
+set delay_cells {sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s2s_* sky130_fd_sc_hd__clkdlybuf4s*}
 set setup_margin 0.05
 set hold_margin 0.10
 set slew_margin 10
