@@ -182,7 +182,7 @@ $(BUILD_DIR)/10_route_global.odb: $(STAMPS)/10_route_global.key
 	$(call run_openroad,10_route_global)
 
 $(STAMPS)/11_route_detail.key: FORCE $(BUILD_DIR)/10_route_global.odb
-	$(call write_key,flow/11_route_detail.tcl $(FLOW_COMMON) $(BUILD_DIR)/10_route_global.odb,$(call sections,KIT ROUTING "DETAILED ROUTING"))
+	$(call write_key,flow/11_route_detail.tcl $(FLOW_COMMON) $(BUILD_DIR)/10_route_global.odb,$(call sections,KIT LEGALIZATION ROUTING "DETAILED ROUTING"))
 
 $(BUILD_DIR)/11_route_detail.odb: $(STAMPS)/11_route_detail.key
 	$(call run_openroad,11_route_detail)

@@ -61,8 +61,13 @@ global_route -end_incremental {*}$incremental_args -congestion_report_file $repo
 
 # ANTENNAS
 # The SRAM inputs carry antenna gate areas from the run-time LEF copies, so
-# long nets into them are repaired here too.
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$incremental_args
+# long nets into them break the rule too. Only jumpers are used here.
+# repair_antennas legalizes its diodes within 500 sites, which failed beside
+# the egress between the hub macros on c12's database (DPL-0036, e4), and
+# legalized with the flow's limit one cell then moved by 544 um (e4b). The
+# diodes go in after detailed routing, where the violations are exact.
+repair_antennas $diode_master -jumper_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$incremental_args
+check_placement
 check_antennas -report_file $report_dir/10_antenna.rpt
 
 # REPORTS

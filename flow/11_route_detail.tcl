@@ -18,12 +18,17 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Diodes need free sites, so the fill comes out around each repair and goes
-# back before the touched nets are routed again.
+# back before the touched nets are routed again. When the repair's own
+# legalization (500 sites) fails, as it did beside the egress in e4, the
+# flow's limit places what it left and the router takes the moved cells.
 set antenna_round 0
 while {[check_antennas -report_file $report_dir/11_antenna.rpt] > 0 && $antenna_round < $antenna_route_rounds} {
     incr antenna_round
     remove_fillers
-    repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    if {[catch {repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
+        puts "WARNING repair_antennas stopped: $message"
+        detailed_placement -max_displacement $max_displacement
+    }
     filler_placement [concat $decap_masters $filler_masters]
     global_connect
     detailed_route {*}$route_args

@@ -1,0 +1,159 @@
+Run c13: nets over macros, layer adjustments, repair order and delay cells
+=========================================================================
+
+c12's global route left 6,032 overflows with the tree, and the records of
+c10 to c12 read them by area. This record reads them by net, on c12's tree
+database (``9_cts_repair.odb``, the flow at 12a0457), and then takes the
+fixes through the flow as run c13. The trials e1 to e4b ran on 4 threads
+beside c13, which ran on 8.
+
+Overflow by net (c12)
+---------------------
+
+Of the 5,725 overflows in c12's congestion report, 3,502 lay in
+global-route cells without capacity, that is over macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - overflow
+     - without capacity
+     - nets there without capacity
+   * - over slot buffer 1 (SE quadrant)
+     - 1,649
+     - about 1,300
+     - 60
+   * - over the decision store
+     - 1,591
+     - about 1,450
+     - 56
+   * - over slot buffer 0's bottom row
+     - 202
+     - about 160
+     - not read
+   * - the hub's cells with capacity
+     - about 2,200
+     - none
+     - not read
+
+Each of those nets crosses a whole macro, about 60 cells of 6.9 um. Over
+slot buffer 1 they were of two kinds:
+
+- The write bus. ``u_ingress.write_data`` sits at the hub's NE corner (x
+  1,510, y 1,023 um) and feeds the four banks' write registers
+  (``bank_write_data[4]`` to ``[7]``). With every macro flipped, the bottom
+  row's write port faced the middle channel and the top row's the north
+  margin, so the bus's Steiner tree ran down through the top-row macro, and
+  ``repair_design`` put its buffers on that tree: ``load_slew1475`` at
+  (1,791, 982) drove ``bank_write_data[6][14]`` at y 976 and
+  ``bank_write_data[4][14]`` at y 479, straight over bank 2.
+- Lane logic in the middle channel's western half, which the global
+  placement left open (9,173 um2 of lane B and 2,646 of lane A after global
+  placement, up to x 2,246 um). Its nets reached the hub over the macros'
+  corners.
+
+Over the decision store the nets joined logic on its west side (the pocket
+between the hub macros, x 860 to 880 um) with logic on its east side (x
+1,376 to 1,424 um), at the height of its port 0 address pins on the west
+edge and its port 1 address pins on the east edge. The 1rw1r macro has its
+two ports on opposite edges in every orientation, so logic shared by both
+ports' addresses is drawn to both sides. This is not changed in c13.
+
+Fixes
+-----
+
+- Slot buffer 1's top row is no longer flipped (28269fe). Both write ports
+  then face the middle channel, the bus runs down the hub's east edge and
+  along the channel, and the two rows read into the north and south
+  margins. Slot buffer 0 keeps its rows, whose write bus reaches the
+  channel and the north margin through the column gap and side margins.
+- The SE quadrant is blocked for global placement east of its west margin,
+  the middle channel included (28269fe).
+- The global router keeps 90% of met3 and met4 (adjustments of 0.10, were
+  0.25 and 0.15). Neither layer carries cell pins, and met4 was 33% used in
+  c12's route. On c12's tree database, five rounds each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - met1 / met2 / met3 / met4
+     - overflow
+     - wire (m)
+   * - e1b (c12's own route, repeated)
+     - 0.45 / 0.35 / 0.25 / 0.15
+     - 6,032
+     - 5.76
+   * - e1
+     - 0.45 / 0.35 / 0.10 / 0.10
+     - 1,746
+     - 5.58
+   * - e2
+     - 0.45 / 0.30 / 0.10 / 0.10
+     - 1,527
+     - not read
+
+e1 left 1,250 of its 1,597 reported overflows over macros, most over slot
+buffer 1, and 347 in the hub. The gain of e2 on met2, which carries the
+cells' pin access, was too small to take. e3 (e1's values, 30 rounds) was
+stopped after nine rounds for e4.
+
+Repair order in the global-route stage (e4)
+-------------------------------------------
+
+Since 0d88749 the stage opened the incremental route before
+``repair_design``, and in c12 that repair gave no progress line in 35
+minutes. e4 ran the stage on c12's database with e1's adjustments: with the
+route opened first, again no progress line in 8 minutes; with the route
+opened after the repairs and before legalization (6d41e2e), as in c9 where
+the repair had ended, ``repair_design`` ended in about 5 minutes:
+
+::
+
+    [INFO RSZ-0034] Found 356 slew violations.
+    [INFO RSZ-0039] Resized 341 instances.
+    [INFO RSZ-0038] Inserted 84 buffers in 126 nets.
+
+The capped setup repair then took the functional WNS from -3.049 to -2.101
+ns (TNS -2,252 to -1,862 ns) in 600 moves, and hold repair put in 113
+buffers. e4 then stopped in ``repair_antennas``, whose own legalization of
+its diodes failed beside the egress in the pocket:
+
+::
+
+    [INFO GRT-0012] Found 1106 antenna violations.
+    [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+    [INFO DPL-0035]  u_egress.entry\[20\]\[26\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+Delay cells taken for buffers
+-----------------------------
+
+With global-route parasitics the worst loop path of c12 (-3.08 ns) ran
+through ``u_lanes.u_lane_b.u_loop._635_``, a dlymetal6s2s_1 of 0.94 ns.
+Synthesis had made it a clkbuf_1, and the placement stage's repair swapped
+it: c12's placement held 58 delay cells after ``repair_design`` and 61 after
+legalization, before any hold repair. Delay cells are now barred from every
+repair but hold repair (the commit after 6d41e2e). In c13 the placement
+stage's repair ended at -1.640 ns (TNS -791 ns) against c12's -2.470 ns
+(TNS -947 ns).
+
+The loops with global-route parasitics
+--------------------------------------
+
+On c12's tree database the loops read -0.820 ns with placement parasitics
+and -3.082 ns with e1's global route. In the second path the launch
+register's leaf carries a balancing clkbuf_2 that takes 0.47 ns behind the
+branch's 0.59 ns edge, so the launch arrives 0.63 ns after the capture, and
+the path's small cells (o21ai_0, nand4_1) meet slews of 0.5 to 0.9 ns on
+the routed loads:
+
+::
+
+    3.635 ^ balance1265/X (sky130_fd_sc_hd__clkbuf_2)           launch leaf
+    4.501 ^ u_lanes.u_lane_b.u_loop.phase_error_negate$_DFF_P_/CLK
+    7.300 ^ u_lanes.u_lane_b.u_loop._635_/X (sky130_fd_sc_hd__dlymetal6s2s_1)
+   18.575 ^ u_lanes.u_lane_b.u_loop.integ_shift[11]$_SDFF_PP0_/D
+   15.870 ^ ...integ_shift[11]$_SDFF_PP0_/CLK                    capture
+   -3.082   slack (VIOLATED)
