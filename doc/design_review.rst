@@ -326,3 +326,29 @@ rejected. The runs that cover rows 23 to 26 have not been made yet.
        specification. The last whole sign-off (c8, three correlator lanes)
        passed it with 73,970 cells, buffers and ties aside. None has run
        with two lanes.
+   * - 28
+     - Slot buffer 1's top row unflipped, the SE quadrant blocked east of
+       its west margin for global placement, and the global router keeping
+       90% of met3 and met4 (28269fe), judged together: on the tree
+       database five rounds of global route gave 2,404 overflows against
+       1,746 for c12's database with the same adjustments. The SE is clean
+       (4), but the hub has 2,030 and slot buffer 0's bank 1 217. The
+       blockage took 25,049 um2 of free area from the placer, whose target
+       rose from 0.56 to 0.58 without a note (GPL-0302), and the read
+       transport registers moved to the hub's north edge, towards the top
+       row's capture registers at y = 976 um. The loops at placement went
+       from -0.643 and -0.625 ns to -0.743 and -0.914 ns. The adjustments
+       also change the routability-driven placement (inflation 16.5% to
+       15.1%), which the trial on c12's fixed database left out.
+     - high
+     - The top row stays unflipped: the write bus no longer crosses a
+       macro, the read ports keep their slack (4.72 ns from dout1 to the
+       capture register, 4.36 ns to the lanes' transport registers) and the
+       track counts of the three SE channels hold. The density target is
+       set to 0.58 with its reason, and a placer that raises its target
+       fails the log check. The loops' and gain paths' slack and the
+       overflow are read for every floorplan variant, and the blockage's
+       share is to be separated from the flip's.
+     - Run c13 (50 rounds: 626 overflows, GRT-0116) and c14, which moves
+       the decision store as well. The blockage's share has not been
+       separated.
