@@ -58,8 +58,12 @@ set macro_halo 20.0
 set macro_margin 40.0        ;# quadrant edge to the first macro
 set column_gap 90.0          ;# between the two macro columns of a slot buffer
 set middle_channel 80.0      ;# between the two macro rows
+# The two hub macros stand side by side along the south edge, 80 um apart,
+# so that no logic is placed between them. With the decision store at
+# x = 900 um, lane logic lay on both of its sides and about 50 nets crossed it
+# where no track is free (c12, c13).
 set hub_library_x 40.0
-set hub_store_x 900.0
+set hub_store_x 575.3
 
 # Each SRAM's top edge is moved to this height above a multiple of the grid,
 # where columns of these SRAMs have routed without overflow in this kit.
@@ -74,7 +78,7 @@ set pin_layer_vertical met2
 set pin_length 2.0
 set pin_pitch 4.6
 set sample_pin_start 40.0    ;# first sample pin, east of the inner corner
-set softbit_pin_start 620.0  ;# first soft-bit pin, between the two hub macros
+set softbit_pin_start 1080.0 ;# first soft-bit pin, east of the decision store
 set west_pin_start 510.0     ;# first west pin, above the pattern library
 
 # POWER GRID
