@@ -50,7 +50,23 @@ yosys opt_clean
 yosys alumacc
 yosys share
 yosys opt
-yosys memory -nomap -nowiden
+
+# MEMORIES
+# The memory pass is written out so that read registers are not merged into
+# the ROMs that proc makes of case tables. A register in front of a table
+# would otherwise be moved behind it (the rebuild table's other_phase5[5:0]
+# became rebuild_cos and rebuild_sin), and the netlist would lose a register
+# that the RTL comparison pairs by name.
+yosys opt_mem
+yosys opt_mem_priority
+yosys opt_mem_feedback
+yosys memory_bmux2rom
+yosys memory_dff * m:\$auto\$proc_rom* %d
+yosys opt_clean
+yosys memory_share -nowiden
+yosys opt_mem_widen
+yosys opt_clean
+yosys memory_collect
 yosys opt_clean
 yosys synth -top $design_name -flatten -noabc -run fine:
 yosys opt -purge
