@@ -352,3 +352,25 @@ rejected. The runs that cover rows 23 to 26 have not been made yet.
      - Run c13 (50 rounds: 626 overflows, GRT-0116) and c14, which moves
        the decision store as well. The blockage's share has not been
        separated.
+   * - 29
+     - The decision store moved beside the pattern library (x = 575.3 um,
+       80 um from it) and the soft-bit pins east of it (358c64d). The 40 um
+       of rows between the halos keep 11,159 um2 of cells in c14, among
+       them the store's port 1 address and capture registers, away from
+       their pins, and repair buffers there (``wire830``) still drive lane
+       logic east of the store; five rounds of global route on c14's tree
+       database left 22 nets and 591 overflows over the store (33 and 932
+       on c13's). The integration notes gave the soft-bit pins of c9 and
+       called the pin placement frozen, and the specification gave the old
+       position.
+     - medium
+     - The integration notes give the pins of c14's floorplan and say that
+       the soft-bit pins moved, and the specification gives the new
+       position with its reason. The gap's rows were blocked for global
+       placement in c15. Every budget worked through held after the tree:
+       soft-bit outputs 4.079 ns, ``sb_ready`` 0.998 ns, the loop's
+       decision bytes to the store's registers 4.45 ns or more, the lanes'
+       half-cycle reads of the store 3.316 ns, the library's reads 4.164
+       ns, and the gap's 19 pin nets against about 186 vertical tracks.
+     - c14's 50-round global route: 292 overflows in all, none over the
+       store; the floorplan check passes on c14. c15 for the blocked gap.

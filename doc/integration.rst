@@ -35,8 +35,10 @@ Pins
 ----
 
 The coordinates below are pin centres in um, read from the placed database
-of run c9. Bit 0 of a bus is the first pin, and the others follow at the
-step given. The pin placement is part of the frozen floorplan.
+of run c9, and for the soft-bit pins from run c14's floorplan. Bit 0 of a bus is the first pin, and the others follow at the
+step given. The soft-bit pins moved east of the decision store when the
+store moved beside the pattern library (run c14). Every other pin is where
+the floorplan at RTL freeze put it.
 
 .. list-table:: West edge, met3, x = 1.00
    :header-rows: 1
@@ -86,17 +88,17 @@ step given. The pin placement is part of the frozen floorplan.
      - step
      - x of the last pin
    * - ``sb_valid``, ``sb_ready``, ``sb_last``
-     - 619.85
+     - 1,079.85
      - 4.60
-     - 629.05
+     - 1,089.05
    * - ``sb_tag[0:7]``
-     - 633.65
+     - 1,093.65
      - 4.60
-     - 665.85
+     - 1,125.85
    * - ``sb_data[0:23]``
-     - 670.45
+     - 1,130.45
      - 4.60
-     - 776.25
+     - 1,236.25
 
 .. list-table:: Notch edge, met2, y = 1,029.88
    :header-rows: 1

@@ -638,21 +638,29 @@ quadrant's hub-side edges to the macros, a 90 um gap between the two macro
 columns and an 80 um channel between the two rows.
 
 An unflipped macro has its read port on the top edge and its write port on
-the bottom edge. Every slot-buffer macro is flipped. The bottom row then reads
-into the margin that faces the hub in the NW quadrant and into the south
-margin in the SE quadrant, the top row reads into the middle channel, and the
-write ports face the middle channel and the far margin. In the SE quadrant
-all three channels run east to west and open onto the hub. In the NW
-quadrant the bottom row's reads enter the hub directly, and the middle
-channel and the north margin reach it through the column gap and the side
-margins, which carry only the top row's read port and the write bus. Every
-slot-buffer register that drives a macro pin, or captures one, is placed
-beside that pin, and the read-address registers sit at each macro's
-right-hand end. The SW quadrant (the hub) holds
-the pattern library at (40, 40), the decision store at (900, 40) and all
-other logic. The sample pins sit on the notch's inner horizontal edge, the
-soft-bit pins on the south edge and the APB, clock, reset and scan pins on the
-west edge. The notch carries no cell, wire or strap.
+the bottom edge. In the NW quadrant both rows are flipped. The bottom row
+then reads into the margin that faces the hub, the top row reads into the
+middle channel, and the write ports face the middle channel and the north
+margin, which the write bus reaches through the column gap and the side
+margins. In the SE quadrant only the bottom row is flipped, so both write
+ports face the middle channel and the rows read into the south and north
+margins. All three channels run east to west and open onto the hub. The
+write bus comes from the ingress at the hub's NE corner, and with the SE top
+row flipped as well its nets had Steiner points over that row, where no
+track is free (run c12). Every slot-buffer register that drives a macro pin,
+or captures one, is placed beside that pin, and the read-address registers
+sit at each macro's right-hand end.
+
+The SW quadrant (the hub) holds the pattern library at (40, 40), the
+decision store 80 um east of it at (575.3, 40) and all other logic. With the
+store at (900, 40), lane logic lay on both of its sides, in the pocket
+between the two macros and in the strip east of the store, and about 50 nets
+crossed the store (runs c12 and c13). Side by side, the macros leave only
+40 um of rows between their halos, and no net crossed the store in the
+global route of run c14. The sample pins sit on the notch's
+inner horizontal edge, the soft-bit pins on the south edge east of the
+decision store and the APB, clock, reset and scan pins on the west edge. The
+notch carries no cell, wire or strap.
 
 Each phase loop must close in one cycle with almost no wire, so placement
 gathers it. A loop's registers and the logic that feeds them (about 12,500
@@ -662,9 +670,9 @@ boxes keep 400 um from the hub's east edge, where the nets to slot buffer 1
 take the rows, and 60 um from its north edge. The slot buffers' outer margins
 are blocked during global placement, because spread cells drifted into these
 thin rows. The NW quadrant is blocked above its south margin as well, and
-the SE quadrant east of its first macro column. Hub logic that the placer
+the SE quadrant east of its west margin. Hub logic that the placer
 had spread into these channels reached the hub across the macros, where no
-track is free (runs c4 and p10).
+track is free (runs c4, p10 and c12).
 
 The utilization is the standard-cell area after scan replacement, taps
 included, over the L's core less macros and halos. The first outline gave

@@ -59,9 +59,9 @@ set macro_margin 40.0        ;# quadrant edge to the first macro
 set column_gap 90.0          ;# between the two macro columns of a slot buffer
 set middle_channel 80.0      ;# between the two macro rows
 # The two hub macros stand side by side along the south edge, 80 um apart,
-# so that no logic is placed between them. With the decision store at
-# x = 900 um, lane logic lay on both of its sides and about 50 nets crossed it
-# where no track is free (c12, c13).
+# so that no pocket of lane logic is left between them. With the decision
+# store at x = 900 um, lane logic lay on both of its sides and about 50 nets
+# crossed it where no track is free (c12, c13).
 set hub_library_x 40.0
 set hub_store_x 575.3
 

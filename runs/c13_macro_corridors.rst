@@ -157,3 +157,127 @@ the routed loads:
    18.575 ^ u_lanes.u_lane_b.u_loop.integ_shift[11]$_SDFF_PP0_/D
    15.870 ^ ...integ_shift[11]$_SDFF_PP0_/CLK                    capture
    -3.082   slack (VIOLATED)
+
+Run c13
+-------
+
+c13 is the flow at fcad345 from the floorplan on, with c12's synthesis
+(unchanged since), on 8 threads. Its placement and tree stages ran the
+delay-cell change (the placement stage was started again once that landed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c12
+     - c13
+   * - loops after detailed placement (ns)
+     - -0.643 / -0.625
+     - -1.045 / -0.875
+   * - gain paths after detailed placement (ns)
+     - not read
+     - -0.742 / -0.603
+   * - sinks of clk at ss (ns)
+     - 4.03 to 4.31
+     - 4.225 to 4.540
+   * - loops after the tree and the capped repair (ns)
+     - -0.851 / -0.820
+     - -1.001 / -0.917
+   * - hold buffers after the tree
+     - 352
+     - 466
+   * - global route, five rounds, on the tree database (e5)
+     - 6,032 (1,746 with the new adjustments, e1)
+     - 2,404
+   * - global route in the flow, 50 rounds
+     - not run
+     - 626, GRT-0116
+
+c13's global route stopped with its 50 rounds used:
+
+::
+
+    met1            346299        184458          53.27%             3 /  1 / 117
+    met2            359510        198409          55.19%             1 /  2 / 76
+    met3            379348        175009          46.13%             3 /  0 / 369
+    met4            252922         79106          31.28%             1 /  2 / 64
+    Total          1338079        636982          47.60%             8 /  5 / 626
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Slot buffer 1 is clean (2 overflows, against about 1,650 in c12). What is
+left lies in the hub, along x = 800 to 1,000 um from the decision store's
+west edge up to the hub's north edge, 143 of it over the store, and 61 over
+slot buffer 0's bank 1, next to lane A's loop. A review of the SE change
+(design review row 28) found that the SE blockage took 25,049 um2 of free
+area from the placer, whose target rose from 0.56 to 0.58 without a note
+(GPL-0302), and that the read transport registers moved towards the top
+row's captures at the hub's north edge. The target is now 0.58 with its
+reason, and the log check fails on GPL-0302.
+
+Decision store beside the pattern library (c14)
+-----------------------------------------------
+
+With slot buffer 1 clean, what c13 left over macros lay over the decision
+store, whose two ports have their address pins on opposite edges, with lane
+logic on both sides of it. c14 moves the store from x = 900 um to 575.3 um,
+80 um east of the library, and the soft-bit pins east of it (358c64d), so
+that no pocket is left between the hub macros. It also carries the
+synthesis change that keeps the rebuild table's register in front of the
+table (f19bbd6, +327 cells, 74,558). c14 ran on 7 threads from a worktree
+at that synthesis and floorplan, with the placer raising its target from
+0.56 to 0.58 itself as in c13 (cafa5a5 sets 0.58). A review of the move is
+row 29 of the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c13
+     - c14
+   * - hub density after detailed placement
+     - 57.7% (84 bins over 55%, densest 78%)
+     - 57.0% (80 bins, densest 70%)
+   * - hub density after the tree and its repair
+     - 63.2% (96 bins, densest 93%)
+     - 62.5% (108 bins, densest 88%)
+   * - loops after detailed placement (ns)
+     - -1.045 / -0.875
+     - -0.855 / -0.874
+   * - gain paths after detailed placement (ns)
+     - -0.742 / -0.603
+     - -0.331 / -0.210
+   * - sinks of clk at ss (ns)
+     - 4.225 to 4.540
+     - 4.098 to 4.383
+   * - loops after the tree and the capped repair (ns)
+     - -1.001 / -0.917
+     - -0.901 / -0.958
+   * - hold buffers after the tree
+     - 466
+     - 418
+   * - global route, five rounds, tree database
+     - 2,404 (after the tree's repair)
+     - 2,301 (before it, e6)
+   * - global route in the flow, 50 rounds
+     - 626 (6.06 m)
+     - 292 (5.98 m)
+
+::
+
+    met1            346853        180010          51.90%             1 /  0 /  7
+    met2            359501        192095          53.43%             0 /  1 / 15
+    met3            379344        172531          45.48%             2 /  0 / 162
+    met4            252984         82198          32.49%             1 /  2 / 108
+    Total          1338682        626834          46.82%             4 /  3 / 292
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Two of c14's 76 reported cells lie over a macro. The rest are in the lanes
+between x = 1,000 and 1,400 um, around lane A's loop box. In e6's five
+rounds the store still had about 300 overflows: logic that the placer had
+put in the 40 um of rows between the macros and under the store reached
+lane logic east of it. c15 blocks those rows for global placement.
+
+The worst setup path of c14's tree stage is not a loop: the recovery check
+from the core reset synchronizer to slot buffer 1's bank 1 read enable
+misses by 1.373 ns, and the sample input budget (``smp_tag`` to
+``smp_ready``) by 0.429 ns.

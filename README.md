@@ -22,18 +22,20 @@ teal, egress in purple and the clock tree in black.
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage. The flow takes it through placement, the clock tree
 and global route on the frozen L-shaped outline, and the whole sign-off has
-run on an earlier routed layout (run c8). Global route still overflows on
-the placed design with its tree, so no run since c9 has gone on to detailed
-routing. The flow now builds its own clock tree, whose sinks reach 4.03 to
-4.31 ns at ss with 0.28 ns of spread (c12, placement parasitics), against
-6.81 to 7.20 ns before (p30). Its second placement is routability driven with capped
-inflation, which brought global route on the placed design with its tree
-from 7,329 to 5,359 overflows (d23), in the lanes, the pocket between the hub
-macros and across the decision store; blocking the hub's strips and moving
-the decision store both made it worse (`runs/c10_d20_tree_density.rst`).
-After detailed placement the phase loops miss by 0.35 to 0.64 ns, depending
-on the run and its thread count. The open items are listed below and in
-`signoff/pending`.
+run on an earlier routed layout (run c8). No run since c9 has gone on to
+detailed routing, because global route on the placed design with its tree
+still ends with some overflow and the phase loops still miss. Read by net,
+most of c12's overflow lay on nets over macros: slot buffer 1's write bus,
+whose two rows faced different channels, and lane logic on both sides of
+the decision store. With slot buffer 1's top row unflipped, the decision
+store beside the pattern library and the global router keeping 90% of met3
+and met4, global route in the flow's 50 rounds fell from over 6,000
+overflows to 292 (c14), two of them over a macro
+(`runs/c13_macro_corridors.rst`). The flow's own clock tree reaches 4.10 to
+4.38 ns at ss with placement parasitics (c14). After the tree the phase
+loops miss by about 0.9 ns with placement parasitics and by 2 to 3 ns with
+global-route parasitics (trial e4 on c12). The open items are listed below
+and in `signoff/pending`.
 
 The block has two correlator lanes (CORR_LANES = 2) from 2836aaa, the count
 of the requirements' range that comes nearest the planned cells. Against
@@ -70,8 +72,8 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -0.347 ns (TNS -38 ns) after detailed placement; -0.81 ns in the loops after the own tree before repair (placement parasitics); -1.08 ns after c11's first tree, -0.43 ns after 2,680 repair moves; -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c11 (7afb4be), d20 (ffc3e1d), c8 (0526174) |
-| placed timing | within about 5% of the period | -0.347 ns (2.9%), TNS -38 ns, on 6 threads (c11); the same commit on 5 threads -0.624 ns (5.2%, srun); with the routability-driven placement -0.643 ns (5.4%, a3, 4 threads) | c11, srun (1903cc6), a3 |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.855 and -0.874 ns after detailed placement, -0.901 and -0.958 ns after the tree and the capped repair (placement parasitics), whole design -1.373 ns (a reset recovery path to slot buffer 1); with global-route parasitics -3.05 ns on c12's tree database, -2.10 ns after 600 repair moves; -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), e4 (6d41e2e on c12), c8 (0526174) |
+| placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.094 ns at ff on 7 endpoints, -0.10 ns at ss on one scan-in path (sign-off, c8); -0.049 ns left by hold repair after 624 buffers (flow mode, placement parasitics, srun; c9 needed 2,295 and left -0.374 ns) | c8 (0526174), srun (1903cc6) |
 | slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa |
@@ -79,18 +81,18 @@ recomputes the 46% outline for every database that it reads.
 | mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20; survivors 24 (the CORDIC's done without reset) and 27 (a clock gate's test enable stuck at 1), which `tests/plan.rst` argues no port or register can show | CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
-| final netlist against the RTL (rtl) | proved or simulated | pass, 24 of 27,821 points on random cycles (c8); fails on 440 registers on c9, the first clock-gated database, read by the stepping-B work | c8 (0526174), c9 (2bafc7f) |
+| final netlist against the RTL (rtl) | proved or simulated | pass, 24 of 27,821 points on random cycles (c8); fails on 440 registers on c9 and on c12's tree database, and on 408 with the rebuild table's register kept (f19bbd6, on an unplaced database of that netlist), all in the phase loops, whose merged selects and removed multiples have no partner | c8 (0526174), c12, f19bbd6 |
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
 | port skew and clock slew (clocks) | sign-off limits | pass | c8, 0526174 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
-| hub density after repair and tree | at most 55% (the plan's aim) | 56.4% after detailed placement (69 bins of 100 um over 55%, densest 75%), 60.8% with the tree (d16), 61.0% (d20); 50.1% after global placement, which CI holds to 55% | c11 (7afb4be), d16 (1903cc6) |
-| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.03 to 4.31 ns at ss with placement parasitics (c12, the flow at dc97ff5 on its own placement), 4.15 to 4.42 ns on c11's placement (d20), pclk about 1.6 ns; on d20's overflowing global route 4.31 to 5.79 ns, where `scripts/check_clock.tcl` fails (74 of the tree's nets without parasitics) | c12, d20 (ffc3e1d) |
-| global route | no overflow | 5,359 after five rounds on the routability-driven placement with its tree (d23), 2,787 on the placement alone; 7,329 with the tree on c11's placement (d20), 3,018 alone; 8,810 after 30 rounds on c11's first tree; c9 7,106 | d23, a3, d20 (ffc3e1d), c11 (7afb4be) |
+| hub density after repair and tree | at most 55% (the plan's aim) | 57.0% after detailed placement (80 bins of 100 um over 55%, densest 70%), 62.5% after the tree and its repair (108 bins, densest 88%) | c14 (f19bbd6) |
+| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (0.285 ns of spread), pclk 1.54 to 1.62 ns; not read with global-route parasitics in this series | c14 (f19bbd6) |
+| global route | no overflow | 292 after the flow's 50 rounds, two over a macro (GRT-0116); 626 with the decision store at x = 900 um (c13); c12 6,032 after five rounds, 3,502 of its reported overflows over macros | c14 (f19bbd6), c13 (fcad345), c12 (12a0457) |
 | detailed route, DRC | no violation | 1,774 router markers after eleven iterations (1,498 shorts, 275 spacing), from 57,059 after the first; not finished when the session ended | c9, 2bafc7f |
 | antennas | none | 147 nets | c8, 0526174 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
-| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,231 at synthesis, macros and 195 clock gates included | c11, 47b4cec |
+| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
 | stepping B ECO | at most 200 cells added or moved; proved equal | on c9's global route: 50 added, none moved, equiv and frozen pass, chain check and shift simulation pass, rtl fails on 440 registers as stepping A's c9 does; worst setup -2.29 ns on the gain cells with placement parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c9 (5ab2ab9 to 448840a), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 21,995, from the unfinished route | c8, 0526174 |
 | LVS | clean | 8,982 and 10,571 wires on the SRAMs' inner met1 at their edges, 3,667 shorts | c8, 0526174 |
