@@ -555,6 +555,55 @@ loop's registers.
      - not read
      - clk 4.03 to 4.31 ns
 
+   * - e1, e1b, e2
+     - c12's tree database, global route only, 4 threads
+     - global route (five rounds) with met3 and met4 at 0.10 (e1), the flow's 0.25 and 0.15 (e1b), and met2 at 0.30 as well (e2)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,746 (e1, 5.58 m); 6,032 (e1b); 1,527 (e2)
+     - not routed
+     - 74,231
+     - not read
+     - e1: 1,250 of 1,597 reported overflows over macros
+   * - e4, e4b
+     - c12's tree database through the global-route stage, e1's adjustments, 4 threads
+     - global-route stage: repairs with global-route parasitics; stopped in the antenna repair (DPL-0036)
+     - -3.049 before repair, -2.101 after 600 moves (e4); -2.062 (e4b)
+     - -2,252 before, -1,862 after
+     - -2.10
+     - -0.040 after 113 hold buffers
+     - 1,746 before the repairs
+     - not routed
+     - 74,231
+     - not read
+     - repair_design ended in about 5 minutes with the incremental route opened after it
+   * - c13
+     - fcad345 from the floorplan, c12's synthesis, 8 threads
+     - global route: stopped with GRT-0116 after 50 rounds
+     - -1.045 (placed); -1.001 after the tree and its capped repair
+     - -273 (placed); -376
+     - -1.001
+     - after 466 hold buffers: not read in the functional mode
+     - 2,404 after five rounds (e5), 626 after 50 (6.06 m)
+     - not routed
+     - 74,231
+     - not read
+     - hub 57.7% placed, 63.2% with the tree; clk 4.225 to 4.540 ns
+   * - c14
+     - f19bbd6 (decision store beside the library), placer's own 0.58 target, 7 threads
+     - global route: stopped with GRT-0116 after 50 rounds
+     - -0.874 (placed, loops); -0.958 in the loops after the tree and its capped repair, -1.373 whole (reset recovery)
+     - -311 after the tree
+     - -0.958
+     - -0.053 at ff after 418 hold buffers
+     - 2,301 after five rounds on the tree (e6), 292 after 50 (5.98 m)
+     - not routed
+     - 74,558
+     - not read
+     - hub 57.0% placed, 62.5% with the tree; clk 4.098 to 4.383 ns
+
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
 flow at the commit that adds this row. Runs p5 to p8 led to it and are in
@@ -563,8 +612,8 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``c2_clock_tree.rst``, ``p3_lane_pipeline.rst``, ``p4_timing_driven.rst``,
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
-``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst`` and
-``c10_d20_tree_density.rst``. Runs d1 to d20 build only the clock tree, on
+``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
+``c10_d20_tree_density.rst`` and ``c13_macro_corridors.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a
