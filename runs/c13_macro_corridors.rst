@@ -1,5 +1,5 @@
 Run c13: nets over macros, layer adjustments, repair order and delay cells
-=========================================================================
+==========================================================================
 
 c12's global route left 6,032 overflows with the tree, and the records of
 c10 to c12 read them by area. This record reads them by net, on c12's tree
