@@ -281,3 +281,55 @@ The worst setup path of c14's tree stage is not a loop: the recovery check
 from the core reset synchronizer to slot buffer 1's bank 1 read enable
 misses by 1.373 ns, and the sample input budget (``smp_tag`` to
 ``smp_ready``) by 0.429 ns.
+
+Rows between and under the hub macros blocked (c15, not kept)
+-------------------------------------------------------------
+
+c15 took c14's floorplan and blocked, for global placement, the rows between
+the two hub macros and under them (a trial commit on top of f19bbd6 and
+cafa5a5, not in the history), which needs a density target of 0.60. It ran on 7
+threads from c14's scan database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c14
+     - c15
+   * - hub density after detailed placement
+     - 57.0% (80 bins over 55%)
+     - 58.8% (94 bins, densest 82%)
+   * - hub density after the tree and its repair
+     - 62.5%
+     - 64.3% (108 bins, densest 90%)
+   * - loops after detailed placement (ns)
+     - -0.855 / -0.874
+     - -1.242 / -1.151
+   * - loops after the tree and the capped repair (ns)
+     - -0.901 / -0.958
+     - -1.411 / -0.567
+   * - sinks of clk at ss (ns)
+     - 4.098 to 4.383
+     - 4.101 to 4.347
+   * - global route in the flow, 50 rounds
+     - 292 (5.98 m)
+     - 952 (6.23 m), GRT-0116
+
+The store itself came clean (12 overflows in the bins along the south
+edge), but the 38,000 um2 or so that the blockage moved out raised the hub's
+density by 1.8 points, and the lanes overflowed more, between x = 600 and
+1,400 um from y = 400 um up to the hub's north edge, with 73 over slot
+buffer 0's bank 1. The blockage is not kept; c14 is the flow.
+
+Not done
+--------
+
+No run reached detailed routing. c14's 292 overflows after 50 rounds are
+all but two in the lanes around lane A's loop box, and its routability-
+driven placement fell back to no inflation (GPL-0089, the first step asked
+for a target of 0.93 against the cap of 0.70), where c13's inflated by 15%.
+A trial of 100 rounds on c14's tree database (e7) was stopped after 23
+rounds for lack of time, with no figure. The loops miss by about 0.9 ns
+after the tree with placement parasitics, and with global-route parasitics
+by 2 to 3 ns (e4), so the rule for detailed routing is not met on timing
+either.

@@ -603,6 +603,18 @@ loop's registers.
      - 74,558
      - not read
      - hub 57.0% placed, 62.5% with the tree; clk 4.098 to 4.383 ns
+   * - c15
+     - c14 with the rows between and under the hub macros blocked for global placement, target 0.60 (not kept), 7 threads
+     - global route: stopped with GRT-0116 after 50 rounds
+     - -1.242 (placed, loops); -1.411 in the loops after the tree and its capped repair
+     - -182 after the tree
+     - -1.411
+     - -0.009 at ff after 335 hold buffers
+     - 952 after 50 rounds (6.23 m)
+     - not routed
+     - 74,558
+     - not read
+     - hub 58.8% placed, 64.3% with the tree; clk 4.101 to 4.347 ns
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the

@@ -9,15 +9,16 @@ subtracts the other burst's rebuilt signal, for up to three passes. It is one
 flat block on sky130hd (sky130_fd_sc_hd) with a 12.0 ns core clock, ten SRAM
 macros and an L-shaped outline.
 
-![Layout of run d20](runs/layout.png)
+![Layout of run c14](runs/layout.png)
 
-The picture shows run d20 in `runs/runs.rst` (c11's placement with the
-flow's own clock tree, ffc3e1d), drawn by `scripts/layout_png.py` with every
-cell coloured by its unit: the eight slot-buffer macros in the NW and SE
-quadrants, the pattern library and decision store at the foot of the hub,
-lane A's and lane B's phase loops in dark red and orange inside their lanes
-(red, light orange), the correlator lanes in blue, the LS estimator in
-teal, egress in purple and the clock tree in black.
+The picture shows run c14 in `runs/runs.rst` (f19bbd6, after the clock tree
+and its repair), drawn by `scripts/layout_png.py` with every cell coloured
+by its unit: the eight slot-buffer macros in the NW and SE quadrants (the SE
+top row unflipped), the pattern library and the decision store side by side
+at the foot of the hub, lane A's and lane B's phase loops in dark red and
+orange inside their lanes (red, light orange), the correlator lanes in blue,
+the LS estimator in teal, egress in purple east of the store and the clock
+tree in black.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage. The flow takes it through placement, the clock tree
