@@ -321,6 +321,37 @@ density by 1.8 points, and the lanes overflowed more, between x = 600 and
 1,400 um from y = 400 um up to the hub's north edge, with 73 over slot
 buffer 0's bank 1. The blockage is not kept; c14 is the flow.
 
+c14 with global-route parasitics (e8)
+-------------------------------------
+
+e8 ran the flow's global-route stage (repairs before the incremental route,
+jumpers alone for antennas) on c14's tree database with ``ROUTE_ALLOW_CONGESTION=1``, five
+rounds, on 8 threads: 2,488 overflows before the repairs. ``repair_design``
+ended in minutes (376 resized, 55 buffers), the capped setup repair reached
+-2.277 ns, hold repair needed no buffer, and after the incremental route,
+the jumpers (1,171 antenna violations before, 978 after; 624 nets by the
+checker) and the fill ``scripts/timing_report.tcl`` read:
+
+::
+
+    PHASE LOOP
+    a       -3.626    4.678    4.321
+    b       -2.434    4.814    4.320
+    GAIN PATHS INTO THE LOOPS (reserve 1.000)
+    a       -2.227   -3.227
+    b       -2.243   -3.243
+    smp_*   input    -1.649    0.267
+    sb_*    input     0.089    0.541
+    setup, slow            -3.626  -1793.118
+    hold, fast              0.066      0.000
+
+With global-route parasitics the loops miss by 2.4 to 3.6 ns, against about
+0.9 ns with placement parasitics after the same tree. The overflow of five
+rounds makes part of that detours, but e4 on c12's database, with fewer
+overflows than c12's own route, read -3.05 ns before repair as well, so the
+loops' logic is the larger part.
+
+
 Not done
 --------
 

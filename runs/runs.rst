@@ -603,6 +603,18 @@ loop's registers.
      - 74,558
      - not read
      - hub 57.0% placed, 62.5% with the tree; clk 4.098 to 4.383 ns
+   * - e8
+     - c14's tree database through the global-route stage, ``ROUTE_ALLOW_CONGESTION=1``, 8 threads
+     - global-route stage with its repairs, jumpers and fill (five rounds)
+     - -3.626 (global-route parasitics)
+     - -1,793
+     - -3.626
+     - 0.066 at ff
+     - 2,488 after five rounds
+     - not routed
+     - 74,558
+     - not read
+     - 624 antenna nets after the jumpers
    * - c15
      - c14 with the rows between and under the hub macros blocked for global placement, target 0.60 (not kept), 7 threads
      - global route: stopped with GRT-0116 after 50 rounds

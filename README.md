@@ -34,8 +34,8 @@ and met4, global route in the flow's 50 rounds fell from over 6,000
 overflows to 292 (c14), two of them over a macro
 (`runs/c13_macro_corridors.rst`). The flow's own clock tree reaches 4.10 to
 4.38 ns at ss with placement parasitics (c14). After the tree the phase
-loops miss by about 0.9 ns with placement parasitics and by 2 to 3 ns with
-global-route parasitics (trial e4 on c12). The open items are listed below
+loops miss by about 0.9 ns with placement parasitics and by 2.4 to 3.6 ns
+with global-route parasitics (trial e8 on c14's database). The open items are listed below
 and in `signoff/pending`.
 
 The block has two correlator lanes (CORR_LANES = 2) from 2836aaa, the count
@@ -73,7 +73,7 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.855 and -0.874 ns after detailed placement, -0.901 and -0.958 ns after the tree and the capped repair (placement parasitics), whole design -1.373 ns (a reset recovery path to slot buffer 1); with global-route parasitics -3.05 ns on c12's tree database, -2.10 ns after 600 repair moves; -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), e4 (6d41e2e on c12), c8 (0526174) |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.855 and -0.874 ns after detailed placement, -0.901 and -0.958 ns after the tree and the capped repair (placement parasitics), whole design -1.373 ns (a reset recovery path to slot buffer 1); with global-route parasitics -3.63 and -2.43 ns in the loops after the global-route stage's repairs (e8, c14's database, five rounds); -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), e8 (c14's database), c8 (0526174) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.094 ns at ff on 7 endpoints, -0.10 ns at ss on one scan-in path (sign-off, c8); -0.049 ns left by hold repair after 624 buffers (flow mode, placement parasitics, srun; c9 needed 2,295 and left -0.374 ns) | c8 (0526174), srun (1903cc6) |
