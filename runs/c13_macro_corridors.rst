@@ -351,6 +351,13 @@ rounds makes part of that detours, but e4 on c12's database, with fewer
 overflows than c12's own route, read -3.05 ns before repair as well, so the
 loops' logic is the larger part.
 
+``scripts/check_clock.tcl`` on e8's database (global-route parasitics, each
+corner in its own session) fails: 59 of the tree's nets or pins have no
+parasitics, and clk's sinks spread from 4.243 to 4.931 ns at ss (0.688 ns,
+limit 0.30; insertion limit 4.00) and from 1.561 to 1.847 ns at ff, against
+4.098 to 4.383 ns at ss with placement parasitics. pclk passes (1.614 to
+1.742 ns at ss).
+
 
 Not done
 --------

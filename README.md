@@ -88,7 +88,7 @@ recomputes the 46% outline for every database that it reads.
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.0% after detailed placement (80 bins of 100 um over 55%, densest 70%), 62.5% after the tree and its repair (108 bins, densest 88%) | c14 (f19bbd6) |
-| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (0.285 ns of spread), pclk 1.54 to 1.62 ns; not read with global-route parasitics in this series | c14 (f19bbd6) |
+| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (0.285 ns of spread), pclk 1.54 to 1.62 ns; `scripts/check_clock.tcl` with five rounds of global route fails (4.243 to 4.931 ns at ss, 59 of the tree's nets without parasitics) | c14 (f19bbd6), e8 |
 | global route | no overflow | 292 after the flow's 50 rounds, two over a macro (GRT-0116); 626 with the decision store at x = 900 um (c13); c12 6,032 after five rounds, 3,502 of its reported overflows over macros | c14 (f19bbd6), c13 (fcad345), c12 (12a0457) |
 | detailed route, DRC | no violation | 1,774 router markers after eleven iterations (1,498 shorts, 275 spacing), from 57,059 after the first; not finished when the session ended | c9, 2bafc7f |
 | antennas | none | 147 nets | c8, 0526174 |
