@@ -4,10 +4,8 @@ source flow/load.tcl
 set_dont_use $delay_cells
 
 # ROUTING RESOURCES
-# The layer adjustments are set here only: the placer reads them too, and
-# would inflate cells with them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustment {
+foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -128,9 +128,10 @@ set max_displacement 1000
 set signal_layers met1-met4
 set clock_layers met3-met4
 set max_signal_layer met4
-# met3 and met4 carry no cell pins, so they keep 90% of their tracks. On
-# c12's tree database global route left 1,746 overflows with these values and
-# 6,032 with 0.25 and 0.15 (e1), most of the rest on nets over macros.
+# Layer adjustments for the placer's congestion estimate. met3 and met4
+# carry no cell pins, so they keep 90% of their tracks. On c12's tree
+# database global route left 1,746 overflows with these values and 6,032
+# with 0.25 and 0.15 (e1), most of the rest on nets over macros.
 set routing_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # TIMING REPAIR
@@ -193,3 +194,8 @@ set antenna_route_rounds 3
 
 # GLOBAL ROUTE
 set congestion_iterations 50
+# The router keeps every met3 and met4 track, where the placer's estimate
+# above keeps a tenth in reserve. With the reserve, global route on c14's
+# tree left 292 overflows after 50 rounds, each of one track on met3 or met4
+# at the edge of lane A's loop box; without it, none (e9).
+set route_adjustment {met1 0.45 met2 0.35 met3 0.0 met4 0.0}
