@@ -260,7 +260,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) --record || status=1; \
 	for corner in $(VIEW_CORNERS); do \
 		CHECK_DB=$(BUILD_DIR)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN)_$$corner.spef \
 			$(OPENROAD) scripts/check_clock.tcl > $(BUILD_DIR)/reports/check_clock_$$corner.txt 2>&1 || status=1; \

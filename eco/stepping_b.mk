@@ -76,6 +76,6 @@ stepping-b-views: $(STEPPING_B_DIR)/views/done
 # SIGN-OFF
 signoff-b: $(STEPPING_B_DIR)/final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_b.toml -D start=$(STEPPING_B_START) --out $(STEPPING_B_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_b.toml -D start=$(STEPPING_B_START) --out $(STEPPING_B_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory stepping-b-check-scan stepping-b-scan-sim || status=1; \
 	exit $$status
