@@ -245,6 +245,23 @@ check-clock: $(BUILD_DIR)/10_route_global.odb
 	done; \
 	exit $$status
 
+# LOOP TIMING RECORD
+# The phase loops' worst paths, the gain paths into them and the loops'
+# clock branches, at ss and ff on the extracted views of a stepping.
+define loop_record
+	@status=0; \
+	for corner in slow fast; do \
+		RECORD_DB=$(1)/final.odb RECORD_CORNER=$$corner RECORD_SPEF=$(1)/views/$(DESIGN)_$$corner.spef \
+			RECORD_OUT=$(1)/reports/loop_record_$$corner.txt $(OPENROAD) scripts/loop_record.tcl > $(1)/logs/loop_record_$$corner.log 2>&1 \
+			|| { tail -5 $(1)/logs/loop_record_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: loop-record
+loop-record: $(BUILD_DIR)/views/done
+	$(call loop_record,$(BUILD_DIR))
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -266,7 +283,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 			$(OPENROAD) scripts/check_clock.tcl > $(BUILD_DIR)/reports/check_clock_$$corner.txt 2>&1 || status=1; \
 		grep -E '^(  |FAIL|CLOCK|clk|pclk)' $(BUILD_DIR)/reports/check_clock_$$corner.txt; \
 	done; \
-	$(MAKE) --no-print-directory check-placed check-scan scan-sim || status=1; \
+	$(MAKE) --no-print-directory check-placed check-scan scan-sim loop-record || status=1; \
 	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \

@@ -73,9 +73,13 @@ $(STEPPING_B_DIR)/views/done: $(STEPPING_B_STAMPS)/views.key
 
 stepping-b-views: $(STEPPING_B_DIR)/views/done
 
+.PHONY: stepping-b-loop-record
+stepping-b-loop-record: $(STEPPING_B_DIR)/views/done
+	$(call loop_record,$(STEPPING_B_DIR))
+
 # SIGN-OFF
 signoff-b: $(STEPPING_B_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_b.toml -D start=$(STEPPING_B_START) --out $(STEPPING_B_OUT) --record || status=1; \
-	$(MAKE) --no-print-directory stepping-b-check-scan stepping-b-scan-sim || status=1; \
+	$(MAKE) --no-print-directory stepping-b-check-scan stepping-b-scan-sim stepping-b-loop-record || status=1; \
 	exit $$status
