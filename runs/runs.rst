@@ -627,6 +627,90 @@ loop's registers.
      - 74,558
      - not read
      - hub 58.8% placed, 64.3% with the tree; clk 4.101 to 4.347 ns
+   * - e9
+     - c14's tree database, global route alone with met3 and met4 adjustments 0 (met1 0.45, met2 0.35), 4 threads
+     - global route
+     - not read in the trial's session (e9b: -7.228 in the loops before repair, -11.471 whole)
+     - not read
+     - -7.228 (e9b)
+     - not read
+     - 0 after about 40 rounds (5.50 m); 92 nets routed more than 300 um outside their pins' box (e9b)
+     - not routed
+     - 74,558
+     - not read
+     - e9b is e9 again on 3 threads with the loop summary in the same session
+   * - e10
+     - c14's tree database, global route alone with the clock nets on met2 to met4, 4 threads
+     - stopped after 16 rounds to free its threads
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 74,558
+     - not read
+     - no figure
+   * - e11
+     - e9b with ``-critical_nets_percentage 10``, 3 threads
+     - global route
+     - -11.471 (as e9b)
+     - not read
+     - -7.228 (as e9b)
+     - not read
+     - 0 (5,502,832 um, as e9b to the micron)
+     - not routed
+     - 74,558
+     - not read
+     - the option did not change the route
+   * - e12
+     - e9b with met1 0.30 and met2 0.25, 6 threads
+     - global route
+     - -3.778 before repair
+     - -1,830
+     - -3.103 / -2.805
+     - -0.064 at ff
+     - 0 after 16 rounds (5.18 m); 16 nets more than 300 um outside their pins' box
+     - not routed
+     - 74,558
+     - not read
+     - hub not read
+   * - c16
+     - c14's tree database (f19bbd6) through the global-route and detailed-route stages at 183124d's route adjustments (met1 0.45, met2 0.35, met3 and met4 0), 8 threads
+     - detailed route (see ``c16_route_capacity.rst``)
+     - -6.131 after the global-route stage (global-route parasitics)
+     - -2,369
+     - -6.131 / -2.440
+     - 0.050 at ff
+     - 0 after the flow's rounds (5.50 m); 716 antenna nets after the jumpers
+     - see the record
+     - 74,558
+     - not read
+     - hub not read
+   * - c18
+     - as c16 with met1 0.30 and met2 0.25 for global route, 7 threads
+     - detailed route, stopped after its first iteration to free its threads
+     - -2.764 after the global-route stage
+     - -1,459
+     - -2.517 / -2.301
+     - 0.038 at ff
+     - 0 (5.18 m); 520 antenna nets after the jumpers
+     - 84,812 router violations after iteration 0 (c16: 65,671)
+     - 74,558
+     - not read
+     - clk 4.228 to 4.873 ns at ss with global-route parasitics (check_clock fails)
+   * - e13
+     - c18's global-route database, a second balancing pass with global-route parasitics in a session of its own, changed nets not routed
+     - clock balancing trial
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 74,558
+     - not read
+     - clk 4.235 to 4.729 ns at ss after 166 chain cells out and 478 in (4.228 to 4.873 before)
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
@@ -637,7 +721,7 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
 ``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
-``c10_d20_tree_density.rst`` and ``c13_macro_corridors.rst``. Runs d1 to d20 build only the clock tree, on
+``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst`` and ``c16_route_capacity.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a

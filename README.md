@@ -23,20 +23,19 @@ tree in black.
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage. The flow takes it through placement, the clock tree
 and global route on the frozen L-shaped outline, and the whole sign-off has
-run on an earlier routed layout (run c8). No run since c9 has gone on to
-detailed routing, because global route on the placed design with its tree
-still ends with some overflow and the phase loops still miss. Read by net,
-most of c12's overflow lay on nets over macros: slot buffer 1's write bus,
-whose two rows faced different channels, and lane logic on both sides of
-the decision store. With slot buffer 1's top row unflipped, the decision
-store beside the pattern library and the global router keeping 90% of met3
-and met4, global route in the flow's 50 rounds fell from over 6,000
-overflows to 292 (c14), two of them over a macro
-(`runs/c13_macro_corridors.rst`). The flow's own clock tree reaches 4.10 to
-4.38 ns at ss with placement parasitics (c14). After the tree the phase
-loops miss by about 0.9 ns with placement parasitics and by 2.4 to 3.6 ns
-with global-route parasitics (trial e8 on c14's database). The open items are listed below
-and in `signoff/pending`.
+run on an earlier routed layout (run c8). Global route now ends without
+overflow on the placed design with its tree, since the router keeps every
+met3 and met4 track: c14's tree database, which left 292 overflows, routes
+with none after about 40 rounds (c16). The rounds that remove the last
+overflows do so with detours, up to a few millimetres long, around lane A's
+phase loop, whose own wiring fills the hub's northeast corner
+(`runs/c16_route_capacity.rst`). c16 went on to detailed routing on that
+global route. After the global-route stage's repairs the phase loops miss by
+2.3 to 2.5 ns with global-route parasitics (c18, with less reserve on met1
+and met2 and so fewer detours), the clock tree reaches 4.23 to 4.87 ns at ss
+against 4.0 and 0.30 ns, and the hub holds 62.5% of its rows after the tree
+against the plan's 55%. The open items are listed below and in
+`signoff/pending`.
 
 The block has two correlator lanes (CORR_LANES = 2) from 2836aaa, the count
 of the requirements' range that comes nearest the planned cells. Against
@@ -73,7 +72,7 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.855 and -0.874 ns after detailed placement, -0.901 and -0.958 ns after the tree and the capped repair (placement parasitics), whole design -1.373 ns (a reset recovery path to slot buffer 1); with global-route parasitics -3.63 and -2.43 ns in the loops after the global-route stage's repairs (e8, c14's database, five rounds); -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), e8 (c14's database), c8 (0526174) |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.901 and -0.958 ns after the tree and the capped repair with placement parasitics (c14); with global-route parasitics after the global-route stage's repairs -2.517 and -2.301 ns, whole design -2.764 ns, TNS -1,459 ns (c18), and -6.131 ns in lane A's loop where the route detours (c16); -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), c16 and c18 (c14's tree database, 183124d), c8 (0526174) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.094 ns at ff on 7 endpoints, -0.10 ns at ss on one scan-in path (sign-off, c8); -0.049 ns left by hold repair after 624 buffers (flow mode, placement parasitics, srun; c9 needed 2,295 and left -0.374 ns) | c8 (0526174), srun (1903cc6) |
@@ -88,13 +87,13 @@ recomputes the 46% outline for every database that it reads.
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.0% after detailed placement (80 bins of 100 um over 55%, densest 70%), 62.5% after the tree and its repair (108 bins, densest 88%) | c14 (f19bbd6) |
-| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (0.285 ns of spread), pclk 1.54 to 1.62 ns; `scripts/check_clock.tcl` with five rounds of global route fails (4.243 to 4.931 ns at ss, 59 of the tree's nets without parasitics) | c14 (f19bbd6), e8 |
-| global route | no overflow | 292 after the flow's 50 rounds, two over a macro (GRT-0116); 626 with the decision store at x = 900 um (c13); c12 6,032 after five rounds, 3,502 of its reported overflows over macros | c14 (f19bbd6), c13 (fcad345), c12 (12a0457) |
+| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (c14); `scripts/check_clock.tcl` on c18's global route fails: 4.228 to 4.873 ns at ss (0.645 ns of skew), 61 of the tree's nets or pins without parasitics; pclk 1.59 to 1.72 ns | c14 (f19bbd6), c18 |
+| global route | no overflow | none after about 40 rounds on c14's tree database with every met3 and met4 track (c16, 5.50 m), with 92 nets routed more than 300 um outside their pins' box; 292 with a tenth of met3 and met4 kept back (c14) | c16 (183124d on c14's database), c14 (f19bbd6) |
 | detailed route, DRC | no violation | 1,774 router markers after eleven iterations (1,498 shorts, 275 spacing), from 57,059 after the first; not finished when the session ended | c9, 2bafc7f |
 | antennas | none | 147 nets | c8, 0526174 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
-| stepping B ECO | at most 200 cells added or moved; proved equal | on c9's global route: 50 added, none moved, equiv and frozen pass, chain check and shift simulation pass, rtl fails on 440 registers as stepping A's c9 does; worst setup -2.29 ns on the gain cells with placement parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c9 (5ab2ab9 to 448840a), c6 (3a61a58) |
+| stepping B ECO | at most 200 cells added or moved; proved equal | on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 21,995, from the unfinished route | c8, 0526174 |
 | LVS | clean | 8,982 and 10,571 wires on the SRAMs' inner met1 at their edges, 3,667 shorts | c8, 0526174 |
 | power on the bench workload | (figure only) | 160.2 mW | c8, 0526174 |
