@@ -260,7 +260,9 @@ rejected. The runs that cover rows 23 to 26 have not been made yet.
        7.49 to 8.83 ns at ss, with 136 pins of the tree outside the stored
        route. On d20 (the flow's own tree, ffc3e1d) the sinks read 4.15 to
        4.42 ns at ss with placement parasitics, and the check on its
-       overflowing global route fails at 4.31 to 5.79 ns. No final database.
+       overflowing global route fails at 4.31 to 5.79 ns. On c18's global
+       route, without overflow, it fails at 4.23 to 4.87 ns. No final
+       database.
    * - 24
      - The balancing buffers come in steps of 0.24 ns, which alone spend
        most of the 0.30 ns of skew. The worst loop path's launch branch
@@ -279,7 +281,10 @@ rejected. The runs that cover rows 23 to 26 have not been made yet.
        but inside the flow's incremental route it stopped with EST-0005 and
        EST-0104, and on c12's route the latest sink read 6.88 ns, so it is
        not in the flow (12a0457). c9's global route read 1.34 ns (0.46 ns on
-       the same tree with placement parasitics).
+       the same tree with placement parasitics). On c18's route without
+       overflow a pass that also takes chain cells out of late branches
+       (e13, changed nets not routed) went from 0.645 to 0.494 ns of
+       spread; not in the flow.
    * - 25
      - The hub holds about 0.66 mm2 after repair (58.7%, p26), not
        0.73 mm2. The gap to 55% is about 0.04 mm2 plus hold buffers and the
