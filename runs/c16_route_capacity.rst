@@ -147,6 +147,43 @@ flow. Even without any chain the tree's latest sink reads 4.49 ns with
 global-route parasitics, so the 4.0 ns insertion limit needs a faster
 trunk end and no gate in series before balancing can meet it.
 
+The committed flow from a clean checkout
+----------------------------------------
+
+c17 is a clean clone of cbfbc8b built by ``make`` up to the global-route
+stage on 7 threads. Its placement differs a little from c14's, which had
+been placed with a target of 0.56 that the placer raised to 0.58 itself
+(GPL-0302), where c17 asked for 0.58. Global route ended without overflow
+after about 20 rounds:
+
+.. code-block:: text
+
+   Total          1430443        572534           40.02%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5459659 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of c17
+     - loop a / loop b (ns)
+     - whole setup (ns), TNS
+     - hold at ff (ns)
+     - other
+   * - after the tree and its repair (placement parasitics)
+     - -0.959 / -1.037
+     - -1.037, -289
+     - -0.080 after 421 hold buffers
+     - clk 4.154 to 4.485 ns at ss
+   * - after the global-route stage (global-route parasitics)
+     - -3.812 / -2.583
+     - -3.812, -1,698
+     - -0.119
+     - 703 antenna nets after the jumpers; smp_* input -1.883 ns
+
+Setup repair with global-route parasitics ended at -2.242 ns after its 600
+moves, and lane A's loop then lost 1.6 ns in the incremental route and the
+antenna jumpers, as c16's did.
+
 Detailed route
 --------------
 

@@ -699,6 +699,18 @@ loop's registers.
      - 74,558
      - not read
      - clk 4.228 to 4.873 ns at ss with global-route parasitics (check_clock fails)
+   * - c17
+     - cbfbc8b from a clean checkout, ``make`` up to the global-route stage, 7 threads
+     - global-route stage with its repairs, jumpers and fill
+     - -1.037 after the tree (placement parasitics); -3.812 after the global-route stage
+     - -289 after the tree; -1,698 after the global-route stage
+     - -3.812 / -2.583 (global-route parasitics)
+     - -0.119 at ff after the global-route stage
+     - 0 after about 20 rounds (5.46 m); 703 antenna nets after the jumpers
+     - not routed
+     - 74,558
+     - not read
+     - clk 4.154 to 4.485 ns at ss with placement parasitics
    * - e13
      - c18's global-route database, a second balancing pass with global-route parasitics in a session of its own, changed nets not routed
      - clock balancing trial

@@ -9,28 +9,31 @@ subtracts the other burst's rebuilt signal, for up to three passes. It is one
 flat block on sky130hd (sky130_fd_sc_hd) with a 12.0 ns core clock, ten SRAM
 macros and an L-shaped outline.
 
-![Layout of run c14](runs/layout.png)
+![Layout of run c17](runs/layout.png)
 
-The picture shows run c14 in `runs/runs.rst` (f19bbd6, after the clock tree
-and its repair), drawn by `scripts/layout_png.py` with every cell coloured
-by its unit: the eight slot-buffer macros in the NW and SE quadrants (the SE
-top row unflipped), the pattern library and the decision store side by side
-at the foot of the hub, lane A's and lane B's phase loops in dark red and
-orange inside their lanes (red, light orange), the correlator lanes in blue,
-the LS estimator in teal, egress in purple east of the store and the clock
-tree in black.
+The picture shows run c17 in `runs/runs.rst` (cbfbc8b from a clean
+checkout, after the global-route stage), drawn by `scripts/layout_png.py`
+with every cell coloured by its unit: the eight slot-buffer macros in the
+NW and SE quadrants, the pattern library and the decision store side by
+side at the foot of the hub, lane A's and lane B's phase loops in dark red
+and orange inside their lanes (red, light orange), the correlator lanes in
+blue, the LS estimator in teal, egress in purple east of the store and the
+clock tree in black. Lane A's loop fills the hub's northeast corner, where
+the global route's last rounds detour its nets.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage. The flow takes it through placement, the clock tree
 and global route on the frozen L-shaped outline, and the whole sign-off has
 run on an earlier routed layout (run c8). Global route now ends without
 overflow on the placed design with its tree, since the router keeps every
-met3 and met4 track: c14's tree database, which left 292 overflows, routes
-with none after about 40 rounds (c16). The rounds that remove the last
+met3 and met4 track: a clean checkout of the committed flow routes with none
+after about 20 rounds (c17), and c14's tree database, which left 292
+overflows, with none after about 40 (c16). The rounds that remove the last
 overflows do so with detours, up to a few millimetres long, around lane A's
 phase loop, whose own wiring fills the hub's northeast corner
 (`runs/c16_route_capacity.rst`). c16 went on to detailed routing on that
-global route. After the global-route stage's repairs the phase loops miss by
+global route, which was still converging at the end of the session (2,558
+violations after nine iterations, mostly on met1). After the global-route stage's repairs the phase loops miss by
 2.3 to 2.5 ns with global-route parasitics (c18, with less reserve on met1
 and met2 and so fewer detours), the clock tree reaches 4.23 to 4.87 ns at ss
 against 4.0 and 0.30 ns, and the hub holds 62.5% of its rows after the tree
@@ -72,7 +75,7 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.901 and -0.958 ns after the tree and the capped repair with placement parasitics (c14); with global-route parasitics after the global-route stage's repairs -2.517 and -2.301 ns, whole design -2.764 ns, TNS -1,459 ns (c18), and -6.131 ns in lane A's loop where the route detours (c16); -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c14 (f19bbd6), c16 and c18 (c14's tree database, 183124d), c8 (0526174) |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | loops -0.959 and -1.037 ns after the tree and its capped repair with placement parasitics; with global-route parasitics after the global-route stage -3.812 and -2.583 ns, TNS -1,698 ns (c17), -2.517 and -2.301 ns with less reserve on met1 and met2 and so fewer detours (c18); -2.97 ns, 588 endpoints, TNS -759 ns at sign-off on the last routed layout (extracted, first routing iteration) | c17 (cbfbc8b), c18 (c14's tree database), c8 (0526174) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.094 ns at ff on 7 endpoints, -0.10 ns at ss on one scan-in path (sign-off, c8); -0.049 ns left by hold repair after 624 buffers (flow mode, placement parasitics, srun; c9 needed 2,295 and left -0.374 ns) | c8 (0526174), srun (1903cc6) |
@@ -86,10 +89,10 @@ recomputes the 46% outline for every database that it reads.
 | port skew and clock slew (clocks) | sign-off limits | pass | c8, 0526174 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
-| hub density after repair and tree | at most 55% (the plan's aim) | 57.0% after detailed placement (80 bins of 100 um over 55%, densest 70%), 62.5% after the tree and its repair (108 bins, densest 88%) | c14 (f19bbd6) |
+| hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) | c17 (cbfbc8b) |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (c14); `scripts/check_clock.tcl` on c18's global route fails: 4.228 to 4.873 ns at ss (0.645 ns of skew), 61 of the tree's nets or pins without parasitics; pclk 1.59 to 1.72 ns | c14 (f19bbd6), c18 |
-| global route | no overflow | none after about 40 rounds on c14's tree database with every met3 and met4 track (c16, 5.50 m), with 92 nets routed more than 300 um outside their pins' box; 292 with a tenth of met3 and met4 kept back (c14) | c16 (183124d on c14's database), c14 (f19bbd6) |
-| detailed route, DRC | no violation | 1,774 router markers after eleven iterations (1,498 shorts, 275 spacing), from 57,059 after the first; not finished when the session ended | c9, 2bafc7f |
+| global route | no overflow | none after about 20 rounds, from a clean checkout of the committed flow (c17, 5.46 m), and after about 40 on c14's tree database (c16), with detours of up to 3 mm in the last rounds (92 nets more than 300 um outside their pins' box, e9b); 292 with a tenth of met3 and met4 kept back (c14) | c17 (cbfbc8b), c16 (183124d on c14's database), c14 (f19bbd6) |
+| detailed route, DRC | no violation | 65,671 router violations after the first iteration and 2,558 after the ninth, mostly on met1, still converging at the end of the session; c9 left 1,774 after eleven iterations on an overflowing global route | c16 (183124d on c14's database), c9 (2bafc7f) |
 | antennas | none | 147 nets | c8, 0526174 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
