@@ -184,6 +184,10 @@ Setup repair with global-route parasitics ended at -2.242 ns after its 600
 moves, and lane A's loop then lost 1.6 ns in the incremental route and the
 antenna jumpers, as c16's did.
 
+``scripts/check_clock.tcl`` on c17's global route at ss fails: clk's sinks
+read 4.323 to 5.424 ns (1.102 ns of skew, insertion limit 4.00 ns), and 68
+of the tree's nets or pins have no parasitics; pclk 1.767 to 1.955 ns.
+
 Detailed route
 --------------
 

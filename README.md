@@ -33,12 +33,13 @@ overflows do so with detours, up to a few millimetres long, around lane A's
 phase loop, whose own wiring fills the hub's northeast corner
 (`runs/c16_route_capacity.rst`). c16 went on to detailed routing on that
 global route, which was still converging at the end of the session (2,558
-violations after nine iterations, mostly on met1). After the global-route stage's repairs the phase loops miss by
-2.3 to 2.5 ns with global-route parasitics (c18, with less reserve on met1
-and met2 and so fewer detours), the clock tree reaches 4.23 to 4.87 ns at ss
-against 4.0 and 0.30 ns, and the hub holds 62.5% of its rows after the tree
-against the plan's 55%. The open items are listed below and in
-`signoff/pending`.
+violations after nine iterations, mostly on met1). After the global-route
+stage's repairs the phase loops miss by 3.8 and 2.6 ns with global-route
+parasitics (c17), and by 2.5 and 2.3 ns with less reserve on met1 and met2
+and so fewer detours (c18). The clock tree reaches 4.32 to 5.42 ns at ss
+with global-route parasitics (c17) against 4.0 and 0.30 ns, and the hub
+holds 63.1% of its rows after the tree against the plan's 55%. The open
+items are listed below and in `signoff/pending`.
 
 The block has two correlator lanes (CORR_LANES = 2) from 2836aaa, the count
 of the requirements' range that comes nearest the planned cells. Against
@@ -90,7 +91,7 @@ recomputes the 46% outline for every database that it reads.
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) | c17 (cbfbc8b) |
-| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.098 to 4.383 ns at ss with placement parasitics (c14); `scripts/check_clock.tcl` on c18's global route fails: 4.228 to 4.873 ns at ss (0.645 ns of skew), 61 of the tree's nets or pins without parasitics; pclk 1.59 to 1.72 ns | c14 (f19bbd6), c18 |
+| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.154 to 4.485 ns at ss with placement parasitics after the tree; `scripts/check_clock.tcl` on the global route fails: 4.323 to 5.424 ns at ss (1.102 ns of skew), 68 of the tree's nets or pins without parasitics; 4.228 to 4.873 ns on c18's route; pclk 1.77 to 1.96 ns | c17 (cbfbc8b), c18 |
 | global route | no overflow | none after about 20 rounds, from a clean checkout of the committed flow (c17, 5.46 m), and after about 40 on c14's tree database (c16), with detours of up to 3 mm in the last rounds (92 nets more than 300 um outside their pins' box, e9b); 292 with a tenth of met3 and met4 kept back (c14) | c17 (cbfbc8b), c16 (183124d on c14's database), c14 (f19bbd6) |
 | detailed route, DRC | no violation | 65,671 router violations after the first iteration and 2,558 after the ninth, mostly on met1, still converging at the end of the session; c9 left 1,774 after eleven iterations on an overflowing global route | c16 (183124d on c14's database), c9 (2bafc7f) |
 | antennas | none | 147 nets | c8, 0526174 |
