@@ -196,13 +196,23 @@ global route, by iteration:
 
 .. code-block:: text
 
-   iteration   0       1       2       3       4       5
-   violations  65,671  41,399  39,705  16,077  8,520   5,617
+   iteration   0       1       2       3       4       5      6      7      8      9
+   violations  65,671  41,399  39,705  16,077  8,520   5,617  4,080  3,097  2,558  2,176
+
+The route was still converging when the session ended, so no database was
+written and no antenna repair, fill check, GDS or extraction ran on it.
 
 After iteration 2, 25,423 of the 39,705 were shorts on met1, which carries
 1,286 mm of the 4,075 mm of wire. c18's route, with less reserve on met1 and
 met2 in global route, started from 84,812 violations after iteration 0 and
 was stopped there to free its threads, so the lower reserve was not kept.
+
+More of met1 kept back would take wire off the layer where the router
+fails, so e14 routed c14's tree database again with met1 at 0.55 (met2
+0.35, met3 and met4 0). It ended with 209 overflows after 50 rounds and
+6.00 m of wire, so the hub has no spare tracks on the other layers to take
+met1's share, and the met1 shorts point back to the hub's density (63.1%
+after the tree in c17, against 55%).
 
 Stepping B on c16's global route
 --------------------------------

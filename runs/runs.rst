@@ -723,6 +723,18 @@ loop's registers.
      - 74,558
      - not read
      - clk 4.235 to 4.729 ns at ss after 166 chain cells out and 478 in (4.228 to 4.873 before)
+   * - e14
+     - c14's tree database, global route alone with met1 0.55 (met2 0.35, met3 and met4 0), 2 threads
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 209 after 50 rounds (6.00 m)
+     - not routed
+     - 74,558
+     - not read
+     - no figure
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
