@@ -196,8 +196,11 @@ global route, by iteration:
 
 .. code-block:: text
 
-   iteration   0       1       2       3       4       5      6      7      8      9
-   violations  65,671  41,399  39,705  16,077  8,520   5,617  4,080  3,097  2,558  2,176
+   iteration   0       1       2       3       4       5      6      7
+   violations  65,671  41,399  39,705  16,077  8,520   5,617  4,080  3,097
+
+   iteration   8       9       10      11      12
+   violations  2,558   2,176   1,046   833     592
 
 The route was still converging when the session ended, so no database was
 written and no antenna repair, fill check, GDS or extraction ran on it.

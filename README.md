@@ -32,8 +32,8 @@ overflows, with none after about 40 (c16). The rounds that remove the last
 overflows do so with detours, up to a few millimetres long, around lane A's
 phase loop, whose own wiring fills the hub's northeast corner
 (`runs/c16_route_capacity.rst`). c16 went on to detailed routing on that
-global route, which was still converging at the end of the session (2,176
-violations after ten iterations, mostly on met1). After the global-route
+global route, which was still converging at the end of the session (592
+violations after 13 iterations, mostly on met1). After the global-route
 stage's repairs the phase loops miss by 3.8 and 2.6 ns with global-route
 parasitics (c17), and by 2.5 and 2.3 ns with less reserve on met1 and met2
 and so fewer detours (c18). The clock tree reaches 4.32 to 5.42 ns at ss
@@ -93,7 +93,7 @@ recomputes the 46% outline for every database that it reads.
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) | c17 (cbfbc8b) |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.154 to 4.485 ns at ss with placement parasitics after the tree; `scripts/check_clock.tcl` on the global route fails: 4.323 to 5.424 ns at ss (1.102 ns of skew), 68 of the tree's nets or pins without parasitics; 4.228 to 4.873 ns on c18's route; pclk 1.77 to 1.96 ns | c17 (cbfbc8b), c18 |
 | global route | no overflow | none after about 20 rounds, from a clean checkout of the committed flow (c17, 5.46 m), and after about 40 on c14's tree database (c16), with detours of up to 3 mm in the last rounds (92 nets more than 300 um outside their pins' box, e9b); 292 with a tenth of met3 and met4 kept back (c14) | c17 (cbfbc8b), c16 (183124d on c14's database), c14 (f19bbd6) |
-| detailed route, DRC | no violation | 65,671 router violations after the first iteration and 2,176 after the tenth, mostly shorts on met1, still converging at the end of the session; with more of met1 kept back global route overflows (e14: 209); c9 left 1,774 after eleven iterations on an overflowing global route | c16 (183124d on c14's database), c9 (2bafc7f) |
+| detailed route, DRC | no violation | 65,671 router violations after the first iteration, 2,176 after the tenth and 592 after the 13th, mostly shorts on met1, still converging at the end of the session; with more of met1 kept back global route overflows (e14: 209); c9 left 1,774 after eleven iterations on an overflowing global route | c16 (183124d on c14's database), c9 (2bafc7f) |
 | antennas | none | 147 nets | c8, 0526174 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
