@@ -771,9 +771,14 @@ built to these rules:
 The flow meets the first rule and the loop branches. It balances to the
 latest sink of the first pass rather than to the target, with steps of 0.05
 ns or less above the shortest cell of 0.19 ns (``flow/clock_balance.tcl``).
-It does not yet balance again with global-route parasitics, which needs a
-route without overflow first, nor reserve stepping B's leaf. These stand in
-``signoff/pending``.
+It does not balance again with global-route parasitics, nor reserve
+stepping B's leaf. These stand in ``signoff/pending``. A second balancing
+pass on a global route of the repaired placement (run c20) did not hold on
+the global-route stage's own route, because the tree's nets are routed like
+signal nets and two routes of nearly the same placement give them
+different detours (a branch net of 734 um half perimeter took 2.1 mm of
+met1 and met2). The tree's nets need their routes fixed before the signal
+nets are routed, or the hub less dense, before a second pass can hold.
 
 Order of closure
 ----------------

@@ -735,6 +735,18 @@ loop's registers.
      - 74,558
      - not read
      - no figure
+   * - c20
+     - c17's placed database, trunk stages 1,600 um apart, tree cells FIRM, a second balancing pass on a global route in the tree-repair stage (not in the flow), 4 threads
+     - global-route stage with its repairs, jumpers and fill
+     - -0.879 after the tree repair's setup pass, -2.364 after the second pass (placement parasitics); -5.869 after the global-route stage
+     - -290 after the tree; -2,208 after the global-route stage
+     - -5.869 / -2.566 (global-route parasitics)
+     - -0.108 at ff after the global-route stage
+     - 0 (5.46 m); 1,071 antenna violations after the jumpers
+     - not routed
+     - 74,558
+     - not read
+     - clk 3.943 to 4.253 ns at ss with placement parasitics after the tree stage; 4.213 to 5.312 ns with global-route parasitics (check_clock fails)
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
@@ -745,7 +757,7 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
 ``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
-``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst`` and ``c16_route_capacity.rst``. Runs d1 to d20 build only the clock tree, on
+``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst`` and ``c19_c20_route_tree.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a
