@@ -16,6 +16,10 @@ if {[info exists ::env(ROUTE_END_ITERATION)]} {
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $report_dir/11_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
+# Each antenna round below runs the router's schedule again, so the route
+# is kept as it stands, for a run that is stopped during the rounds.
+write_db $build_dir/11_route_main.odb
+
 # ANTENNAS
 # Diodes need free sites, so the fill comes out around each repair and goes
 # back before the touched nets are routed again. When the repair's own

@@ -41,11 +41,23 @@ The router's violations fell faster than on c16 (c14's tree database):
      - 201
      - 90
 
+After iteration 16 the count went 90, 59, 56, 52, 52, 15 (iteration 22),
+then 12 from iteration 27, 11 from iteration 32 and 9 from iteration 42 on,
+and iteration 45 was still running when the session ended and the run with
+it. The router had then run about 5 hours, and the stage writes its database only after the
+antenna rounds, each of which runs the router's schedule again, so nothing
+of the route was kept. The stage now also writes ``11_route_main.odb``
+right after the first route.
+
 The last iterations run on few workers: iteration 15 took 15 minutes 30
-seconds with 20 minutes 48 seconds of processor time on 11 threads. After
+seconds with 20 minutes 48 seconds of processor time on 11 threads, and
+from iteration 23 on they took between 9 seconds and 7 minutes each, and
+the stubborn-tile iterations from 43 on more than 15 minutes. After
 iteration 5 the violations were shorts and spacing on met1 (2,655 and
-1,039 of 4,455), and after iteration 15 still mostly met1 (82 shorts and
-38 spacing of 138).
+1,039 of 4,455), after iteration 15 still mostly met1 (82 shorts and 38
+spacing of 138), and the last 11 to 15 as well (12 shorts, 2 spacing on
+met1 and 1 spacing on met2 of 15 after iteration 26). Their places are
+not known, since the router writes its report at the end.
 
 Extraction drops the router's patches
 -------------------------------------
@@ -60,16 +72,17 @@ c8's final database (p18) wrote the DEF before and after
    patch rects before 12971 after 0
 
 So a repair stage on the routed database must not extract in the session
-that writes its database. ``flow/11_route_eco.tcl`` therefore extracts each
-corner in a session of its own (``ECO_EXTRACT``) and the repair session
-reads the SPEF files.
+that writes its database. The route ECO stage below therefore extracts
+each corner in a session of its own and its repair session reads the SPEF
+files.
 
 Route ECO stage
 ---------------
 
-``flow/11_route_eco.tcl`` (not in the flow) repairs slew, capacitance,
-setup and hold on the routed database with the extracted parasitics, then
-routes the changed nets again within an incremental global route. A trial
+The route ECO stage, drafted but not yet in the flow or the repository,
+repairs slew, capacitance, setup and hold on the routed database with the
+extracted parasitics, then routes the changed nets again within an
+incremental global route. A trial
 of the stage's mechanics on c8's routed database (p18, whose route stopped
 after its first iteration) stopped at the first setup move:
 

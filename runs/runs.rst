@@ -735,6 +735,18 @@ loop's registers.
      - 74,558
      - not read
      - no figure
+   * - c19
+     - c17's global-route database (cbfbc8b from a clean checkout) taken on by ``make signoff`` at a7fe1b7, detailed route on 11 threads
+     - detailed route, stopped by the end of the session in the router's iteration 45
+     - as c17
+     - as c17
+     - as c17
+     - as c17
+     - 0 (c17's route)
+     - 63,943 router violations after iteration 0, 90 after iteration 16, 11 from iteration 32, 9 from iteration 42 on; no routed database
+     - 74,558
+     - not read
+     - as c17
    * - c20
      - c17's placed database, trunk stages 1,600 um apart, tree cells FIRM, a second balancing pass on a global route in the tree-repair stage (not in the flow), 4 threads
      - global-route stage with its repairs, jumpers and fill

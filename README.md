@@ -31,13 +31,17 @@ after about 20 rounds (c17), and c14's tree database, which left 292
 overflows, with none after about 40 (c16). The rounds that remove the last
 overflows do so with detours, up to a few millimetres long, around lane A's
 phase loop, whose own wiring fills the hub's northeast corner
-(`runs/c16_route_capacity.rst`). c16 went on to detailed routing on that
-global route, which was still converging at the end of the session (592
-violations after 13 iterations, mostly on met1). After the global-route
+(`runs/c16_route_capacity.rst`). c17's global route went on to detailed
+routing (c19): the router came down from 63,943 violations after its first
+iteration to 9 after its 43rd, shorts and spacing on met1, and was still
+in its last iterations when the session ended, so no routed database of
+this series exists yet (`runs/c19_c20_route_tree.rst`). After the global-route
 stage's repairs the phase loops miss by 3.8 and 2.6 ns with global-route
 parasitics (c17), and by 2.5 and 2.3 ns with less reserve on met1 and met2
 and so fewer detours (c18). The clock tree reaches 4.32 to 5.42 ns at ss
-with global-route parasitics (c17) against 4.0 and 0.30 ns, and the hub
+with global-route parasitics (c17) against 4.0 and 0.30 ns, and a shorter
+trunk that placed it at 3.94 to 4.25 ns still read 4.21 to 5.31 ns on its
+global route, whose detours of the tree's own nets set the skew (c20), and the hub
 holds 63.1% of its rows after the tree against the plan's 55%. The open
 items are listed below and in `signoff/pending`.
 
@@ -91,9 +95,9 @@ recomputes the 46% outline for every database that it reads.
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) | c17 (cbfbc8b) |
-| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.154 to 4.485 ns at ss with placement parasitics after the tree; `scripts/check_clock.tcl` on the global route fails: 4.323 to 5.424 ns at ss (1.102 ns of skew), 68 of the tree's nets or pins without parasitics; 4.228 to 4.873 ns on c18's route; pclk 1.77 to 1.96 ns | c17 (cbfbc8b), c18 |
+| clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | sinks of clk from 4.154 to 4.485 ns at ss with placement parasitics after the tree; `scripts/check_clock.tcl` on the global route fails: 4.323 to 5.424 ns at ss (1.102 ns of skew), 68 of the tree's nets or pins without parasitics; 4.228 to 4.873 ns on c18's route; c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.77 to 1.96 ns | c17 (cbfbc8b), c18, c20 |
 | global route | no overflow | none after about 20 rounds, from a clean checkout of the committed flow (c17, 5.46 m), and after about 40 on c14's tree database (c16), with detours of up to 3 mm in the last rounds (92 nets more than 300 um outside their pins' box, e9b); 292 with a tenth of met3 and met4 kept back (c14) | c17 (cbfbc8b), c16 (183124d on c14's database), c14 (f19bbd6) |
-| detailed route, DRC | no violation | 65,671 router violations after the first iteration, 2,176 after the tenth and 592 after the 13th, mostly shorts on met1, still converging at the end of the session; with more of met1 kept back global route overflows (e14: 209); c9 left 1,774 after eleven iterations on an overflowing global route | c16 (183124d on c14's database), c9 (2bafc7f) |
+| detailed route, DRC | no violation | 63,943 router violations after the first iteration, 1,447 after the tenth, 90 after the 17th, 11 from the 33rd and 9 from the 43rd on (met1 shorts and spacing), still in the router's last iterations at the end of the session, so no routed database; c16 592 after the 13th | c19 (c17, a7fe1b7) |
 | antennas | none | 147 nets | c8, 0526174 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
@@ -166,7 +170,7 @@ project's sign-off.
 | `make finish` | the flow to the final database and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make stepping-b-eco` | stepping B: patched RTL, its synthesis and the layout ECO on stepping A's final database |
-| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run, the clock check at each corner and stepping B's ECO and sign-off; from a clean checkout at 1903cc6 (run srun in `runs/runs.rst`) it stopped at global route after 50 rounds with 11,730 overflows (GRT-0116), 2 h in on 5 threads, so no sign-off ran |
+| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run, the clock check at each corner and stepping B's ECO and sign-off; from a clean checkout at 1903cc6 (run srun in `runs/runs.rst`) it stopped at global route after 50 rounds with 11,730 overflows (GRT-0116), 2 h in on 5 threads; from a clean checkout of cbfbc8b (c17, stages 1 to 10 in 1 h 23 min on 7 threads) and on at a7fe1b7 (c19, 11 threads) it reached the detailed route's last iterations (9 violations) when the session ended, so no sign-off ran |
 | `make check-clock` | the clock check at ss and ff on the global route |
 | `make stepping-b-views` | the hand-off views of stepping B |
 
