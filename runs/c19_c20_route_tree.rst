@@ -43,7 +43,7 @@ The router's violations fell faster than on c16 (c14's tree database):
 
 After iteration 16 the count went 90, 59, 56, 52, 52, 15 (iteration 22),
 then 12 from iteration 27, 11 from iteration 32 and 9 from iteration 42 on,
-and iteration 45 was still running when the session ended and the run with
+and iteration 46 was still running when the session ended and the run with
 it. The router had then run about 5 hours, and the stage writes its database only after the
 antenna rounds, each of which runs the router's schedule again, so nothing
 of the route was kept. The stage now also writes ``11_route_main.odb``

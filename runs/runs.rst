@@ -737,7 +737,7 @@ loop's registers.
      - no figure
    * - c19
      - c17's global-route database (cbfbc8b from a clean checkout) taken on by ``make signoff`` at a7fe1b7, detailed route on 11 threads
-     - detailed route, stopped by the end of the session in the router's iteration 45
+     - detailed route, stopped by the end of the session in the router's iteration 46
      - as c17
      - as c17
      - as c17
