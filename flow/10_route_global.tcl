@@ -30,6 +30,13 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
     set antenna_iterations 1
     puts "WARNING global route may leave overflow (ROUTE_ALLOW_CONGESTION)"
 }
+# The repairs below route their own changes within this route, and stopped
+# the stage on GRT-0232 where the route had little capacity left (c22, first
+# repair_design), so this route allows congestion. The incremental routes
+# that close the stage allow none.
+if {"-allow_congestion" ni $congestion_args} {
+    lappend congestion_args -allow_congestion
+}
 global_route {*}$congestion_args -congestion_report_file $report_dir/10_congestion.rpt -verbose
 
 # TIMING WITH ROUTED WIRES
@@ -67,6 +74,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_repair} {
     repair_functional_setup {*}$second_repair_args
 }
+# Hold again, on the second repair's timing: the first pass left -0.119 ns
+# at ff after the incremental route (c17, e16).
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 check_placement
@@ -101,12 +113,5 @@ close $channel
 # LOOP, GAIN AND PORT SLACK
 set timing_summary $report_dir/10_route_global_summary.rpt
 source scripts/timing_report.tcl
-
-# FILL
-# Decap and fill cells go in before detailed routing, so the router sees
-# them and no cell lands on a finished wire.
-filler_placement [concat $decap_masters $filler_masters]
-global_connect
-check_placement
 
 write_db $build_dir/10_route_global.odb

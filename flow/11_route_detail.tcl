@@ -20,27 +20,31 @@ set route_args [list -droute_end_iter $route_end_iteration -output_drc $report_d
     -drc_report_iter_step 5 -save_guide_updates -verbose 1]
 detailed_route {*}$route_args
 
-# Each antenna round below runs the router's schedule again, so the route
-# is kept as it stands, for a run that is stopped during the rounds.
+# The main route is kept as it stands, for a run that is stopped during
+# the antenna rounds.
 write_db $build_dir/11_route_main.odb
 
 # ANTENNAS
-# Diodes need free sites, so the fill comes out around each repair and goes
-# back before the touched nets are routed again. When the repair's own
-# legalization (500 sites) fails, as it did beside the egress in e4, the
-# flow's limit places what it left and the router takes the moved cells.
+# Each round repairs on the router's own wires, which are exact, so one
+# iteration a round (GRT-0121), and the router then reroutes the nets that
+# the diodes and jumpers changed. No fill is placed yet: in c21 each round
+# took the fill out and put it back, and the router then routed the whole
+# design again from its guides (61,434 violations after its iteration 0).
 set antenna_round 0
 while {[check_antennas -report_file $report_dir/11_antenna.rpt] > 0 && $antenna_round < $antenna_route_rounds} {
     incr antenna_round
-    remove_fillers
-    if {[catch {repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
+    if {[catch {repair_antennas $diode_master -iterations $antenna_route_iterations -ratio_margin $antenna_ratio_margin} message]} {
         puts "WARNING repair_antennas stopped: $message"
         detailed_placement -max_displacement $max_displacement
     }
-    filler_placement [concat $decap_masters $filler_masters]
-    global_connect
     detailed_route {*}$route_args
 }
+
+# FILL
+# Decap and fill cells go in on the finished route. They carry only the
+# supply rails, which lie on the power grid's own met1 rails.
+filler_placement [concat $decap_masters $filler_masters]
+global_connect
 
 # REPORTS
 set violations 0

@@ -195,7 +195,8 @@ set balance_fractions {0.8 0.9 1.0 1.0}   ;# of the spread, aimed at in each rou
 # 22 on (3.8 hours), 11 at iteration 32 (4.3 hours) and 9 at iteration 50
 # (5.7 hours); what is left goes to the route ECO.
 set route_end_iteration 24
-set antenna_iterations 5
+set antenna_iterations 5         ;# the global-route stage's jumpers
+set antenna_route_iterations 1   ;# each round after detailed routing
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
 
