@@ -187,8 +187,14 @@ $(STAMPS)/11_route_detail.key: FORCE $(BUILD_DIR)/10_route_global.odb
 $(BUILD_DIR)/11_route_detail.odb: $(STAMPS)/11_route_detail.key
 	$(call run_openroad,11_route_detail)
 
-$(STAMPS)/12_finish.key: FORCE $(BUILD_DIR)/11_route_detail.odb
-	$(call write_key,flow/12_finish.tcl $(FLOW_COMMON) $(BUILD_DIR)/11_route_detail.odb,$(call sections,KIT "POWER GRID"))
+$(STAMPS)/11_route_antenna.key: FORCE $(BUILD_DIR)/11_route_detail.odb
+	$(call write_key,flow/11_route_antenna.tcl $(FLOW_COMMON) $(BUILD_DIR)/11_route_detail.odb,$(call sections,KIT LEGALIZATION ROUTING "DETAILED ROUTING" "ANTENNA ROUNDS"))
+
+$(BUILD_DIR)/11_route_antenna.odb: $(STAMPS)/11_route_antenna.key
+	$(call run_openroad,11_route_antenna)
+
+$(STAMPS)/12_finish.key: FORCE $(BUILD_DIR)/11_route_antenna.odb
+	$(call write_key,flow/12_finish.tcl $(FLOW_COMMON) $(BUILD_DIR)/11_route_antenna.odb,$(call sections,KIT "POWER GRID"))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/12_finish.key
 	$(call run_openroad,12_finish)
@@ -284,7 +290,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 		grep -E '^(  |FAIL|CLOCK|clk|pclk)' $(BUILD_DIR)/reports/check_clock_$$corner.txt; \
 	done; \
 	$(MAKE) --no-print-directory check-placed check-scan scan-sim loop-record || status=1; \
-	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/12_finish.log" \
+	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/11_route_antenna.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_db 11_route_detail.odb
+set input_db 11_route_antenna.odb
 source flow/load.tcl
 
 # CHECKS

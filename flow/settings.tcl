@@ -200,6 +200,11 @@ set antenna_route_iterations 1   ;# each round after detailed routing
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
 
+# ANTENNA ROUNDS
+# The main route's remaining violations would run each round's reroute to
+# its last iteration.
+set antenna_route_end_iteration 8
+
 # GLOBAL ROUTE
 set congestion_iterations 50
 # The router keeps every met3 and met4 track, where the placer's estimate
