@@ -79,6 +79,13 @@ if {$setup_repair} {
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use $delay_cells
+
+# A delay cell's rise and fall differ, so on a short path it can cost more
+# setup than the hold that it buys. The scan input into a correlator tap
+# kept -0.222 ns of hold at ss with 0.567 ns of setup, and a delay cell took
+# setup to -0.678 ns; two plain buffers met both (xh, on e16). Plain buffers
+# take what the delay cells left, without margin.
+repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 check_placement

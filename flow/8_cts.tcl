@@ -12,13 +12,14 @@ estimate_parasitics -placement
 # of the gate at its centre, and no tree is built below it.
 # A bank spread over the hub, or split between the hub and a macro, then
 # never puts a long net or a deep subtree behind one gate. A cluster is cut
-# again while its registers span more than gate_cluster_span.
+# again while its estimated load is over gate_cluster_load, which holds the
+# gate's slew at tt under the sign-off's clock slew limit.
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
 }
 
-proc cluster_pins {pins size {span_limit 0}} {
+proc cluster_pins {pins size span_limit {load_limit 0}} {
     if {[llength $pins] <= 1} { return [list $pins] }
     set xs {}
     set ys {}
@@ -29,7 +30,9 @@ proc cluster_pins {pins size {span_limit 0}} {
     }
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] <= $size && ($span_limit == 0 || $span_x + $span_y <= $span_limit)} {
+    set load [expr {[llength $pins] * $::gate_register_load + double($span_x + $span_y) / $::dbu * $::gate_wire_load}]
+    if {[llength $pins] <= $size && ($span_limit == 0 || $span_x + $span_y <= $span_limit)
+        && ($load_limit == 0 || $load <= $load_limit)} {
         return [list $pins]
     }
     set axis [expr {$span_x >= $span_y ? 0 : 1}]
@@ -40,8 +43,8 @@ proc cluster_pins {pins size {span_limit 0}} {
     set sorted {}
     foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span_limit] \
-        [cluster_pins [lrange $sorted $half end] $size $span_limit]]
+    return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span_limit $load_limit] \
+        [cluster_pins [lrange $sorted $half end] $size $span_limit $load_limit]]
 }
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
@@ -60,7 +63,7 @@ foreach gate $gates {
     }
     if {[llength $loads] == 0} continue
     set copy 0
-    foreach cluster [cluster_pins $loads $gate_cluster_size [expr {round($gate_cluster_span * $dbu)}]] {
+    foreach cluster [cluster_pins $loads $gate_cluster_size 0 $gate_cluster_load] {
         if {$copy == 0} {
             set driver $gate
             set cluster_net $net

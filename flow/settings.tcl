@@ -160,7 +160,12 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set gate_cluster_size 16      ;# registers a gate drives directly
-set gate_cluster_span 150.0   ;# um, half perimeter of a gate's registers
+# A gate's load is estimated from its registers' count and half perimeter,
+# fitted to the extracted gate nets of c21m at tt (slew 0.024 ns plus 2.7 ps
+# per fF, up to 31 ps above that line). 35 fF keeps the gate under 150 ps.
+set gate_register_load 2.08   ;# fF, clock pin and its share of wire
+set gate_wire_load 0.207      ;# fF per um of half perimeter
+set gate_cluster_load 35.0    ;# fF
 set clock_leaf_size 24
 set clock_leaf_span 250.0       ;# um, half perimeter of a leaf's sinks
 set clock_branch_size 12
