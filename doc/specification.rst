@@ -709,8 +709,8 @@ clock pin, and one serves ``pclk``. The ``clk`` tree is the flow's own
 (``flow/8_cts.tcl``), built in five levels:
 
 * each clock gate is copied so that every copy drives at most 16 registers
-  within 150 um directly, at their centre, and a bank gate behind a lane gate
-  gets a copy of the lane gate beside it;
+  directly, at their centre, with an estimated load of at most 35 fF, and a
+  bank gate behind a lane gate gets a copy of the lane gate beside it;
 * the gates, the free registers and the SRAM clock pins are dealt into leaves
   of at most 24 sinks of one kind, so that each leaf sits the same number of
   gates above its registers;
@@ -733,6 +733,15 @@ tree builder's tree and the same balancing.
      - 4.0 ns
    * - skew over every sink, SRAM clock pins included, at each corner
      - 0.30 ns
+
+The sign-off also holds the clock slew at every register clock pin to 150
+ps at tt. The gates' own nets set it, since a gate drives its registers with
+no buffer between. On the extracted gate nets of run c21m the slew at tt
+follows 0.024 ns plus 2.7 ps per fF of load (up to 31 ps above that line),
+and the load is about 2.1 fF a register and 0.21 fF per um of the
+registers' half perimeter. 35 fF of estimated load therefore keeps a gate
+below 150 ps. With 16 registers within 150 um, 185 gates missed, the worst
+at 224.5 ps.
 
 Both trees are held to these limits. ``scripts/check_clock.tcl`` measures
 them on the final database with the extracted parasitics of each corner, and
@@ -792,5 +801,10 @@ faults. Antennas, fill, the GDS and the whole sign-off follow. A flow change
 is judged at global route, and detailed routing starts only with no overflow
 and timing nearly met. The ECO stage is not yet in the flow, because the
 resizer stopped at its first repairs on every routed database tried (run
-c21), and the antenna rounds must route their changes without starting the
-detailed route over, which c21's first round did.
+c21).
+
+The antenna rounds are a stage of their own after the detailed route. The
+router takes up a loaded routed database as it stands and reroutes only
+what has changed, so the rounds restart from the detailed route's database.
+Fill goes in after them, because a round that took the fill out and put it
+back made the router route the whole design again (c21).
