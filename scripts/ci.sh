@@ -38,6 +38,7 @@ step xcheck bash tests/xcheck/run.sh
 step unit_infra make -C tests/unit/infra all
 step unit_lanes sh tests/unit/lanes/run.sh
 step unit_search python3 tests/unit/search/run.py
+step whitebox sh tb/whitebox.sh
 step signoff_function function_checks
 step flow_placement make ci-flow NUM_THREADS="$threads"
 

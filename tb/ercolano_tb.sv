@@ -26,6 +26,7 @@ module ercolano_tb;
   localparam int  READY_AFTER_RESET = 4;      // clk cycles after rst_n rises
   localparam int  RESET_READ_STEPS  = 50;     // 3 ns steps of rst_n across a library read
   localparam int  TIMED_FIRST_BEAT  = 3203;   // clk cycles from sample 0 to the first beat of the timed slot
+  localparam int  ANGLE_DONE_CYCLES [2] = '{2502, 2536};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
   localparam int  PROGRESS_LIMIT    = 25000;  // clk cycles
   localparam int  STATUS_WAIT       = 60000;  // clk cycles
   localparam int  DRAIN_CYCLES      = 256;
@@ -1122,6 +1123,7 @@ module ercolano_tb;
     join
 
     library_reads_across_reset();
+    resets_on_angle_results();
     restart_case("after rst_n");
     finish_run();
   endtask
@@ -1183,6 +1185,30 @@ module ercolano_tb;
     $display("library reads across rst_n: %0d completed, %0d refused", completed, refused);
     if (completed == 0 || refused == 0)
       fail("the library reads across rst_n did not reach both outcomes");
+  endtask
+
+  // rst_n falls in each cycle in which the LS's CORDIC holds done, which must clear at once although no port
+  // shows it. The case's first slot is taken at one sample a cycle, so these cycles count from its sample 0 as
+  // the cut slots do. tb/ercolano_whitebox_tb.sv checks done there and fails reset_core when no reset met it.
+  task automatic resets_on_angle_results();
+    foreach (ANGLE_DONE_CYCLES[k]) begin
+      reset_register_shadow();
+      apply_config(1'b1);
+      ingress_pace = PACE_FULL;
+      timed_first = 0;
+      timed_beat = -1;
+      timed_start_cycle = -1;
+      start_traffic();
+      wait (timed_start_cycle >= 0);
+      while (cycle < timed_start_cycle + longint'(ANGLE_DONE_CYCLES[k]))
+        @(negedge clk);
+      #(random_offset_ns(period_ns / 2.0));
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      wait (!ingress_busy);
+      wait_pclk_cycles(APB_RESET_WINDOW + 1);
+    end
+    ingress_pace = PACE_HALF;
+    timed_first = -1;
   endtask
 
   // presetn alone, idle or with an access in flight in each of its cycles; the core must not notice
