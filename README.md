@@ -148,7 +148,7 @@ bursts, 2,048-sample buffers and 192-sample window cannot all hold at once.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) and its white-box harness (`tb/whitebox.sh`) |
 | `model/` | the reference model, its self-test, the vector generator and the schedule check |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the search path, the lanes and the infrastructure |
@@ -172,7 +172,7 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and schedule, four-state check, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with the floorplan, log and scan checks and `signoff run --early` |
+| `make ci` | the test command: model self-test and schedule, four-state check, unit benches, the bench's runs under the white-box harness, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with the floorplan, log and scan checks and `signoff run --early` |
 | `make place` | synthesis to detailed placement |
 | `make scan-sim` | the shift simulation through every chain, once whole and once with a broken chain that must fail |
 | `make cts` | the clock tree and the repair after it |
