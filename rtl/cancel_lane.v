@@ -433,15 +433,11 @@ module cancel_lane (
   reg [16:0] value_im3_sum10;
   reg [16:0] value_im3_diff10;
   reg [16:0] value_re_neg10;
-  reg [16:0] value_im_neg10;
-  reg [16:0] value_sum_neg10;
   reg [16:0] value_diff_neg10;
   reg [16:0] copy_re_n10;
   reg [16:0] copy_im_n10;
   reg [16:0] copy_sum_n10;
-  reg [16:0] copy_diff_n10;
   reg [16:0] copy_re_neg_n10;
-  reg [16:0] copy_im_neg_n10;
   reg [16:0] copy_sum_neg_n10;
   reg [16:0] copy_diff_neg_n10;
   reg [7:0]  cancelled_re10;
@@ -466,15 +462,11 @@ module cancel_lane (
     value_im3_sum10  <= operand_re + {operand_im[15:0], 1'b0} + operand_im;
     value_im3_diff10 <= {operand_im[15:0], 1'b0} + operand_im - operand_re;
     value_re_neg10   <= -operand_re;
-    value_im_neg10   <= -operand_im;
-    value_sum_neg10  <= -(operand_re + operand_im);
     value_diff_neg10 <= operand_im - operand_re;
     copy_re_n10      <= ~operand_re;
     copy_im_n10      <= ~operand_im;
     copy_sum_n10     <= ~(operand_re + operand_im);
-    copy_diff_n10    <= ~(operand_re - operand_im);
     copy_re_neg_n10  <= ~(-operand_re);
-    copy_im_neg_n10  <= ~(-operand_im);
     copy_sum_neg_n10 <= ~(-(operand_re + operand_im));
     copy_diff_neg_n10 <= ~(operand_im - operand_re);
     cancelled_re10   <= cancelled_re9;
@@ -503,15 +495,11 @@ module cancel_lane (
     .value_im3_sum  (value_im3_sum10),
     .value_im3_diff (value_im3_diff10),
     .value_re_neg   (value_re_neg10),
-    .value_im_neg   (value_im_neg10),
-    .value_sum_neg  (value_sum_neg10),
     .value_diff_neg (value_diff_neg10),
     .copy_re_n      (copy_re_n10),
     .copy_im_n      (copy_im_n10),
     .copy_sum_n     (copy_sum_n10),
-    .copy_diff_n    (copy_diff_n10),
     .copy_re_neg_n  (copy_re_neg_n10),
-    .copy_im_neg_n  (copy_im_neg_n10),
     .copy_sum_neg_n (copy_sum_neg_n10),
     .copy_diff_neg_n (copy_diff_neg_n10),
     .phase          (loop_phase)

@@ -18,15 +18,11 @@ module phase_loop (
   input  wire [16:0] value_im3_sum,     // wr + 3 wi
   input  wire [16:0] value_im3_diff,    // 3 wi - wr
   input  wire [16:0] value_re_neg,      // -wr
-  input  wire [16:0] value_im_neg,      // -wi
-  input  wire [16:0] value_sum_neg,     // -(wr + wi)
   input  wire [16:0] value_diff_neg,    // wi - wr
   input  wire [16:0] copy_re_n,         // ~wr, for the trees of u and v
   input  wire [16:0] copy_im_n,         // ~wi
   input  wire [16:0] copy_sum_n,        // ~(wr + wi)
-  input  wire [16:0] copy_diff_n,       // ~(wr - wi)
   input  wire [16:0] copy_re_neg_n,     // ~(-wr)
-  input  wire [16:0] copy_im_neg_n,     // ~(-wi)
   input  wire [16:0] copy_sum_neg_n,    // ~(-(wr + wi))
   input  wire [16:0] copy_diff_neg_n,   // ~(wi - wr)
   output wire [11:0] phase              // acc >> 12
@@ -37,10 +33,12 @@ module phase_loop (
   // cycle starts from registered selects of the partial products. The
   // error is resolved, shifted back by KP and added to the integral a cycle
   // late, from registers, so that none of it adds to the one-cycle path.
-  reg  [46:0] phase_acc_select_re;      // rows of zr and u
-  reg  [46:0] phase_acc_select_im;      // rows of zi and v
-  reg  [46:0] phase_acc_select_u_n;     // ~rows of u
-  reg  [46:0] phase_acc_select_v_n;     // ~rows of v
+  reg  [38:0] phase_acc_select_re;      // rows 0 to 2 of zr and u
+  reg  [38:0] phase_acc_select_im;      // rows 0 to 2 of zi and v
+  reg  [38:0] phase_acc_select_u_n;     // ~rows 0 to 2 of u
+  reg  [38:0] phase_acc_select_v_n;     // ~rows 0 to 2 of v
+  reg  [2:0]  phase_acc_select_top;     // top row of zr and zi
+  reg  [2:0]  phase_acc_select_top_n;   // ~top row of u and v
   reg  [23:0] phase_acc;
   reg  [23:0] phase_integ;
   reg  [47:0] phase_error_pair;         // u or v of the last symbol
@@ -50,9 +48,8 @@ module phase_loop (
   // PARTIAL PRODUCT SELECTS
   // zr = sum over k of 4^k (a wr + b wi), with (a, b) taken from the radix-4
   // Booth digits (c, s) of C[i] and S[i]. Rows 0 to 2 pick one of twelve
-  // sample multiples and a sign. Row 3 has digits of 0 or 1 and picks one of
-  // eight signed multiples. The selects cover the table index only, and the
-  // quadrant is applied to the decision.
+  // sample multiples and a sign. The selects cover the table index only, and
+  // the quadrant is applied to the decision.
   function integer booth_digit;
     input [5:0] value;
     input integer position;
@@ -83,20 +80,9 @@ module phase_loop (
     end
   endfunction
 
-  function [7:0] top_select;
-    input integer a;
-    input integer b;
-    begin
-      top_select = {a == 1 && b == -1, a == -1 && b == 1,
-                    a == -1 && b == -1, a == 1 && b == 1,
-                    a == 0 && b == -1, a == 0 && b == 1,
-                    a == -1 && b == 0, a == 1 && b == 0};
-    end
-  endfunction
-
   // Coefficients of wr and wi for turns of 0 to 3 quarters are (c, s),
   // (-s, c), (-c, -s) and (s, -c). Those of zi are the ones of zr turned once.
-  function [46:0] phase_select;
+  function [38:0] phase_select;
     input [11:0] entry;
     input [1:0]  quadrant;
     integer k;
@@ -105,8 +91,8 @@ module phase_loop (
     integer a;
     integer b;
     begin
-      phase_select = 47'd0;
-      for (k = 0; k < 4; k = k + 1) begin
+      phase_select = 39'd0;
+      for (k = 0; k < 3; k = k + 1) begin
         c = booth_digit(entry[11:6], k);
         s = booth_digit(entry[5:0], k);
         case (quadrant)
@@ -115,11 +101,22 @@ module phase_loop (
           2'd2: begin a = -c; b = -s; end
           default: begin a = s; b = -c; end
         endcase
-        if (k < 3)
-          phase_select[13*k +: 13] = row_select(a, b);
-        else
-          phase_select[39 +: 8] = top_select(a, b);
+        phase_select[13*k +: 13] = row_select(a, b);
       end
+    end
+  endfunction
+
+  // The top row's digits are bit 5 of C[i] and S[i], never negative, so the
+  // row adds c wr + s wi to zr and c wi - s wr to zi. One set of three
+  // selects (c alone, s alone, both) serves the trees of zr and zi.
+  function [2:0] top_select;
+    input [11:0] entry;
+    integer c;
+    integer s;
+    begin
+      c = booth_digit(entry[11:6], 3);
+      s = booth_digit(entry[5:0], 3);
+      top_select = {c == 1 && s == 1, c == 0 && s == 1, c == 1 && s == 0};
     end
   endfunction
 
@@ -144,14 +141,13 @@ module phase_loop (
   wire [23:0] w_im2_sum  = widen(value_im2_sum);
   wire [23:0] w_im2_diff = widen(value_im2_diff);
   wire [23:0] w_re_neg   = widen(value_re_neg);
-  wire [23:0] w_im_neg   = widen(value_im_neg);
-  wire [23:0] w_sum_neg  = widen(value_sum_neg);
   wire [23:0] w_diff_neg = widen(value_diff_neg);
 
   wire [287:0] multiples_w = {{w_diff[22:0], 1'b0}, {w_sum[22:0], 1'b0}, w_re2_diff, w_re2_sum,
                               w_im2_diff, w_im2_sum, w_diff, w_sum,
                               {w_im[22:0], 1'b0}, w_im, {w_re[22:0], 1'b0}, w_re};
-  wire [191:0] signed_w    = {w_diff, w_diff_neg, w_sum_neg, w_sum, w_im_neg, w_im, w_re_neg, w_re};
+  wire [71:0]  top_zr      = {w_sum, w_im, w_re};
+  wire [71:0]  top_zi      = {w_diff_neg, w_re_neg, w_im};
 
   // The trees of u and v take their own copies of the multiples that both
   // pairs of trees use, and of the selects. The copies are registered
@@ -160,9 +156,7 @@ module phase_loop (
   wire [23:0] c_re       = widen(~copy_re_n);
   wire [23:0] c_im       = widen(~copy_im_n);
   wire [23:0] c_sum      = widen(~copy_sum_n);
-  wire [23:0] c_diff     = widen(~copy_diff_n);
   wire [23:0] c_re_neg   = widen(~copy_re_neg_n);
-  wire [23:0] c_im_neg   = widen(~copy_im_neg_n);
   wire [23:0] c_sum_neg  = widen(~copy_sum_neg_n);
   wire [23:0] c_diff_neg = widen(~copy_diff_neg_n);
 
@@ -172,13 +166,13 @@ module phase_loop (
   wire [23:0] p_im2_diff = widen(value_re3_diff);
   wire [23:0] p_sum      = {c_im[22:0], 1'b0};
   wire [23:0] p_diff     = {c_re[22:0], 1'b0};
-  wire [23:0] p_sum_neg  = {c_im_neg[22:0], 1'b0};
   wire [23:0] p_diff_neg = {c_re_neg[22:0], 1'b0};
 
   wire [287:0] multiples_p = {{p_diff[22:0], 1'b0}, {p_sum[22:0], 1'b0}, p_re2_diff, p_re2_sum,
                               p_im2_diff, p_im2_sum, p_diff, p_sum,
                               {c_diff_neg[22:0], 1'b0}, c_diff_neg, {c_sum[22:0], 1'b0}, c_sum};
-  wire [191:0] signed_p    = {p_diff, p_diff_neg, p_sum_neg, p_sum, c_diff, c_diff_neg, c_sum_neg, c_sum};
+  wire [71:0]  top_u       = {p_sum, c_diff_neg, c_sum};
+  wire [71:0]  top_v       = {p_diff_neg, c_sum_neg, c_diff_neg};
 
   // PARTIAL PRODUCTS AND CARRY-SAVE TREES
   function [23:0] row_product;
@@ -194,12 +188,12 @@ module phase_loop (
   endfunction
 
   function [23:0] top_product;
-    input [7:0]   select;
-    input [191:0] multiples;
+    input [2:0]  select;
+    input [71:0] multiples;
     integer m;
     begin
       top_product = 24'd0;
-      for (m = 0; m < 8; m = m + 1)
+      for (m = 0; m < 3; m = m + 1)
         top_product = top_product | ({24{select[m]}} & multiples[24*m +: 24]);
     end
   endfunction
@@ -225,9 +219,10 @@ module phase_loop (
   endfunction
 
   function [47:0] product_tree;
-    input [46:0]  select;
+    input [38:0]  select;
+    input [2:0]   select_top;
     input [287:0] multiples;
-    input [191:0] signed_multiples;
+    input [71:0]  multiples_top;
     reg   [23:0]  row0;
     reg   [23:0]  row1;
     reg   [23:0]  row2;
@@ -236,7 +231,7 @@ module phase_loop (
       row0 = row_product(select[12:0], multiples);
       row1 = row_product(select[25:13], multiples);
       row2 = row_product(select[38:26], multiples);
-      row3 = top_product(select[46:39], signed_multiples);
+      row3 = top_product(select_top, multiples_top);
       product_tree = compress(row0,
                               {row1[21:0], 1'b0, select[12]},
                               {row2[19:0], 1'b0, select[25], 2'b00},
@@ -244,10 +239,10 @@ module phase_loop (
     end
   endfunction
 
-  wire [47:0] zr_pair = product_tree(phase_acc_select_re, multiples_w, signed_w);
-  wire [47:0] zi_pair = product_tree(phase_acc_select_im, multiples_w, signed_w);
-  wire [47:0] u_pair  = product_tree(~phase_acc_select_u_n, multiples_p, signed_p);
-  wire [47:0] v_pair  = product_tree(~phase_acc_select_v_n, multiples_p, signed_p);
+  wire [47:0] zr_pair = product_tree(phase_acc_select_re, phase_acc_select_top, multiples_w, top_zr);
+  wire [47:0] zi_pair = product_tree(phase_acc_select_im, phase_acc_select_top, multiples_w, top_zi);
+  wire [47:0] u_pair  = product_tree(~phase_acc_select_u_n, ~phase_acc_select_top_n, multiples_p, top_u);
+  wire [47:0] v_pair  = product_tree(~phase_acc_select_v_n, ~phase_acc_select_top_n, multiples_p, top_v);
 
   // SIGN AND ZERO OF THE UNTURNED PRODUCT
   // |zr| and |zi| stay below 2^21, so the carry into bit 21 gives the sign,
@@ -395,8 +390,8 @@ module phase_loop (
 
   wire [95:0]  candidate_acc;
   wire [3:0]   candidate_carry;
-  wire [375:0] candidate_select_low;    // carry 0 into bit 16
-  wire [375:0] candidate_select_high;   // carry 1 into bit 16
+  wire [323:0] candidate_select_low;    // carry 0 into bit 16
+  wire [323:0] candidate_select_high;   // carry 1 into bit 16
 
   genvar k;
   generate
@@ -428,8 +423,8 @@ module phase_loop (
 
       assign candidate_acc[24*k +: 24]          = negative ? ~total : total;
       assign candidate_carry[k]                 = carry_out16(sum[15:0], carry[15:0]);
-      assign candidate_select_low[94*k +: 94]   = {phase_select(entry_low, 2'd1), phase_select(entry_low, 2'd0)};
-      assign candidate_select_high[94*k +: 94]  = {phase_select(entry_high, 2'd1), phase_select(entry_high, 2'd0)};
+      assign candidate_select_low[81*k +: 81]   = {top_select(entry_low), phase_select(entry_low, 2'd1), phase_select(entry_low, 2'd0)};
+      assign candidate_select_high[81*k +: 81]  = {top_select(entry_high), phase_select(entry_high, 2'd1), phase_select(entry_high, 2'd0)};
     end
   endgenerate
 
@@ -438,21 +433,22 @@ module phase_loop (
   wire [3:0] pick_high = error_pick & candidate_carry;
 
   reg [23:0] acc_next;
-  reg [93:0] select_next;
+  reg [80:0] select_next;
   integer m;
 
   always @(*) begin
     acc_next    = 24'd0;
-    select_next = 94'd0;
+    select_next = 81'd0;
     for (m = 0; m < 4; m = m + 1) begin
       acc_next    = acc_next | ({24{error_pick[m]}} & candidate_acc[24*m +: 24]);
-      select_next = select_next | ({94{pick_low[m]}} & candidate_select_low[94*m +: 94])
-                                | ({94{pick_high[m]}} & candidate_select_high[94*m +: 94]);
+      select_next = select_next | ({81{pick_low[m]}} & candidate_select_low[81*m +: 81])
+                                | ({81{pick_high[m]}} & candidate_select_high[81*m +: 81]);
     end
   end
 
-  wire [46:0] select_re = select_next[46:0];
-  wire [46:0] select_im = select_next[93:47];
+  wire [38:0] select_re  = select_next[38:0];
+  wire [38:0] select_im  = select_next[77:39];
+  wire [2:0]  select_top = select_next[80:78];
 
   // INTEGRAL PATH
   // The decision picks the error's carry-save pair and its sign. The pair is
@@ -482,8 +478,10 @@ module phase_loop (
   always @(posedge clk) begin
     phase_acc_select_re <= select_re;
     phase_acc_select_im <= select_im;
+    phase_acc_select_top <= select_top;
     phase_acc_select_u_n <= ~select_re;
     phase_acc_select_v_n <= ~select_im;
+    phase_acc_select_top_n <= ~select_top;
     phase_acc           <= acc_next;
     phase_integ         <= integ_next;
     phase_error_pair    <= error_pair;
