@@ -153,8 +153,9 @@ the registers that the load reaches:
      - registers reached
      - new net
    * - stage 9 shift
-     - ``u_loop.multiples_p``, ``multiples_w``, ``signed_p``, ``p_diff_neg``
-       (the stage 10 operands, which synthesis names after the loop's wires)
+     - ``u_loop.multiples_p``, ``multiples_w``, ``top_*``, ``p_diff_neg``
+       and the lane's ``copy_*_n10`` (the stage 10 operands, which synthesis
+       names after the loop's wires or the lane's registers)
      - ``u_lanes.kp_shift``
    * - stage 10 loop
      - ``u_loop.phase_error_kp`` (the error's KP, held for the next cycle)

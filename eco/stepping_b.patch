@@ -29,7 +29,7 @@
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        stage_valid  <= 14'd0;
-@@ -439,8 +454,8 @@
+@@ -443,8 +458,8 @@
    reg [7:0]  cancelled_re10;
    reg [7:0]  cancelled_im10;
  
@@ -40,7 +40,7 @@
    wire [16:0] operand_re = stage_valid[9] ? shifted_re : 17'd0;
    wire [16:0] operand_im = stage_valid[9] ? shifted_im : 17'd0;
  
-@@ -472,8 +487,8 @@
+@@ -480,8 +495,8 @@
      .clk            (loop_clk),
      .load           (loop_load),
      .angle          (angle_held),

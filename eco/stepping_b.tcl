@@ -260,7 +260,7 @@ puts "eco gain drop: [dict size $new_cells] cells"
 # stage 10 operands (named after the loop's wires) take the gain of stage 9,
 # and the loop's error and integral take the gain of stage 10.
 set register_uses {
-    shift    {*.u_loop.multiples_p* *.u_loop.multiples_w* *.u_loop.signed_p* *.u_loop.signed_w* *.u_loop.p_diff_neg* *.copy_*_n10*}
+    shift    {*.u_loop.multiples_p* *.u_loop.multiples_w* *.u_loop.top_* *.u_loop.p_diff_neg* *.copy_*_n10*}
     loop     {*.u_loop.phase_error_kp*}
     integral {*.u_loop.phase_integ* *.u_loop.integ_shift*}
 }
