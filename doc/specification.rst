@@ -555,6 +555,14 @@ trees of u and v take their own, inverted copies of the multiples and selects
 that they share with the trees of zr and zi, which halves the fanout at the
 start of the path.
 
+The top row of each product tree has Booth digits of 0 or 1, so it adds one
+of three multiples (for c alone, s alone or both). The trees of zr and zi
+read the same three selects, and the trees of u and v read their inverted
+copy. The loop holds no select that is always zero or equal to another, and
+no operand that only such a select would read. Synthesis then has no loop
+register to remove or merge, which the sign-off's comparison with the RTL
+needs because it pairs registers by name (run s3).
+
 Loop timing figures
 ~~~~~~~~~~~~~~~~~~~
 
