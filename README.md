@@ -98,7 +98,7 @@ recomputes the 46% outline for every database that it reads.
 | mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20; survivors 24 (the CORDIC's done without reset) and 27 (a clock gate's test enable stuck at 1), which `tests/plan.rst` argues no port or register can show | CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
-| final netlist against the RTL (rtl) | proved or simulated | pass, 24 of 27,821 points on random cycles (c8); fails on 440 registers on c9 and on c12's tree database, and on 408 with the rebuild table's register kept (f19bbd6, on an unplaced database of that netlist), all in the phase loops, whose merged selects and removed multiples have no partner | c8 (0526174), c12, f19bbd6 |
+| final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); not yet run on a routed database of this RTL | s3 (7ac4054), c21m (48edfa9) |
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over) (c21m); c8 passed | c21m (48edfa9), c8 (0526174) |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
@@ -109,12 +109,12 @@ recomputes the 46% outline for every database that it reads.
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish | c21 (48edfa9 on c17) |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); in c21 the rounds' diodes left none in the router's model, not routed | c21m, c21 (48edfa9) |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
-| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,558 at synthesis, macros and clock gates of synthesis included | c14, f19bbd6 |
+| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | s3 (7ac4054), c14 (f19bbd6) |
 | stepping B ECO | at most 200 cells added or moved; proved equal | on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
 | power on the bench workload | (figure only) | 160.2 mW | c8, 0526174 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first detailed route, 21 checks passed; open rtl, routing, antenna, drc, lvs, slack and electrical, each listed in `signoff/pending`; failed clocks (clock slew at tt, now listed) and record (run without `--record`, so held to c8's figures) | c21m (48edfa9) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first detailed route, 21 checks passed; open rtl (passing from s3's RTL on), routing, antenna, drc, lvs, slack and electrical, each listed in `signoff/pending` at the time; failed clocks (clock slew at tt, now listed) and record (run without `--record`, so held to c8's figures) | c21m (48edfa9) |
 
 The design is one flat block with no hardened partition, so flat timing across
 a hierarchy has nothing to judge.
