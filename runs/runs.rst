@@ -807,6 +807,42 @@ loop's registers.
      - 74,558
      - not read
      - as c17
+   * - s0
+     - 655e767, synthesis and floorplan, 3 threads
+     - floorplan; sign-off ``rtl`` on its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 74,558
+     - not read
+     - not placed
+   * - s1
+     - 655e767 with keep attributes on the loops' registers (not taken)
+     - floorplan; sign-off ``rtl`` on its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 74,693
+     - not read
+     - not placed
+   * - s2
+     - 655e767 with the loops' registers mapped to flops before optimization (dbbebe4, a branch; not taken)
+     - floorplan; sign-off ``rtl`` on its database (passes)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 75,342
+     - not read
+     - not placed
    * - s3
      - 7ac4054 (phase loop selects without constant or equal registers), 3 threads
      - floorplan; sign-off ``rtl`` on its database (passes)
@@ -829,7 +865,7 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
 ``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
-``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
+``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst``, ``s0_s2_loop_registers.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a
