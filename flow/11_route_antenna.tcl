@@ -11,6 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # is placed yet: in c21 a round that took the fill out and put it back made
 # the router route the whole design again (61,434 violations after its
 # iteration 0).
+# Diodes need free sites. A database routed with its fill in place (c24)
+# gives it up here, before the router loads the design.
+remove_fillers
+
 set route_args [list -droute_end_iter $antenna_route_end_iteration -output_drc $report_dir/11_antenna_drc.rpt -verbose 1]
 set antenna_round 0
 while {[check_antennas -report_file $report_dir/11_antenna.rpt] > 0 && $antenna_round < $antenna_route_rounds} {
