@@ -807,6 +807,114 @@ loop's registers.
      - 74,558
      - not read
      - as c17
+   * - x1
+     - c21's first route (``11_route_main.odb``) loaded in a new session, the router called on it unchanged, 4 threads
+     - router's iteration 0, then stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (c17's route)
+     - 15 router violations after iteration 0 (the route's own), 4 min 21 s after 40 min of pin access
+     - 74,558
+     - not read
+     - as c17
+   * - x2
+     - c21's first route, fill in place, every cell FIRM, one ``repair_antennas`` iteration, 4 threads
+     - antenna repair's legalization, stopped after 10 minutes without a line (DPL-0037)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (c17's route)
+     - not routed again
+     - 74,558
+     - not read
+     - as c17
+   * - xh
+     - e16's global-route database, hold repair of one scan-in path with and without delay cells, 1 thread
+     - global-route parasitics, hold repair alone
+     - not read
+     - not read
+     - not read
+     - scan_in[0] path -0.222 at ss and -0.119 at ff; +0.250 at ss with a delay cell (setup -0.678); +0.001 with two plain buffers (setup +0.187)
+     - 0 (e16's route)
+     - not routed
+     - 74,558
+     - not read
+     - as c17
+   * - t1
+     - c17's placed database, the tree with clock gates cut by estimated load (d1c6dce), 3 threads
+     - tree stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 74,558
+     - not read
+     - clk 4.220 to 4.522 ns at ss (placement parasitics); 1,634 gate copies, 2,049 balance cells
+   * - c23
+     - c17's build folder (cbfbc8b, stages 1 to 7) taken on by ``make signoff`` at d1c6dce, 14 threads
+     - global-route stage, stopped by GRT-0116 (one overflow in lane A's loop box at its first incremental route)
+     - -0.907 after the tree (placement parasitics); -3.407 after the global-route stage's first setup repair
+     - -245 after the tree
+     - -0.723 / -0.907 after the tree (placement parasitics)
+     - -0.087 at ff after the tree
+     - 1 after the first repair's incremental route
+     - not routed
+     - 74,558
+     - not read
+     - clk 4.274 to 4.522 ns at ss after the tree (placement parasitics)
+   * - e18
+     - c21m's signed-off database with its extracted SPEF, a route ECO: repair_design, 100 setup moves, hold, legalization of the changed cells, incremental route (not in the flow), 3 threads
+     - router's iteration 0 of the ECO, stopped at 30%
+     - -2.584 before (extracted, as sign-off); -1.286 predicted after the repairs (changed nets on wire-load estimates)
+     - -669.2 before
+     - -2.584 / -1.688 before
+     - -0.123 before, -0.011 predicted
+     - 0 (c17's route)
+     - 22,327 router violations at 30% of the ECO's iteration 0
+     - 74,558
+     - not read
+     - 326 cells changed or added, 868 nets' wires destroyed
+   * - e19
+     - c21's first route with c21m's SPEF, a route ECO of hold alone (plain buffers), 3 threads
+     - router's iteration 0 of the ECO, then stopped
+     - not read
+     - not read
+     - not read
+     - not read after the ECO
+     - 0 (c17's route)
+     - 15 router violations after the ECO's iteration 0
+     - 74,558
+     - not read
+     - 2 hold buffers
+   * - e20
+     - c23's tree database, the global-route stage with the first repair's incremental route allowed to leave congestion (not in the flow), 2 threads
+     - global-route stage; its first attempt gave no line after the last incremental route opened, and it runs again
+     - -6.220 after the second setup repair (global-route parasitics)
+     - -2,310 after the second setup repair
+     - not read
+     - +0.008 after the plain-buffer pass (the scan-in path met)
+     - 0 after the first route; the first incremental route left congestion (allowed)
+     - not routed
+     - 74,558
+     - not read
+     - as c23
+   * - c24
+     - e16's global-route database (c17's tree, 234fe1d's global-route stage, fill in place), ``flow/11_route_detail.tcl`` of 4eb5092 run by hand, 12 threads
+     - detailed route, running at the landing of this row
+     - as e16
+     - as e16
+     - as e16
+     - as e16
+     - 0 (e16's route)
+     - 64,376 router violations after iteration 0, 1,952 after iteration 8 (c21: 63,943 and 1,979)
+     - 74,558
+     - not read
+     - as c17
    * - s0
      - 655e767, synthesis and floorplan, 3 threads
      - floorplan; sign-off ``rtl`` on its database
@@ -865,7 +973,7 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
 ``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
-``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst``, ``s0_s2_loop_registers.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
+``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst``, ``c23_route_fixes.rst``, ``s0_s2_loop_registers.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a

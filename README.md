@@ -23,35 +23,29 @@ clock tree in black. Lane A's loop fills the hub's northeast corner, where
 the global route's last rounds detour its nets.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
-mutants and coverage. The flow takes it through placement, the clock tree
-and global route on the frozen L-shaped outline, and the whole sign-off has
-run on its first complete detailed route (run c21m). Global route now ends without
-overflow on the placed design with its tree, since the router keeps every
-met3 and met4 track: a clean checkout of cbfbc8b routes with none
-after about 20 rounds (c17), and c14's tree database, which left 292
-overflows, with none after about 40 (c16). The rounds that remove the last
-overflows do so with detours, up to a few millimetres long, around lane A's
-phase loop, whose own wiring fills the hub's northeast corner
-(`runs/c16_route_capacity.rst`). c17's global route went on to detailed
-routing (c21): the router's schedule, now cut at iteration 24, left 15
-violations, all within 60 x 30 um of lane A's phase loop, and the whole
-sign-off ran on that first route before the antenna rounds (c21m,
-`runs/c21_first_route.rst`). The antenna round's own route started over
-from 61,434 violations and did not finish, so the flow's stage-11 database
-was not reached. On the extracted layout the phase loops miss by 2.58 and
-1.69 ns at ss (TNS -670 ns), one scan-in path misses hold by up to 0.09
-ns, lane A's loop keeps a 3.7 mm net detoured by the global-route stage's
-incremental route (2.7 ns of slew), and the clock slew at tt is 224 ps
-against 150 ps. A second repair after that incremental route (234fe1d)
-takes lane A's loop from -3.81 to -2.56 ns at global route on c17's tree
-(e16), but a clean checkout on 8 threads stops in the global-route stage's
-first repair (GRT-0232, c22). The clock tree reaches 4.05 to 5.10 ns at ss
-extracted (c21m) and 4.32 to 5.42 ns with global-route parasitics (c17)
-against 4.0 and 0.30 ns, and a shorter
-trunk that placed it at 3.94 to 4.25 ns still read 4.21 to 5.31 ns on its
-global route, whose detours of the tree's own nets set the skew (c20), and the hub
-holds 63.1% of its rows after the tree against the plan's 55%. The open
-items are listed below and in `signoff/pending`.
+mutants and coverage, and from 7ac4054 its phase loops hold no register
+that synthesis ties off or merges, so the sign-off's rtl check passes on its
+netlist (run s3, unplaced). The flow takes the design through placement,
+the clock tree and global route on the frozen L-shaped outline, and the
+whole sign-off has run on its first complete detailed route (run c21m,
+`runs/c21_first_route.rst`): the phase loops miss by 2.58 and 1.69 ns at ss
+extracted, one scan-in path misses hold by up to 0.09 ns, the clock slew at
+tt is 224 ps against 150 ps, the router left 15 violations in lane A's loop
+box, and the antenna round started the route over. The causes of the last
+three were read and the flow changed (`runs/c23_route_fixes.rst`): the clock
+gates are now cut by estimated load, the global-route stage ends its hold
+repair with plain buffers, and the antenna rounds are a stage of their own
+with the fill after them, since the router takes a reloaded route up where
+it stands. The new tree reached the global-route stage but stopped there on
+one overflow in lane A's loop box (c23), so c24 routes e16's global route
+(c17's tree with the second repair of 234fe1d) in detail. A route ECO on the
+extracted database rerouted two hold buffers cleanly but not a repair of
+several hundred cells (e18, e19), so it is not in the flow. The clock tree
+reaches 4.05 to 5.10 ns at ss extracted against 4.0 and 0.30 ns, and the
+hub holds 63.1% of its rows after the tree against the plan's 55%. A clean
+`make signoff` now takes about 1 h to global route and 4 h of detailed
+route on 14 threads before the antenna stage, the GDS and the sign-off. The
+open items are listed below and in `signoff/pending`.
 
 The block has two correlator lanes (CORR_LANES = 2) from 2836aaa, the count
 of the requirements' range that comes nearest the planned cells. Against
@@ -73,7 +67,11 @@ review or a failing test. Since the freeze:
 - two correlator lanes (2836aaa), because the hub held 56.4% after global
   placement at da49361, over the 55% that the floorplan check allows;
 - synthesis names the slot buffer's registers per entry (9a47648), because
-  the rtl check paired entries 1 and 4 of the slot buffer's arrays.
+  the rtl check paired entries 1 and 4 of the slot buffer's arrays;
+- the phase loop's top row keeps no constant or equal select (7ac4054),
+  because the rtl check failed on the selects and operands that synthesis
+  tied off, merged or removed (`runs/s0_s2_loop_registers.rst`,
+  `runs/s3_loop_selects.rst`).
 
 The outline keeps the L with the notch in the northeast quarter and gives
 46% of the core less macros and halos for p9's placed cell area at freeze
@@ -91,23 +89,23 @@ recomputes the 46% outline for every database that it reads.
 | core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17) | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17 |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
-| hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m) | c21m (48edfa9) |
+| hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
 | slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa |
 | bench | all runs pass | 12 of 12 on RTL, with the timed slot that holds the cut slots to the search schedule and the library reads across the core reset; 24 of 24 on the final netlist (gatesim) | RTL: CI at the final commit; gatesim on c8, 0526174 |
-| mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20; survivors 24 (the CORDIC's done without reset) and 27 (a clock gate's test enable stuck at 1), which `tests/plan.rst` argues no port or register can show | CI at the final commit |
+| mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20; survivors 24 (the CORDIC's done without reset) and 27 (a clock gate's test enable stuck at 1), which no port shows; the white-box harness (`tb/whitebox.sh`) catches both on hand-mutated copies (`tests/plan.rst`) | CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
 | final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); not yet run on a routed database of this RTL | s3 (7ac4054), c21m (48edfa9) |
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
-| port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over) (c21m); c8 passed | c21m (48edfa9), c8 (0526174) |
+| port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) | c17 (cbfbc8b) |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
-| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); detours of up to 3.7 mm in the stage's incremental route | c17 (cbfbc8b), c22 (234fe1d) |
-| detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish | c21 (48edfa9 on c17) |
-| antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); in c21 the rounds' diodes left none in the router's model, not routed | c21m, c21 (48edfa9) |
+| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); detours of up to 3.7 mm in the stage's incremental route | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce) |
+| detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish; c24 (e16's global route, 4eb5092's route stage) follows c21's counts (1,952 after iteration 8) and had not ended at the landing of this table | c21 (48edfa9 on c17), c24 |
+| antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); in c21 the rounds' diodes left none in the router's model, not routed; the rounds are a stage of their own from 67fd8a2, not yet run | c21m, c21 (48edfa9) |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | s3 (7ac4054), c14 (f19bbd6) |
 | stepping B ECO | at most 200 cells added or moved; proved equal | on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c16 (92faeaf), c6 (3a61a58) |
@@ -179,7 +177,7 @@ project's sign-off.
 | `make finish` | the flow to the final database and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make stepping-b-eco` | stepping B: patched RTL, its synthesis and the layout ECO on stepping A's final database |
-| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run, the clock check at each corner and stepping B's ECO and sign-off; from a clean checkout of cbfbc8b (c17, stages 1 to 10 in 1 h 23 min on 7 threads) and on at 48edfa9 (c21, 14 threads) the first detailed route took 4 h 7 min and the antenna round's route started over, so the target has not yet run to its end; the sign-off and the project's clock check and loop record ran on the first route (c21m) |
+| `make signoff` | every stage to the final database, GDS and views, then the whole sign-off run, the clock check at each corner and stepping B's ECO and sign-off; the stages are synthesis, floorplan, power grid, scan, placement, resizing, detailed placement, tree, tree repair, global route, detailed route (`11_route_detail`), antennas and fill (`11_route_antenna`) and the final stage; from a clean checkout of cbfbc8b (c17, stages 1 to 10 in 1 h 23 min on 7 threads) and on at 48edfa9 (c21, 14 threads) the detailed route took 4 h 7 min, so the target needs about 6 to 7 hours and has not yet run to its end; the sign-off and the project's clock check and loop record ran on the first route (c21m) |
 | `make check-clock` | the clock check at ss and ff on the global route |
 | `make stepping-b-views` | the hand-off views of stepping B |
 
