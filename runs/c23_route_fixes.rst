@@ -106,7 +106,9 @@ On c17's placed database (t1, 3 threads):
      - 4.220 to 4.522
 
 The 517 further gates (sdlclkp_4) and 211 balance cells add about 13,000
-um2, most of it in the hub. The slew at tt is measured only by the sign-off
+um2, most of it in the hub: after c23's tree repair the hub held 64.5% of
+its rows (704,690 um2 of cells, the tree's cells 76,672 um2 of them), where
+c17 held 63.1% (61,633 um2 of tree), with 112 bins of 100 um over 55%. The slew at tt is measured only by the sign-off
 on an extracted route.
 
 Scan-in hold (xh)
