@@ -196,8 +196,11 @@ e20 runs the stage again on c23's tree database with that incremental
 route allowed to leave congestion, so that only the stage's last
 incremental route must end without it. Its first attempt ended its second
 setup repair at -6.220 ns, put in 5 plain hold buffers that met the
-scan-in path (+0.008 ns), and then stopped without a line in its last
-incremental route. It is being run again.
+scan-in path (+0.008 ns), and then gave no line in its last incremental
+route and was gone within the hour. The second attempt repeated those
+figures and had not ended that route when this record was written. The
+change is not in the flow, so the flow at this commit stops where c23 did
+on this tree.
 
 c24
 ---
@@ -229,6 +232,8 @@ follow c21's:
      - 38,780
      - 6,967
      - 1,952
+
+After iteration 12 c24 had 273 (c21: 281).
 
 Not run in c24: the antenna stage, the final stage, the GDS and the
 sign-off. c24's RTL predates s3, so its rtl check will fail.

@@ -893,7 +893,7 @@ loop's registers.
      - 2 hold buffers
    * - e20
      - c23's tree database, the global-route stage with the first repair's incremental route allowed to leave congestion (not in the flow), 2 threads
-     - global-route stage; its first attempt gave no line after the last incremental route opened, and it runs again
+     - global-route stage; its first attempt gave no line after the last incremental route opened and was gone within the hour; the second, on 3 threads, repeated its figures and had not ended its last incremental route after 15 minutes, at the landing of this row
      - -6.220 after the second setup repair (global-route parasitics)
      - -2,310 after the second setup repair
      - not read
@@ -911,7 +911,7 @@ loop's registers.
      - as e16
      - as e16
      - 0 (e16's route)
-     - 64,376 router violations after iteration 0, 1,952 after iteration 8 (c21: 63,943 and 1,979)
+     - 64,376 router violations after iteration 0, 1,952 after iteration 8, 273 after iteration 12 (c21: 63,943, 1,979 and 281)
      - 74,558
      - not read
      - as c17
