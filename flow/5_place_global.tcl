@@ -62,6 +62,42 @@ foreach {quadrant hub_side} {northwest south southeast west} {
     }
 }
 
+# HUB CHANNEL AND FOOT
+# The channel between the hub's two macros and the rows under them are
+# blocked for global placement too. Its last global route on c26 overflowed
+# by one track at the channel's mouth (x 510 to 566 um, on the macros' top
+# edge), where the nets of the cells that the placer had spread into the
+# channel's 40 um of rows leave it, and under the decision store (x 800 to
+# 814 um, y 34 to 48 um), on the clock net of the registers that it had put
+# in the four rows below the macro; the first route's 140 overflowed gcells
+# held 37 under the decision store and 16 at the channel's mouth. The
+# macros' own pins in the channel and on their south edges keep the
+# tracks.
+set hub_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[string match *u_pattern_lib* [$inst getName]] || [string match *u_decision_store* [$inst getName]]} {
+        lappend hub_boxes [$inst getBBox]
+    }
+}
+if {[llength $hub_boxes] != 2} {
+    error "expected the hub's two macros, found [llength $hub_boxes]"
+}
+proc box_low_x {first second} {
+    return [expr {[$first xMin] - [$second xMin]}]
+}
+lassign [lsort -command box_low_x $hub_boxes] west_macro east_macro
+set hub_top [expr {max([$west_macro yMax], [$east_macro yMax]) + $halo_dbu}]
+set hub_bottom [expr {min([$west_macro yMin], [$east_macro yMin])}]
+lappend margin_blockages [odb::dbBlockage_create $block \
+    [$west_macro xMax] [$core yMin] [$east_macro xMin] $hub_top]
+lappend margin_blockages [odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$west_macro xMin] - $halo_dbu)}] [$core yMin] \
+    [expr {[$east_macro xMax] + $halo_dbu}] $hub_bottom]
+puts [format "hub channel blocked: x %.1f to %.1f um, y up to %.1f um; foot up to %.1f um" \
+    [expr {[$west_macro xMax] / double($dbu)}] [expr {[$east_macro xMin] / double($dbu)}] \
+    [expr {$hub_top / double($dbu)}] [expr {$hub_bottom / double($dbu)}]]
+
 # GLOBAL PLACEMENT
 # conb_1 next to some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
