@@ -267,8 +267,39 @@ without a line, as e20's had for over an hour, while the first route's 135
 overflows on nets that it does not route stood. It was stopped, and from
 7716ea6 the last incremental route may leave congestion, and a full route
 of 100 rounds that allows none follows wherever overflow, or no report, is
-left. c26's global-route stage was started again at 7716ea6 (10 threads) and
-had not ended when this record was written.
+left. c26's global-route stage was started again at 7716ea6 (10 threads).
+
+Its repairs repeated the first attempt's figures, and its last incremental
+route, allowed to leave congestion, left it on 140 routing cells. The full
+route of 100 rounds that followed stopped at round 88 on GRT-0230 (the
+router may raise its total overflow only so many times) with 160 overflows
+(met3 104, met4 52, met2 4), and the stage failed on GRT-0116:
+
+.. code-block:: text
+
+   met2            359501        189294           52.65%             0 /  1 /  4
+   met3            428467        186848           43.61%             2 /  0 / 104
+   met4            295587         97447           32.97%             1 /  1 / 52
+   Total          1428668        645311           45.17%             3 /  2 / 160
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report holds ten cells of one track each. Five stand at the
+mouth of the channel between the hub's two macros (pattern library x 40 to
+495 um, decision store x 575 to 1,031 um), in the gcell row just below
+their top edge (y 476 to 483 um, x 510 to 566 um), on nets of the
+correlator lane, the decision store's port-1 address, the pass control and
+two clock nets. Three are under the decision store (x 800 to 814 um, y 34
+to 48 um), on the clock net balance459_clk of registers that the placer had
+put in the four rows between the die's foot and the macro's halo, and one
+each at the decision store's top edge (x 925 um) and the channel's corner
+(x 573 um, y 476 um): the last five are gcells of no capacity, on the
+macro, that a net to one of its pins enters. The 140 cells that the last
+incremental route had left held 37 under the decision store and 16 at the
+channel's mouth; the rest lie in the lanes east and north of it (x 700 to 1,200 um,
+y 500 to 1,000 um), where the hub's density is highest (94% in one bin).
+From 8c1b05b global placement blocks the channel between the two hub
+macros and the rows under them, as it blocks the slot buffers' margins
+(c27).
 
 With placement parasitics at ss on c26's tree database, lane A's 466 loop
 registers hang on 94 leaf nets and their clocks arrive between 4.359 and

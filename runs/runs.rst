@@ -1061,12 +1061,12 @@ loop's registers.
      - as c24
    * - c26
      - c25's build folder from placement at 3b3e66f (loop boxes by centroid), 10 threads; the global-route stage again at 7716ea6
-     - global-route stage; the first attempt (fb9b967) stopped in its last incremental route after 30 minutes without a line; the second running at the landing of this row
+     - global-route stage failed twice: the first attempt (fb9b967) stopped in its last incremental route after 30 minutes without a line; the second (7716ea6) ended its full route of 100 rounds at round 88 (GRT-0230) with 160 overflows and stopped on GRT-0116
      - -0.620 after the tree's repair (placement parasitics); -2.464 after the first attempt's second setup repair (global-route parasitics)
      - -183.3 after the tree's repair; -2,141.6 after the second setup repair
      - -0.441 and -0.574 placed; -0.636 and -0.910 after the tree
      - -0.110 after the tree's repair (scan input of tap_real[50]); -0.013 after the plain-buffer pass
-     - 135 after the first route (50 rounds), on three cells of lane A's loop box
+     - 135 after the first route (50 rounds); 160 after the last full route (met3 104, met4 52, met2 4), at the mouth of the hub macros' channel, under the decision store and on the macro's pin cells
      - not routed
      - 74,728
      - not read

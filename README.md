@@ -42,7 +42,11 @@ first incremental route may leave congestion that the second repair routes
 again. A clean checkout of the s3 RTL (c25) left 1,498 overflows after its
 first global route, because the phase loops' boxes were set by size and
 lane A's went 900 um west of its lane; from 3b3e66f they are set by
-centroid (c26, under way at the landing of this text). The route ECO is a
+centroid (c26). c26's global-route stage then ended with 160 overflows of
+one track at the mouth of the channel between the hub's two macros and
+under the decision store, on nets of cells that the placer had put there,
+so from 8c1b05b global placement blocks that channel and the rows under
+the hub macros (c27, under way at the landing of this text). The route ECO is a
 stage of its own from fb9b967 (`flow/11_route_eco.tcl`): on c24's route,
 extracted, it changed 194 cells and took the loops from -2.026 to -1.275 ns
 before routing, but cells put into a finished route sit under its wires,
@@ -110,7 +114,7 @@ recomputes the 46% outline for every database that it reads.
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26) | c17 (cbfbc8b), c26 (3b3e66f) |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
-| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves (c26's stage again, under way at the landing of this table) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26 |
+| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros (c27, under way at the landing of this table) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26 |
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage) | c21 (48edfa9 on c17), c24 |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
