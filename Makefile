@@ -197,7 +197,7 @@ $(BUILD_DIR)/11_route_antenna.odb: $(STAMPS)/11_route_antenna.key
 # Each corner is extracted in a session of its own, and the ECO session
 # then reads both extractions.
 $(STAMPS)/11_route_eco.key: FORCE $(BUILD_DIR)/11_route_antenna.odb
-	$(call write_key,flow/11_route_eco.tcl flow/route_tools.tcl scripts/timing_report.tcl $(FLOW_COMMON) $(BUILD_DIR)/11_route_antenna.odb,$(call sections,KIT LEGALIZATION ROUTING "TIMING REPAIR" "DETAILED ROUTING" "ROUTE ECO"))
+	$(call write_key,flow/11_route_eco.tcl flow/11_route_eco_route.tcl flow/route_tools.tcl scripts/timing_report.tcl $(FLOW_COMMON) $(BUILD_DIR)/11_route_antenna.odb,$(call sections,KIT LEGALIZATION ROUTING "TIMING REPAIR" "DETAILED ROUTING" "ROUTE ECO"))
 
 $(BUILD_DIR)/11_route_eco.odb: $(STAMPS)/11_route_eco.key
 	@mkdir -p $(LOGS)
@@ -206,6 +206,10 @@ $(BUILD_DIR)/11_route_eco.odb: $(STAMPS)/11_route_eco.key
 		ECO_EXTRACT=$$corner $(OPENROAD) flow/11_route_eco.tcl > $(LOGS)/11_route_eco_$$corner.log 2>&1 \
 			|| { tail -30 $(LOGS)/11_route_eco_$$corner.log; exit 1; }; \
 	done
+	@echo "openroad flow/11_route_eco.tcl (repairs)"
+	@rm -f $(BUILD_DIR)/11_route_eco_changes.tcl
+	@ECO_PHASE=repair $(OPENROAD) flow/11_route_eco.tcl > $(LOGS)/11_route_eco_repair.log 2>&1 \
+		|| { tail -30 $(LOGS)/11_route_eco_repair.log; exit 1; }
 	$(call run_openroad,11_route_eco)
 
 $(STAMPS)/12_finish.key: FORCE $(BUILD_DIR)/11_route_eco.odb
@@ -306,7 +310,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 		grep -E '^(  |FAIL|CLOCK|clk|pclk)' $(BUILD_DIR)/reports/check_clock_$$corner.txt; \
 	done; \
 	$(MAKE) --no-print-directory check-placed check-scan scan-sim loop-record || status=1; \
-	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/11_route_antenna.log $(LOGS)/11_route_eco.log $(LOGS)/12_finish.log" \
+	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/11_route_antenna.log $(LOGS)/11_route_eco_repair.log $(LOGS)/11_route_eco.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \

@@ -22,6 +22,23 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     write_spef $build_dir/11_route_eco_$corner.spef
     exit
 }
+
+# TWO SESSIONS
+# The repairs run with the incremental global route's estimates for the
+# nets that they change, and the global router then reroutes every net that
+# the resizer touched, its trials included, and takes their wires out: on
+# c24's route e21's 194 changed cells and 681 changed nets left 3,704 nets
+# without a wire (x6), where 658 wires destroyed alone left the router's
+# first iteration at 1,415 violations (x5), against 97,153 with the
+# repairs (e21). So the repair session (ECO_PHASE=repair) writes its
+# changes as a list of database edits and ends, and the route session loads
+# the route again, makes those edits inside an incremental global route,
+# and reroutes only the nets that they change.
+set changes_file $build_dir/11_route_eco_changes.tcl
+if {![info exists ::env(ECO_PHASE)] || $::env(ECO_PHASE) ne "repair"} {
+    source flow/11_route_eco_route.tcl
+    exit
+}
 foreach corner $corners {
     set spef $build_dir/11_route_eco_$corner.spef
     if {![file exists $spef]} { error "no extraction for $corner: $spef" }
@@ -48,7 +65,10 @@ set timing_summary $report_dir/11_route_eco_before_summary.rpt
 source scripts/timing_report.tcl
 
 # What each cell is and where it stands, and each net's pins, before the
-# repairs, so that the changed cells and nets can be found after them.
+# repairs, so that the changed cells and nets can be found after them. Fill
+# comes out first, so that resized and added cells find sites; the route
+# session takes it out too.
+remove_fillers
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
@@ -64,11 +84,9 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
-# Fill comes out first, so that resized and added cells find sites. Slew
-# and capacitance, then a bounded setup repair that sizes cells in place
+# Slew and capacitance, then a bounded setup repair that sizes cells in place
 # and adds no buffer, and hold with delay cells and then plain buffers, as
 # in the global-route stage. The clock tree's cells are not touched.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_functional_setup {*}$eco_setup_args
@@ -107,8 +125,7 @@ check_placement
 
 # CHANGED NETS
 # A net is routed again when its pins changed, or when one of its cells is
-# new, resized or moved. Its old wire goes, and the router routes it from
-# the incremental global route's guides.
+# new, resized or moved.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -121,44 +138,57 @@ foreach inst $moved {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set dirty [$net getName] $net
+            dict set dirty [$net getName] 1
         }
     }
 }
+set rewired {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {![info exists pins_before($name)] || [net_pins $net] ne $pins_before($name)} {
-        dict set dirty $name $net
+        dict set dirty $name 1
+        lappend rewired $net
     }
 }
-set destroyed 0
-dict for {name net} $dirty {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "cells moved or added: [llength $moved], changed nets: [dict size $dirty], wires destroyed: $destroyed"
-global_connect
-global_route -end_incremental -congestion_report_file $report_dir/11_route_eco_congestion.rpt
 report_eco "AFTER THE REPAIRS (extracted, changed nets on global-route estimates)"
 
-# INCREMENTAL DETAILED ROUTE
-# The router keeps the loaded wires and routes the nets without one. Long
-# rerouted nets can break the antenna rule again, so a round of diodes and
-# a route follow while any is left.
-file delete -force $report_dir/11_route_eco_drc.rpt
-set route_args [list -droute_end_iter $eco_route_end_iteration -output_drc $report_dir/11_route_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set eco_antenna_round [antenna_rounds $route_args $antenna_route_rounds $report_dir/11_route_eco_antenna.rpt]
-puts "antenna repair rounds after the ECO: $eco_antenna_round"
-
-# FILL
-filler_placement [concat $decap_masters $filler_masters]
-global_connect
-check_placement
-
-set violations [router_violations $report_dir/11_route_eco_drc.rpt]
-puts "router violations after the ECO: $violations"
-
-write_db $build_dir/11_route_eco.odb
+# CHANGE LIST
+# Written by this script (flow/11_route_eco.tcl, ECO_PHASE=repair) for the
+# route session: new nets, new and changed cells with their places, the
+# pins of every net whose pins changed, the cells and nets that went, and
+# the nets to route again.
+set now_insts {}
+foreach inst [$block getInsts] { dict set now_insts [$inst getName] 1 }
+set channel [open $changes_file w]
+puts $channel "# Route ECO change list, written by flow/11_route_eco.tcl (ECO_PHASE=repair)."
+foreach net $rewired {
+    if {![info exists pins_before([$net getName])]} {
+        puts $channel [list eco_net [$net getName] [$net getSigType]]
+    }
+}
+foreach inst $moved {
+    lassign [$inst getLocation] x y
+    puts $channel [list eco_inst [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+foreach net $rewired {
+    foreach iterm [$net getITerms] {
+        puts $channel [list eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    }
+}
+set removed_insts 0
+foreach name [array names before] {
+    if {![dict exists $now_insts $name]} {
+        puts $channel [list eco_remove_inst $name]
+        incr removed_insts
+    }
+}
+set removed_nets 0
+foreach name [array names pins_before] {
+    if {[$block findNet $name] eq "NULL"} {
+        puts $channel [list eco_remove_net $name]
+        incr removed_nets
+    }
+}
+puts $channel [list eco_reroute [dict keys $dirty]]
+close $channel
+puts "change list: [llength $moved] cells new, resized or moved, [llength $rewired] nets rewired, $removed_insts cells and $removed_nets nets removed, [dict size $dirty] nets to route again"

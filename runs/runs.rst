@@ -1037,13 +1037,13 @@ loop's registers.
      - 194 cells new or resized, 658 nets' wires destroyed
    * - e22
      - as e21, with the stage of b77906d (the ECO's route on the main route's schedule), 5 threads
-     - route ECO, detailed route running at the landing of this row
+     - route ECO, detailed route; stopped by the end of its session in the ECO route's second iteration
      - as e21
      - as e21
      - as e21
      - as e21
      - as c24
-     - 67,804 at 90% of the ECO route's first iteration, after 50 minutes
+     - 67,804 at 90% of the ECO route's first iteration, after 50 minutes; 97,153 after it and 74,231 after the second
      - 74,558
      - not read
      - as e21
@@ -1071,6 +1071,78 @@ loop's registers.
      - 74,728
      - not read
      - lane A's loop box x 727 to 1,145 um, lane B's x 275 to 697 um
+   * - c27
+     - 8c1b05b (the hub macros' channel and foot blocked for global placement) from placement, in a copy of c26's build folder, 11 threads
+     - global-route stage ended; detailed route started and stopped after its first iteration to free the machine for the run at the commit that followed (place density 0.60)
+     - -0.824 after the tree's repair; -3.478 after the global-route stage (global-route parasitics)
+     - -187.8 after the tree's repair; -1,727.1 after the global-route stage
+     - -0.539 and -0.693 placed; -0.577 and -0.824 after the tree's repair; -3.147 and -3.478 after the global-route stage, the launch clock about 0.45 ns later than the capture clock in both
+     - -0.122 after the tree's repair; -0.042 at ff after the global-route stage
+     - none after the first route (26 rounds) and after the full route of 100 rounds that followed the last incremental route (27 rounds)
+     - not routed
+     - 74,728
+     - not read
+     - target density raised by the placer from 0.58 to 0.60 (GPL-0302); clk 4.177 to 4.429 ns after the tree, placement parasitics
+   * - x5
+     - c24's route, 658 random nets' wires destroyed and an incremental global route, the router's first iteration (4 threads)
+     - detailed route, first iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,415 after the first iteration (the route's own 46)
+     - as c24
+     - not read
+     - no guide changed by the global route
+   * - x6
+     - e21's repairs on c24's route, then the incremental global route (4 threads)
+     - incremental global route
+     - as e21
+     - as e21
+     - as e21
+     - as e21
+     - not read
+     - not routed
+     - as c24
+     - not read
+     - 3,704 nets' guides changed, none of them with a wire left
+   * - x7
+     - the repairs on placement estimates with the extraction read over them (4 threads)
+     - stopped in repair_design on EST-0104
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - as c24
+     - not read
+     - the estimates and a read SPEF do not mix
+   * - x8, x9
+     - e21's repairs as a change list, made in a second session inside an incremental global route (4 and 2 threads)
+     - incremental global route (x8's detailed route stopped)
+     - as e21
+     - as e21
+     - as e21
+     - as e21
+     - not read
+     - not routed
+     - as c24
+     - not read
+     - 3,704 wires taken out beyond the list's 681 nets (3,185 with met1 and met2 unadjusted)
+   * - x10
+     - as x8, every wire parked off its net over the incremental global route (4 threads)
+     - detailed route, first iteration
+     - as e21
+     - as e21
+     - as e21
+     - as e21
+     - not read
+     - 10,844 after the first iteration (10 min 30 s), against e21's 97,153 (55 min)
+     - as c24
+     - not read
+     - every parked wire came back
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
@@ -1081,7 +1153,7 @@ the worst register-to-register slack on ``clk`` is given. Records: ``p1_p2_phase
 ``p5_loop_boxes.rst``, ``c3_back_end.rst``, ``c4_global_route.rst``,
 ``p10_floorplan.rst``, ``c5_c6_first_pass.rst``,
 ``p13_p24_loop_rework.rst``, ``p25_c9_repair_gates_tree.rst``,
-``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst``, ``c23_route_fixes.rst``, ``c25_route_repair.rst``, ``s0_s2_loop_registers.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
+``c10_d20_tree_density.rst``, ``c13_macro_corridors.rst``, ``c16_route_capacity.rst``, ``c19_c20_route_tree.rst``, ``c21_first_route.rst``, ``c23_route_fixes.rst``, ``c25_route_repair.rst``, ``c27_hub_channel.rst``, ``s0_s2_loop_registers.rst`` and ``s3_loop_selects.rst``. Runs d1 to d20 build only the clock tree, on
 p26's placement (d1 to d10) or c11's (d11 on), on 3 or 4 threads, and are
 judged with the flow's global route in five rounds on the tree's database;
 the record gives those not in the table. From p13 on, the WNS, TNS and loop columns of a

@@ -1,0 +1,154 @@
+The hub macros' channel blocked for placement, and the route ECO's lost wires (c27, x5 to x10)
+=============================================================================================
+
+c26's global-route stage ended with 160 overflows of one track at the mouth
+of the channel between the hub's two macros and under the decision store
+(`runs/c25_route_repair.rst`). c27 blocks that channel and the rows under
+the hub macros for global placement (8c1b05b) and runs the flow from
+placement on. Beside it, x5 to x10 read why the route ECO's detailed
+route started from about a whole route's violations on c24's route (e21,
+e22). The trials x5 to x10 ran on 2 to 4 threads with scripts kept outside
+the repository; their findings went into the ECO stage as described at the
+end.
+
+c27: the channel and the foot blocked
+-------------------------------------
+
+c27 runs ``make signoff`` at 8c1b05b on 11 threads in a copy of c26's
+build folder, so synthesis, floorplan, power grid and scan are c26's (the
+content keys matched) and placement onwards ran again. The blockages cover
+x 495.3 to 575.5 um up to y 504.1 um (the channel and its halos' top) and
+x 20.0 to 1,050.8 um up to y 37.6 um (the rows under both hub macros); like
+the slot buffers' margin blockages, they are removed after global placement,
+so the repair buffers and the legalizer may still use those rows. The
+placer's free area fell, and it raised its target density from 0.58 to
+0.60 (GPL-0302, utilization 59.157% against 57.562% in c26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c26 (3b3e66f)
+     - c27 (8c1b05b)
+   * - loops after detailed placement (placement parasitics)
+     - -0.441 / -0.574 ns
+     - -0.539 / -0.693 ns
+   * - clk sinks after the tree, ss (placement parasitics)
+     - 4.342 to 4.737 ns
+     - 4.177 to 4.429 ns
+   * - loops after the tree's repair
+     - -0.636 / -0.910 ns
+     - -0.577 / -0.824 ns
+   * - worst loop path's clocks after the tree's repair, launch / capture
+     - 0.46 ns later at launch
+     - lane A 4.272 / 3.857 ns, lane B 4.256 / 3.804 ns
+   * - first global route
+     - 135 overflows after 50 rounds
+     - none after 26 rounds (5.61 m, 8 min 52 s)
+   * - first setup repair (worst path, 600 moves)
+     - -2.469 ns
+     - -2.147 ns
+   * - second setup repair (200 moves)
+     - -2.464 ns
+     - -2.532 ns
+   * - last incremental route
+     - congestion on 140 routing cells
+     - congestion on 9 routing cells
+   * - full route of 100 rounds that follows
+     - 160 overflows at round 88 (GRT-0230), stage failed
+     - none after 27 rounds (5.63 m, 7 min 5 s)
+   * - antenna rounds at global route
+     - not reached
+     - 5 rounds, 3,360 diodes and 353 jumpers, 3 violations left
+   * - after the stage, global-route parasitics
+     - not reached
+     - loops -3.147 / -3.478 ns (TNS -1,727.1 ns), hold -0.042 ns at ff
+
+The global-route stage of c27 is the first of the frozen outline to end
+without overflow with the repairs of fb9b967 in it. Its full route, which
+stands in where the last incremental route leaves congestion, routes every
+net again, and the loops' slack after it (-3.147 and -3.478 ns) is about
+1 ns worse than the second repair's -2.532 ns, since the repairs' buffers
+were placed for the incremental routes' detours. In both loops the worst
+path's launch clock arrives about 0.45 ns after its capture clock
+(after the tree's repair: lane A 4.272 against 3.857 ns, lane B 4.256
+against 3.804 ns; after the stage: 4.918 against 4.457 ns and 4.842
+against 4.298 ns), so the tree's spread inside each loop costs the loop
+that much.
+
+The stage's hold repair left -0.093 ns on the scan input of
+u_search.lane[0].u_corr_lane.tap_imaginary[59] (RSZ-0064) before its pass
+of plain buffers, and -0.042 ns at ff at the stage's end.
+
+c27's detailed route started on 11 threads with the route stage's schedule
+(24 iterations) and was stopped in its first iteration: the placer's raised
+target density fails the log check of the flow's placement stage, so the
+commit after this record sets the density to 0.60, which changes the
+placement stage's key, and the machine went to a run of that commit from
+a clean build folder (r1) instead, whose route can carry on to sign-off.
+
+x5 to x10: why the route ECO routed everything again
+----------------------------------------------------
+
+e21 and e22 took c24's route through the ECO stage of fb9b967 and
+b77906d: 194 cells new or resized, 681 nets changed and 658 of their wires
+destroyed, and the router's first iteration then held 97,153 violations
+(e21's log, 55 minutes), about a whole route's (c24: 64,376).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it did on c24's route
+     - result
+   * - x5
+     - 658 random signal nets' wires destroyed, no cell changed, an
+       incremental global route around it, the router's first iteration
+     - no guide changed; 1,415 violations after the first iteration
+       (the route's own 46 before)
+   * - x6
+     - the ECO stage's repairs as in e21, then the incremental global route
+     - 3,704 nets' guides changed, none of them with a wire left; 78,013
+       nets with a wire against 82,472 before and 658 destroyed
+   * - x7
+     - the repairs on placement estimates with the extraction read over
+       them, no incremental route during the repairs
+     - stopped in repair_design on EST-0104 (inconsistent parasitics
+       state): the estimates and a read SPEF do not mix
+   * - x8
+     - e21's repairs in one session writing a change list, and a second
+       session that loads the route, makes the listed edits between
+       ``global_route -start_incremental`` and ``-end_incremental`` and
+       destroys the 681 listed nets' wires
+     - 78,110 nets with a wire after the global route: the router still
+       took out 3,704 wires beyond the list
+   * - x9
+     - x8's edits again, listing the nets that lost a wire
+     - 3,704 (3,638 signal, 66 clock), small nets of 2 to 5 pins around
+       the edited cells (1,092 in the 200 um bin at x 1,200, y 800 um,
+       lane A's loop); with every track of met1 and met2 given to the
+       global router, 3,185
+   * - x10
+     - x8's edits with every wire detached from its net before the
+       incremental route and attached again after it, the listed nets'
+       wires destroyed; the router's first iteration
+     - every parked wire came back (81,814 nets with a wire, 82,472 less
+       658); 10,844 violations after the router's first iteration (10 min
+       30 s; e21: 97,153 after 55 min), 6,445 of them met1 shorts
+
+So the incremental global route takes out the wires of nets around the
+edited cells that it routes again, whatever the repairs did; a change list
+made between its start and end does not avoid that. Parking the wires
+does: the global router gives the rerouted neighbours new guides but
+leaves their wires alone, and the detailed router then routes only the
+listed nets and the shorts that the new and resized cells make.
+
+From the commit that carries this record the route ECO runs in two
+sessions: the repair session (``ECO_PHASE=repair``, log
+``11_route_eco_repair.log``) repairs on the extraction as before, legalizes
+with every unchanged cell locked and writes its edits as
+``11_route_eco_changes.tcl`` in the build folder; the route session
+(``flow/11_route_eco_route.tcl``) loads the route again, parks every wire,
+makes the edits inside an incremental global route, destroys the listed
+nets' wires, attaches the rest again (and fails if any is missing), and
+routes with the main route's schedule.
