@@ -69,12 +69,22 @@ without overflow with the repairs of fb9b967 in it. Its full route, which
 stands in where the last incremental route leaves congestion, routes every
 net again, and the loops' slack after it (-3.147 and -3.478 ns) is about
 1 ns worse than the second repair's -2.532 ns, since the repairs' buffers
-were placed for the incremental routes' detours. In both loops the worst
-path's launch clock arrives about 0.45 ns after its capture clock
-(after the tree's repair: lane A 4.272 against 3.857 ns, lane B 4.256
-against 3.804 ns; after the stage: 4.918 against 4.457 ns and 4.842
-against 4.298 ns), so the tree's spread inside each loop costs the loop
-that much.
+were placed for the incremental routes' detours.
+
+In both loops the stage reports give the worst path's launch clock about
+0.45 ns after its capture clock (after the tree's repair: lane A 4.272
+against 3.857 ns, lane B 4.256 against 3.804 ns; after the stage: 4.918
+against 4.457 ns and 4.842 against 4.298 ns). These are the derated
+arrivals, late at launch and early at capture with the 5% OCV. Lane A's
+path after the tree's repair, expanded (t1, 4 threads), shares the trunk
+down to clk_branch_1 (3.238 ns late, 2.929 ns early), whose 0.308 ns the
+clock reconvergence pessimism gives back; below it the launch register
+hangs on clk_leaf_9, balance518 (clkbuf_4) and gate copy 36 (1.034 ns
+late), the capture register on clk_leaf_12 and gate copy 53 (0.927 ns
+early). So the loop's leaves cost it about 0.11 ns, not 0.45 ns; the path
+itself is the clock-to-output of 0.707 ns and 30 cells of 10.85 ns with
+placement parasitics, against 11.09 ns left after the 0.36 ns of
+uncertainty and 0.553 ns of setup.
 
 The stage's hold repair left -0.093 ns on the scan input of
 u_search.lane[0].u_corr_lane.tap_imaginary[59] (RSZ-0064) before its pass

@@ -1076,7 +1076,7 @@ loop's registers.
      - global-route stage ended; detailed route started and stopped after its first iteration to free the machine for the run at the commit that followed (place density 0.60)
      - -0.824 after the tree's repair; -3.478 after the global-route stage (global-route parasitics)
      - -187.8 after the tree's repair; -1,727.1 after the global-route stage
-     - -0.539 and -0.693 placed; -0.577 and -0.824 after the tree's repair; -3.147 and -3.478 after the global-route stage, the launch clock about 0.45 ns later than the capture clock in both
+     - -0.539 and -0.693 placed; -0.577 and -0.824 after the tree's repair; -3.147 and -3.478 after the global-route stage (the reports' launch clock about 0.45 ns after the capture clock is the 5% OCV, 0.308 ns of it given back by the reconvergence pessimism; the leaves cost about 0.11 ns, t1)
      - -0.122 after the tree's repair; -0.042 at ff after the global-route stage
      - none after the first route (26 rounds) and after the full route of 100 rounds that followed the last incremental route (27 rounds)
      - not routed

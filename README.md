@@ -46,12 +46,22 @@ centroid (c26). c26's global-route stage then ended with 160 overflows of
 one track at the mouth of the channel between the hub's two macros and
 under the decision store, on nets of cells that the placer had put there,
 so from 8c1b05b global placement blocks that channel and the rows under
-the hub macros (c27, under way at the landing of this text). The route ECO is a
-stage of its own from fb9b967 (`flow/11_route_eco.tcl`): on c24's route,
-extracted, it changed 194 cells and took the loops from -2.026 to -1.275 ns
-before routing, but cells put into a finished route sit under its wires,
-and its route started from about as many violations as a whole route
-(e21, e22, x4). The clock tree reaches 4.05 to
+the hub macros. With that, c27 ended its first global route and the whole
+global-route stage without overflow, the first on the frozen outline with
+the stage's repairs, but the stage's last full route left the loops at
+-3.147 and -3.478 ns with global-route parasitics
+(`runs/c27_hub_channel.rst`). The route ECO is a stage of its own from
+fb9b967 (`flow/11_route_eco.tcl`): on c24's route, extracted, it changed
+194 cells and took the loops from -2.026 to -1.275 ns before routing, and
+its route started from about as many violations as a whole route (e21,
+e22), because the incremental global route took out the wires of 3,704
+nets around the edited cells besides the 681 that it was given (x6 to
+x9). From c6dfba3 the ECO writes its edits as a change list in one
+session and makes them in a second with every wire parked off its net
+over the incremental global route, and its router's first iteration then
+left 10,844 violations in 10 minutes against 97,153 in 55 (x10). A clean
+`make signoff` of that commit (r1) was under way at the landing of this
+text. The clock tree reaches 4.05 to
 5.10 ns at ss extracted against 4.0 and 0.30 ns, and the hub holds 63.1%
 of its rows after the tree against the plan's 55%. A clean `make signoff`
 takes about 1 h 30 min to global route and 4 h of detailed route on 10 to
@@ -97,7 +107,7 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21) | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21 |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21); with the hub macros' channel blocked -0.539 and -0.693 ns placed, -0.577 and -0.824 ns after the tree, -2.532 ns after the second repair and -3.147 and -3.478 ns after the stage's full route (c27) | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21, c27 (8c1b05b) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
@@ -114,7 +124,7 @@ recomputes the 46% outline for every database that it reads.
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26) | c17 (cbfbc8b), c26 (3b3e66f) |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
-| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros (c27, under way at the landing of this table) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26 |
+| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b) |
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage) | c21 (48edfa9 on c17), c24 |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
