@@ -5,6 +5,7 @@ set start_db build/ercolano/final.odb
 if {[info exists ::env(ECO_START_DB)]} { set start_db $::env(ECO_START_DB) }
 set input_db [::fileutil::relative [file normalize $build_dir] [file normalize $start_db]]
 source flow/load.tcl
+source flow/route_tools.tcl
 set block [ord::get_db_block]
 set database [ord::get_db]
 set dbu [$block getDefUnits]
@@ -30,6 +31,12 @@ if {$guided} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach {layer adjustment} $routing_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # A routed start's wires are parked off their nets over the incremental
+    # global route, which would take out the wires of the nets around the
+    # edited cells (flow/route_tools.tcl).
+    if {$routed} {
+        puts "eco routing: [park_wires] wires parked"
     }
     global_route -start_incremental
 }
@@ -692,16 +699,11 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
     puts "WARNING global route may leave overflow (ROUTE_ALLOW_CONGESTION)"
 }
 if {$guided} {
-    set unrouted 0
-    foreach name [dict keys $touched_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-    }
-    puts "eco routing: $unrouted touched nets lose their wires"
     global_route -end_incremental {*}$incremental_args -congestion_report_file $report_dir/eco_congestion.rpt
+    if {$routed} {
+        lassign [restore_wires [dict keys $touched_nets]] unrouted attached
+        puts "eco routing: $unrouted touched nets lose their wires, $attached wires attached again"
+    }
 }
 
 if {$routed} {

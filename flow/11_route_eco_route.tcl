@@ -67,70 +67,23 @@ proc eco_reroute {names} {
     set reroute_names $names
 }
 
-proc nets_with_wire {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL"} { incr count }
-    }
-    return $count
-}
-
-# PARKED WIRES
-# The incremental global route also reroutes nets near the edited cells and
-# takes their wires out: with only the change list's edits between its
-# start and end, c24's route lost the wires of 3,704 nets beyond the 681 of
-# the list (x8, x9; 3,185 with every track of met1 and met2 given to it).
-# So every routed net's wire is detached from its net before the edits and
-# attached again after the global route, and only the listed nets' wires
-# are destroyed.
+# EDITS
+# Every wire is parked off its net over the incremental global route
+# (flow/route_tools.tcl), and only the listed nets' old wires are destroyed.
 remove_fillers
 set wired_before [nets_with_wire]
-set parked {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $wire detach
-    dict set parked [$net getName] $wire
-}
+park_wires
 global_route -start_incremental
 source $changes_file
 check_placement
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/11_route_eco_congestion.rpt
-set rerouted_with_wire [nets_with_wire]
-set destroyed 0
-set reattached 0
 foreach name $reroute_names {
     if {[$block findNet $name] eq "NULL"} { error "change list: no net $name to route again" }
-    set reroute($name) 1
 }
-dict for {name wire} $parked {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [info exists reroute($name)]} {
-        # A net that went, or one that is routed again: its old wire goes
-        # with it, attached first so that it is destroyed as a net's wire.
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block eco_parked_wire]
-            $wire attach $net
-            odb::dbWire_destroy $wire
-            odb::dbNet_destroy $net
-        } else {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            $wire attach $net
-            odb::dbWire_destroy $wire
-        }
-        incr destroyed
-        continue
-    }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $wire attach $net
-    incr reattached
-}
+lassign [restore_wires $reroute_names] destroyed reattached
 set wired_after [nets_with_wire]
-puts "nets to route again: [llength $reroute_names], wires destroyed: $destroyed, reattached: $reattached; nets with a wire: $wired_before before the edits, $rerouted_with_wire after the incremental global route with the wires parked, $wired_after after they came back"
-if {$wired_after != $wired_before - $destroyed} {
-    error "the parked wires did not all come back: $wired_after nets with a wire, against $wired_before less $destroyed"
-}
+puts "nets to route again: [llength $reroute_names], wires destroyed: $destroyed, attached again: $reattached; nets with a wire: $wired_before before the edits, $wired_after after the incremental global route"
 
 # INCREMENTAL DETAILED ROUTE
 # The router keeps the loaded wires and routes the nets without one. Long

@@ -52,3 +52,71 @@ proc router_violations {report} {
     close $channel
     return $count
 }
+
+# PARKED WIRES
+# An incremental global route reroutes nets near the cells that changed
+# between its start and end, and takes their wires out: on c24's route,
+# with only a change list's edits between them, it took out 3,704 wires
+# beside the 681 of the list (x8, x9). So a stage that edits a routed
+# database detaches every wire from its net before the incremental route
+# starts (park_wires) and attaches them again after it ends
+# (restore_wires), destroying only the wires of the nets that it routes
+# again.
+proc nets_with_wire {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { incr count }
+    }
+    return $count
+}
+
+proc park_wires {} {
+    global parked_wires parked_wire_count
+    set parked_wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire detach
+        dict set parked_wires [$net getName] $wire
+    }
+    set parked_wire_count [dict size $parked_wires]
+    return $parked_wire_count
+}
+
+# Attaches each parked wire to its net again, except on the nets named in
+# reroute and on nets that are gone, whose old wires are destroyed. Fails
+# unless every other parked wire came back. Returns the destroyed and the
+# attached counts.
+proc restore_wires {reroute} {
+    global parked_wires parked_wire_count
+    set block [ord::get_db_block]
+    foreach name $reroute { set again($name) 1 }
+    set destroyed 0
+    set attached 0
+    dict for {name wire} $parked_wires {
+        set net [$block findNet $name]
+        set temporary 0
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block eco_parked_wire]
+            set temporary 1
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $wire attach $net
+        if {$temporary || [info exists again($name)]} {
+            odb::dbWire_destroy $wire
+            if {$temporary} { odb::dbNet_destroy $net }
+            incr destroyed
+        } else {
+            incr attached
+        }
+    }
+    set parked_wires {}
+    if {$destroyed + $attached != $parked_wire_count} {
+        error "parked wires: $parked_wire_count parked, $destroyed destroyed and $attached attached again"
+    }
+    set wired [nets_with_wire]
+    if {$wired < $attached} {
+        error "parked wires: $attached attached again, but only $wired nets have a wire"
+    }
+    return [list $destroyed $attached]
+}

@@ -162,3 +162,13 @@ with every unchanged cell locked and writes its edits as
 makes the edits inside an incremental global route, destroys the listed
 nets' wires, attaches the rest again (and fails if any is missing), and
 routes with the main route's schedule.
+
+The parking is shared (``park_wires`` and ``restore_wires`` in
+``flow/route_tools.tcl``) by the ECO's route session and stepping B's ECO
+(``eco/stepping_b.tcl``, not yet run with it). ``restore_wires`` fails
+unless every parked wire is destroyed or attached again; x13 dropped one
+of c24's 82,472 parked wires from its list and saw it fail ("82472 parked,
+0 destroyed and 82471 attached again"). The route session was run to its
+detailed route on c24's route with x8's change list, once as committed
+and once with the shared procedures (x11: 681 listed nets, 658 wires
+destroyed, 81,814 attached again).
