@@ -172,3 +172,18 @@ of c24's 82,472 parked wires from its list and saw it fail ("82472 parked,
 detailed route on c24's route with x8's change list, once as committed
 and once with the shared procedures (x11: 681 listed nets, 658 wires
 destroyed, 81,814 attached again).
+
+x14: where the router's last markers stand
+------------------------------------------
+
+c24's route reports after iterations 10, 15 and 20 and at its end put the
+markers in lane A's loop box: 452 of 803 in the two 100 um bins at x 1,200
+to 1,400 um, y 900 um after iteration 10, and 45 of the last 46 in the bin
+at x 1,300, y 900 um, as in c21 (all within x 1,281 to 1,340 um, y 946 to
+976 um). A window of 70 x 40 um there (x 1,275 to 1,345 um, y 940 to
+980 um) on c24's route holds 547 cells, 257 of them lane A's loop logic
+(79 nand2_1, 58 a22oi, 38 inverters, 16 nand4 among them) and 921 signal
+pins, 0.33 per um2 against 0.25 over the hub. Iterations 9 to 19, whose
+markers lay mostly in that box, took 2 h 25 min of the route's 4 h 13 min
+with 1.2 to 2.7 of its 12 threads busy (CPU time over elapsed time). It is
+a pin-density spot of the loop, not one cell.
