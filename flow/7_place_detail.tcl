@@ -4,7 +4,19 @@ set_dont_use $delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # LEGALIZATION
+# The loops' cells keep loop_padding free sites on their left (settings).
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $loop_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend padded [sta::find_instance [$inst getName]]
+    }
+}
+if {![llength $padded]} {
+    error "no cell matches the loop cells' pattern $loop_cells"
+}
+set_placement_padding -instances $padded -left $loop_padding
+puts "loop cells padded: [llength $padded]"
 detailed_placement -max_displacement $max_displacement
 
 # REPAIR AFTER LEGALIZATION

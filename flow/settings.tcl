@@ -124,6 +124,14 @@ set conb_padding 1
 # macros or in the notch, and the nearest free row can be a few hundred
 # microns away.
 set max_displacement 1000
+# The phase loops' cells keep one free site on their left at the first
+# legalization, which lowers the loops' pin density: c24's last router
+# markers sat where lane A's loop held 0.33 signal pins per um2 against the
+# hub's 0.25 (x14), and on r1's netlist the padding took the first global
+# route from 155 overflows to none and the first setup repair from -4.792
+# to -2.895 ns, for 0.27 and 0.51 ns more on the placed loops (c29).
+set loop_cells {u_lanes.u_lane_?.u_loop.*}
+set loop_padding 1
 
 # ROUTING
 set signal_layers met1-met4

@@ -139,7 +139,29 @@ foreach line $names {
     yosys rename $name ${unit}_$unit_cells($unit)_
 }
 yosys cd ..
-yosys rename -hide w:*_sky130_fd_sc_hd__*
+
+# NET NAMES
+# The nets that autoname named are renamed the same way, in the order of
+# their autoname names, to their unit path, w and a number. Hidden instead,
+# they took numbers in an order that changed from run to run: four runs of
+# one commit gave four netlists that differed only in those numbers, and
+# their placements differed (c27, r1).
+set wire_list $build_dir/named_wires.txt
+yosys tee -q -o $wire_list select -list w:*_sky130_fd_sc_hd__*
+set channel [open $wire_list r]
+set wires {}
+foreach line [split [read $channel] \n] {
+    set name [string range [string trim $line] [string length $design_name/] end]
+    if {$name ne ""} { lappend wires $name }
+}
+close $channel
+yosys cd $design_name
+foreach name [lsort $wires] {
+    regexp {^((?:[A-Za-z_][A-Za-z0-9_]*(?:\[[0-9]+\])?\.)*)} $name -> unit
+    incr unit_wires($unit)
+    yosys rename $name ${unit}w$unit_wires($unit)_
+}
+yosys cd ..
 foreach unit [lsort [array names unit_cells]] {
     puts [format "unit %-40s %6d cells" [expr {$unit eq "" ? "(top)" : [string trimright $unit .]}] $unit_cells($unit)]
 }

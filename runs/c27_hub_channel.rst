@@ -42,6 +42,9 @@ placer's free area fell, and it raised its target density from 0.58 to
    * - worst loop path's clocks after the tree's repair, launch / capture
      - 0.46 ns later at launch
      - lane A 4.272 / 3.857 ns, lane B 4.256 / 3.804 ns
+   * - hub density after the tree's repair
+     - 64.7% (106 bins of 100 um over 55%, densest 94%)
+     - 64.4% (105 bins over 55%, densest 86%; the channel's bins 1 to 6%)
    * - first global route
      - 135 overflows after 50 rounds
      - none after 26 rounds (5.61 m, 8 min 52 s)
@@ -187,3 +190,77 @@ pins, 0.33 per um2 against 0.25 over the hub. Iterations 9 to 19, whose
 markers lay mostly in that box, took 2 h 25 min of the route's 4 h 13 min
 with 1.2 to 2.7 of its 12 threads busy (CPU time over elapsed time). It is
 a pin-density spot of the loop, not one cell.
+
+c28: loop cells padded (void)
+-----------------------------
+
+c28 took r1's build folder from scan (the same synthesis, floorplan and
+scan) and set ``set_placement_padding -instances`` of one site on the left
+of the 28,181 loop cells before the second global placement (4 threads, a
+script outside the repository's history). Its global placement, legalized
+half perimeter (2,944,370 um before and 3,049,069 um after legalization)
+and placed loop slacks (-0.401 and -0.816 ns) equal r1's to the digit: the
+global placer does not read instance padding, which only the legalizer
+uses, and each stage legalizes in a session of its own. The trial was
+stopped at the tree stage. It also shows that r1's placement does not
+depend on its thread count (11 threads against c28's 4).
+
+r1, c29: a clean build, and the loops padded at legalization
+------------------------------------------------------------
+
+r1 runs ``make signoff`` at c6dfba3 from a clean build folder (11
+threads). Its synthesis key equals c27's, but its netlist does not: the
+four syntheses of that key on this machine (c27's from c25's folder, r1's,
+and two more run side by side, syn1 and syn2) gave four netlists whose
+cells and cell names are the same and whose hidden net numbers differ (the
+first difference at line 75,242: ``.A1(_09034_)`` against
+``.A1(_09144_)``). The placements then differ: r1's placed loops are
+-0.401 and -0.816 ns (c27 -0.539 and -0.693), its first global route left
+155 overflows after 50 rounds (c27 none after 26), its first setup repair
+ended at -4.792 ns (c27 -2.147 ns), and its last incremental route left
+congestion on 272 routing cells, so its stage routed everything again.
+
+The nets that synthesis names with autoname were hidden after it, and took
+their numbers in an order that changes from run to run. Renamed instead to
+their unit path, ``w`` and a number, in the sorted order of their autoname
+names, two syntheses side by side (syn5, syn6) wrote the same netlist byte
+for byte (17.96 MB against 12.0 MB); with the names left public and long,
+two (syn3, syn4) agreed too, at 63.8 MB. The flow takes the sorted renaming
+from the commit after this record, which changes every stage's input.
+
+c29 takes r1's build folder from its repair stage (r1's netlist and
+placement) and pads each of the 24,533 cells of the two loop units by one
+site on their left at the first legalization (4 threads, a script outside
+the repository's history):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r1
+     - c29 (loops padded)
+   * - legalized half perimeter
+     - 3,049,069 um
+     - 3,060,156 um
+   * - loops after detailed placement
+     - -0.401 / -0.816 ns
+     - -0.674 / -1.330 ns
+   * - clk sinks after the tree, ss
+     - 4.213 to 4.469 ns
+     - 4.187 to 4.440 ns
+   * - loops after the tree's repair
+     - -0.701 / -1.098 ns
+     - -0.859 / -1.296 ns
+   * - first global route
+     - 155 overflows after 50 rounds (16 min 17 s)
+     - none
+   * - first setup repair, worst path
+     - -4.792 ns
+     - -2.895 ns
+
+On the same netlist the padding costs the placed loops 0.27 and 0.51 ns
+and gives the first global route room enough to end without overflow and
+without the detours that cost r1's first repair about 1.9 ns more. The
+flow takes the padding from the same commit (``loop_cells`` and
+``loop_padding``, legalization section of the settings); c29's stage had
+not ended when this record was written.

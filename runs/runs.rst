@@ -1143,6 +1143,66 @@ loop's registers.
      - as c24
      - not read
      - every parked wire came back
+   * - t1
+     - c27's tree-repair database, lane A's worst loop path with its clock expanded (4 threads)
+     - analysis
+     - -0.577 (lane A's loop, placement parasitics)
+     - not read
+     - as c27
+     - not read
+     - not read
+     - not routed
+     - 74,728
+     - not read
+     - the leaves cost the path 0.11 ns; the rest of the reports' 0.45 ns between launch and capture is the 5% OCV on the shared trunk, 0.308 ns of it given back by the reconvergence pessimism
+   * - x11, x13
+     - the route session (c6dfba3, then with the shared procedures of 7c2a70f) on c24's route with x8's change list, stopped before its detailed route; x13 a lost parked wire (2 to 4 threads)
+     - route ECO up to the detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - as c24
+     - not read
+     - 681 listed nets, 658 wires destroyed, 81,814 attached again; x13: restore_wires fails on a wire dropped from the list
+   * - x12
+     - the route session of c6dfba3 on c24's route with x8's change list, the main route's schedule (4 threads)
+     - route ECO, detailed route; still routing at the landing of this row
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 10,844 after the first iteration, as x10; see runs/c27_hub_channel.rst for the later counts
+     - as c24
+     - not read
+     - the end-to-end run of the committed route session
+   * - x14
+     - c24's route, cells and pins in the window of its last router markers (1 thread)
+     - analysis
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - as c24
+     - as c24
+     - not read
+     - 547 cells, 257 of them lane A's loop logic, 0.33 signal pins per um2 against the hub's 0.25
+   * - c28
+     - r1's build folder from scan with loop cells padded by one site in the second global placement (trial, 4 threads)
+     - stopped at the tree stage
+     - as r1
+     - as r1
+     - -0.401 and -0.816 placed, as r1
+     - as r1
+     - not routed
+     - not routed
+     - 74,728
+     - not read
+     - void: the global placer does not read instance padding, and the placement equals r1's to the digit
 
 ``cells`` counts the synthesized netlist with the ten macros (c3: the
 database's cells after the tree). Run p9 is the
