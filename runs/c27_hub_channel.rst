@@ -176,6 +176,23 @@ detailed route on c24's route with x8's change list, once as committed
 and once with the shared procedures (x11: 681 listed nets, 658 wires
 destroyed, 81,814 attached again).
 
+x12 ran the committed route session of c6dfba3 through its detailed route
+on c24's route with x8's change list (4 threads; stopped for 19 minutes
+while CI ran). The router's counts after each iteration:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4      5      6      7
+   violations  10,844 7,704  7,047  5,437  4,755  4,447  4,085  3,786
+   minutes     10     8.5    6      21.5   14.5   13     13     13
+
+c24's main route had 2,345 left after its iteration 7 (12 threads). The
+route of the change list thus converges, but slowly. Its first iteration
+left 10,844 where 658 random nets rerouted alone left 1,415 (x5); the
+difference was not split between the 194 new and resized cells under the
+route's wires and the listed nets' place around them, in the loops'
+dense boxes.
+
 x14: where the router's last markers stand
 ------------------------------------------
 

@@ -1175,7 +1175,7 @@ loop's registers.
      - not read
      - not read
      - not read
-     - 10,844 after the first iteration, as x10; see runs/c27_hub_channel.rst for the later counts
+     - 10,844 after the first iteration, as x10, and 3,786 after iteration 7 (runs/c27_hub_channel.rst)
      - as c24
      - not read
      - the end-to-end run of the committed route session
