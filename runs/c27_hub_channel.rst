@@ -79,7 +79,7 @@ In both loops the stage reports give the worst path's launch clock about
 against 3.857 ns, lane B 4.256 against 3.804 ns; after the stage: 4.918
 against 4.457 ns and 4.842 against 4.298 ns). These are the derated
 arrivals, late at launch and early at capture with the 5% OCV. Lane A's
-path after the tree's repair, expanded (t1, 4 threads), shares the trunk
+path after the tree's repair, expanded (t2, 4 threads), shares the trunk
 down to clk_branch_1 (3.238 ns late, 2.929 ns early), whose 0.308 ns the
 clock reconvergence pessimism gives back; below it the launch register
 hangs on clk_leaf_9, balance518 (clkbuf_4) and gate copy 36 (1.034 ns
@@ -235,7 +235,11 @@ first difference at line 75,242: ``.A1(_09034_)`` against
 -0.401 and -0.816 ns (c27 -0.539 and -0.693), its first global route left
 155 overflows after 50 rounds (c27 none after 26), its first setup repair
 ended at -4.792 ns (c27 -2.147 ns), and its last incremental route left
-congestion on 272 routing cells, so its stage routed everything again.
+congestion on 272 routing cells, so its stage routed everything again. That
+full route ended its 100 rounds with 166 overflows (met3 148, met4 17, met2
+1; its report names two gcells, in lane B's area at x 700, y 800 um and at
+the decision store's top edge at x 800, y 400 um), and the stage stopped on
+GRT-0116.
 
 The nets that synthesis names with autoname were hidden after it, and took
 their numbers in an order that changes from run to run. Renamed instead to

@@ -1076,7 +1076,7 @@ loop's registers.
      - global-route stage ended; detailed route started and stopped after its first iteration to free the machine for the run at the commit that followed (place density 0.60)
      - -0.824 after the tree's repair; -3.478 after the global-route stage (global-route parasitics)
      - -187.8 after the tree's repair; -1,727.1 after the global-route stage
-     - -0.539 and -0.693 placed; -0.577 and -0.824 after the tree's repair; -3.147 and -3.478 after the global-route stage (the reports' launch clock about 0.45 ns after the capture clock is the 5% OCV, 0.308 ns of it given back by the reconvergence pessimism; the leaves cost about 0.11 ns, t1)
+     - -0.539 and -0.693 placed; -0.577 and -0.824 after the tree's repair; -3.147 and -3.478 after the global-route stage (the reports' launch clock about 0.45 ns after the capture clock is the 5% OCV, 0.308 ns of it given back by the reconvergence pessimism; the leaves cost about 0.11 ns, t2)
      - -0.122 after the tree's repair; -0.042 at ff after the global-route stage
      - none after the first route (26 rounds) and after the full route of 100 rounds that followed the last incremental route (27 rounds)
      - not routed
@@ -1143,7 +1143,19 @@ loop's registers.
      - as c24
      - not read
      - every parked wire came back
-   * - t1
+   * - r1
+     - c6dfba3 from a clean build folder, make signoff on 11 threads
+     - global-route stage, stopped on GRT-0116
+     - -1.098 after the tree's repair; -4.792 after the first setup repair (global-route parasitics)
+     - not read
+     - -0.401 and -0.816 placed; -0.701 and -1.098 after the tree's repair
+     - not read
+     - 155 after the first route (50 rounds); congestion on 272 routing cells after the last incremental route; 166 after the full route of 100 rounds (met3 148, met4 17, met2 1)
+     - not routed
+     - 74,728
+     - not read
+     - its netlist equals c27's but for the hidden net numbers; hub 65.0% after the tree's repair (106 bins over 55%, densest 93%); clk 4.213 to 4.469 ns after the tree
+   * - t2
      - c27's tree-repair database, lane A's worst loop path with its clock expanded (4 threads)
      - analysis
      - -0.577 (lane A's loop, placement parasitics)
