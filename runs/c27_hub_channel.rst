@@ -283,5 +283,26 @@ On the same netlist the padding costs the placed loops 0.27 and 0.51 ns
 and gives the first global route room enough to end without overflow and
 without the detours that cost r1's first repair about 1.9 ns more. The
 flow takes the padding from the same commit (``loop_cells`` and
-``loop_padding``, legalization section of the settings); c29's stage had
-not ended when this record was written.
+``loop_padding``, legalization section of the settings).
+
+c29's stage then went as r1's did: its second setup repair ended at
+-2.978 ns, its last incremental route left congestion on 239 routing
+cells, and the full route that followed ended its 100 rounds with 151
+overflows (met3 133, met4 17, met2 1) and stopped the stage on GRT-0116.
+Its congestion report names one gcell, of no capacity, on the decision
+store's top edge (x 700, y 400 um bin), as r1's names one there among its
+two and c26's five among its ten: a net to one of the macro's top-edge
+pins there enters a gcell that the macro covers. Of the four stages of
+the frozen outline with this stage's repairs, c27's alone ended without
+overflow; the others failed in the full route that follows a last
+incremental route with congestion left (c26 140 cells, r1 272, c29 239;
+c27 9).
+
+r2 runs ``make signoff`` at dd352e7 from a clean build folder (11
+threads). Its synthesis wrote the same netlist as syn5 and syn6, byte for
+byte. It padded 24,539 loop cells; its loops stood at -0.880 and -0.954 ns
+after detailed placement and -1.034 and -1.044 ns after the tree's repair,
+the tree reached 4.184 to 4.437 ns at ss with placement parasitics, and
+the hub held 64.4% of its rows after the tree's repair (109 bins of 100 um
+over 55%, densest 96%). Its global-route stage was running when this
+record was written.

@@ -1155,6 +1155,30 @@ loop's registers.
      - 74,728
      - not read
      - its netlist equals c27's but for the hidden net numbers; hub 65.0% after the tree's repair (106 bins over 55%, densest 93%); clk 4.213 to 4.469 ns after the tree
+   * - c29
+     - r1's build folder from its repair stage with the loops' cells padded one site at legalization (trial, taken into the flow at dd352e7; 4 threads)
+     - global-route stage, stopped on GRT-0116
+     - -1.296 after the tree's repair; -2.895 after the first setup repair and -2.978 after the second (global-route parasitics)
+     - -2,521.4 after the first setup repair
+     - -0.674 and -1.330 placed; -0.859 and -1.296 after the tree's repair
+     - -0.338 after the first hold repair's delay cells (scan input of bank_read_capture[1][23]); +0.020 after the second hold repair's plain buffers
+     - none after the first route; congestion on 239 routing cells after the last incremental route; 151 after the full route of 100 rounds (met3 133, met4 17, met2 1)
+     - not routed
+     - 74,728
+     - not read
+     - clk 4.187 to 4.440 ns after the tree; the full route's report names one gcell of no capacity on the decision store's top edge
+   * - r2
+     - dd352e7 from a clean build folder, make signoff on 11 threads
+     - global-route stage running at the landing of this row
+     - -1.044 after the tree's repair
+     - not read
+     - -0.880 and -0.954 placed; -1.034 and -1.044 after the tree's repair
+     - not read
+     - not read
+     - not routed
+     - 74,728
+     - not read
+     - netlist equal to syn5's byte for byte; 24,539 loop cells padded; hub 64.4% after the tree's repair (109 bins over 55%, densest 96%); clk 4.184 to 4.437 ns after the tree
    * - t2
      - c27's tree-repair database, lane A's worst loop path with its clock expanded (4 threads)
      - analysis
