@@ -1170,11 +1170,11 @@ loop's registers.
    * - r2
      - dd352e7 from a clean build folder, make signoff on 11 threads
      - global-route stage running at the landing of this row
-     - -1.044 after the tree's repair
-     - not read
+     - -1.044 after the tree's repair; -4.767 after the first setup repair (global-route parasitics)
+     - -2,683.7 after the first setup repair
      - -0.880 and -0.954 placed; -1.034 and -1.044 after the tree's repair
      - not read
-     - not read
+     - none after the first route (35 rounds, 5.98 m)
      - not routed
      - 74,728
      - not read
