@@ -306,6 +306,7 @@ the tree reached 4.184 to 4.437 ns at ss with placement parasitics, and
 the hub held 64.4% of its rows after the tree's repair (109 bins of 100 um
 over 55%, densest 96%). Its first global route ended without overflow
 after 35 rounds (5.98 m, 9 min), its repair_design resized 448 cells and
-put in 308 buffers, and its first setup repair on the worst path ended at
--4.767 ns after 100 moves (82 resized, 9 buffers, 9 pin swaps) in lane A's
-loop. The stage was still running when this record was written.
+put in 308 buffers, and its first setup repair on the worst path stopped
+after 150 moves and went back to its best state, at -4.767 ns after move
+100 (82 resized, 9 buffers, 9 pin swaps; move 110 had taken it to
+-5.988 ns), in lane A's loop. The stage was still running when this record was written.
