@@ -64,7 +64,7 @@ build of that commit (r1) then showed that synthesis named its nets in an
 order that changed from run to run (four netlists of one key, equal but for
 their hidden net numbers), and r1's placement of the same cells left 155
 overflows after its first global route where c27's had none; from dd352e7
-synthesis names those nets by unit in sorted order (two runs agree byte for
+synthesis names those nets by unit in sorted order (three runs agree byte for
 byte), and the loops' cells keep a free site at legalization, which on r1's
 netlist took the first global route to no overflow and the first repair
 from -4.792 to -2.895 ns (c29). Both r1 and c29 then stopped their
