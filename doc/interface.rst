@@ -157,7 +157,8 @@ access lasts at least two cycles. ``apb_ready``, ``apb_slverr`` and
 ``apb_rdata`` are valid in the cycle in which ``apb_ready`` is 1, and
 ``apb_ready`` is 0 in every other cycle. An access to ID completes in its
 second cycle. Every other register lives in the core domain, so an access to it
-crosses to the core and back and completes within 12 ``pclk`` cycles.
+crosses to the core and back and completes within 12 ``pclk`` cycles. The one
+exception is a library write that meets a core reset (see Resets).
 
 An access completes with ``apb_slverr`` = 1, and changes nothing, when:
 
@@ -285,15 +286,19 @@ domain is cleared.
        from the assertion until at most 4 ``clk`` cycles after the release.
        The next sample taken is sample 0 of a new slot. An APB access that
        meets the core reset completes with ``apb_slverr`` = 1, unless the
-       core had answered it before the assertion. Such an access can instead
-       complete normally, and then with its whole result (a library read
-       returns all four bytes).
+       core had answered it before the assertion. A library read can instead
+       complete normally with all four bytes. A library write that meets the
+       core reset is held until the core has left reset, is then performed
+       whole, and completes normally, so it never fails for the reset and
+       never changes part of its word.
    * - ``presetn`` alone
      - The APB side returns to idle, and an access under way is abandoned
-       (its write takes effect or not). ``apb_ready`` is 0 while in reset.
+       (its write takes effect or not). A library write abandoned by
+       ``presetn`` writes all four bytes or none. ``apb_ready`` is 0 while in reset.
        The core keeps its registers and its traffic.
    * - both
-     - Both of the above.
+     - Both of the above. A library write under way writes all four bytes
+       or none.
 
 An APB access may start in the first cycle after either reset ends. After
 ``presetn`` it completes normally, once the APB side has left reset. After

@@ -190,13 +190,18 @@ The noise floor is taken over the samples that the search reads,
 The lanes' peaks are then offered to the pairing in the order of candidate
 index j, b1 before b2 of each candidate, whatever the number of lanes. An entry
 e = (m, t, k) with m <= thr, or an empty peak, is dropped. Otherwise, with
-P1 and P2 the best and second entries so far and "near" meaning ``|t - P.t| <= D``:
+P1 and P2 the best and second entries so far, e is near P when both have the
+same pattern (k = P.k) and ``|t - P.t| <= D``:
 
 1. If m > P1.mag: P1 becomes e, and P2 becomes the old P1 unless the old P1
    was near e, in which case P2 is kept. If the new P2 is then near e, P2 is
    emptied.
 2. Else, if e is not near P1 and m > P2.mag, P2 becomes e.
 3. Else e is dropped.
+
+Nearness compares entries of one pattern only. Two bursts of different
+patterns can start 0 to D samples apart, and an entry of another pattern
+within D samples of P1 is a burst of its own, not P1's shoulder.
 
 The bursts of P1 and P2 go to the LS estimator. If P2 is empty the slot is
 aborted. Because the order of entries does not depend on
