@@ -135,8 +135,8 @@ Sample ingress
 
 A sample is taken in a cycle in which ``smp_valid`` and ``smp_ready`` are both
 1. ``smp_ready`` may fall while ``smp_valid`` is 1, and the sample must then be
-held until it is taken. ``smp_ready`` is 0 while the core is in reset, and
-while the buffer that the next sample must go to is not free. A slot is
+held until it is taken. ``smp_ready`` is 0 while the core is in reset or the
+buffer that the next sample must go to is not free, and 1 otherwise. A slot is
 2,048 samples with one tag. A sample whose tag differs from that of the slot
 in progress closes the slot as short and is sample 0 of a new slot.
 
@@ -165,7 +165,7 @@ An access completes with ``apb_slverr`` = 1, and changes nothing, when:
 * the address is unmapped or not a multiple of 4,
 * it writes a read-only register,
 * it writes a value outside a field's range (given below),
-* or the core is in reset.
+* or the core is in reset, except a read of ID.
 
 A failed read returns 0.
 
@@ -301,10 +301,12 @@ domain is cleared.
        or none.
 
 An APB access may start in the first cycle after either reset ends. After
-``presetn`` it completes normally, once the APB side has left reset. After
-``rst_n`` it completes with ``apb_slverr`` = 1 if it starts within 6 ``pclk``
-cycles of the release, or normally, and the two outcomes are equally
-correct. Later accesses complete normally.
+``presetn`` it completes normally. The APB side leaves reset 4 ``pclk`` cycles
+after ``presetn`` rises, and the cycle bounds of an access that starts earlier
+count from then (an ID read that starts in the first cycle after the release
+completes in its fifth). After ``rst_n`` it completes with ``apb_slverr`` = 1
+if it starts within 6 ``pclk`` cycles of the release, or normally, and the two
+outcomes are equally correct. Later accesses complete normally.
 
 Scan
 ----
