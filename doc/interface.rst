@@ -257,13 +257,26 @@ Ordering
 ~~~~~~~~
 
 * A configuration write applies to every slot that starts after the write has
-  completed. A slot that started earlier keeps its snapshot.
+  completed. A slot that started earlier keeps its snapshot. A slot that
+  starts while the write is under way takes the old or the new value.
 * A library write changes the four bytes one after another. A search or a
   pass start that loads a pattern while the write is under way reads each byte
   either before or after its write, and the order is free. A load of a byte in
-  the cycle of its write returns the new byte.
+  the cycle of its write returns the new byte. A slot loads its patterns
+  between its sample NOM+159 and its first beat (the search, the LS, then the
+  lanes at the start of pass 1), so a library write that completes before the
+  slot's sample 0 applies to all of them.
 * A status read returns the counters at some cycle between the access's start
-  and its completion.
+  and its completion. The counters step as follows, counted in ``clk`` cycles:
+
+  * SLOTS_SHORT 1 cycle after the sample with the new tag is taken.
+  * SLOTS_ABORTED 1 cycle after the search or the LS ends, but not earlier
+    than 2 cycles after the slot's 2,048th sample is taken. Its search can
+    wait for the previous slot's, and it steps at most 2,600 cycles after that
+    sample.
+  * SLOTS_DONE when the last pass ends, at most 2 cycles after the slot's last
+    beat is taken. While ``sb_ready`` holds the last beats back, it can step
+    before that beat is taken.
 
 Resets
 ------
