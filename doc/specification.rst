@@ -298,10 +298,11 @@ A's full interference and are mostly wrong when the bursts overlap.
 * Decisions in use, 0 <= m < BURST_LEN: Y's decision of the previous pass with
   its re-estimated amplitude AY and its interpolated phase fY(m),
   ``r = (AY * (dY[m] * rot(fY(m))) + 512) >> 10`` per component.
-* Otherwise, 0 <= m < 32: Y's preamble with its LS gain,
+* Decisions not in use, 0 <= m < 32: Y's preamble with its LS gain,
   ``r = ((gY * pY[m]) + 8) >> 4`` per component, where
   gY * p = (gr a - gi b) + j (gr b + gi a) for p = a + jb.
-* Otherwise r = 0.
+* Every other m: r = 0. Once the decisions are in use, the preamble is no
+  longer rebuilt, even for BURST_LEN <= m < 32.
 
 Because lane A's inputs do not change until pass 3, lane A's pass 2 repeats its
 pass 1 exactly, and lane B's pass 3 repeats its pass 2. PASSES = 2 therefore
