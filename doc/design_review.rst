@@ -126,7 +126,10 @@ Second review
      - Each lane stores its phase every 64 symbols in each pass, and the other
        lane rotates the rebuilt symbols by the interpolated phase of the
        previous pass, with the re-estimated amplitude.
-     - model self-test (offset cancellation), ``test=offset``
+     - model self-test (offset cancellation), ``test=offset``, both in
+       stepping A. Stepping B loses B at this offset (specification, section
+       Stepping B option), so its run of ``test=offset`` only holds the RTL to
+       the model.
    * - 13
      - Both bursts use one preamble. A's neighbour one sample off its peak
        outranks a burst 6 dB weaker, so the lane kept A twice and lost B.

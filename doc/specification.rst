@@ -316,6 +316,15 @@ apart. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
 interpolated phase sweep through that segment, so the other lane's rebuild can
 leave up to twice the burst's amplitude for up to 41 symbols.
 
+We measured the carrier offset that the lanes track on the reference model at
+the reset gains (KP 3, KI 2), with B 4.4 dB below A (tA = 150, tB = 20, 928
+symbols, noise sigma 20 per component, random phases). In 20 slots whose
+search found both bursts, B is resolved (at least 95% of its soft-bit signs
+right) in 15 to 18 with an offset of 1/8,000 to 1/1,000 cycle a symbol on B
+alone, against 19 without offset. When A carries the same offset, B is
+resolved in 15 slots at 1/4,000 and in 6 at 1/2,000, where lane A runs 20 to
+35 degrees behind A's phase under B's interference.
+
 In each pass a lane stores its decision code for every symbol, its phase
 ``P[j] = acc >> 12`` (12 bits) at every symbol n = 64j, before the update, and
 its phase after the update of the last symbol, ``P_end = acc >> 12``. It also
@@ -355,6 +364,14 @@ stops at 48. From symbol 48 of each pass, KP and KI are replaced by
 max(KP - 2, 0) and max(KI - 2, 0), so both loop gains drop by a factor of four
 when KP and KI are at least 2. The model takes this as an option; stepping A
 does not have it.
+
+Stepping B tracks a smaller offset. At the reset gains it drops to KP 1 and
+KI 0 at symbol 48, before the loop, whose integral restarts at zero in every
+pass, has pulled the offset in. In the slots measured under Cancellation lane
+it resolves B in 18, 8 and 0 of 20 at 1/4,000, 1/2,000 and 1/1,000 cycle a
+symbol on B alone, and in 15 and 3 at 1/8,000 and 1/4,000 on both bursts. KP 5
+and KI 4 resolve B in 16 of 20 at 1/1,000 on B alone, but in only 14 without
+offset.
 
 Units
 -----
