@@ -42,8 +42,8 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024
 
     # LIBERTY WITHOUT THE ADDRESS SLEW LIMIT
     # The view limits address and mask pins to 0.04 ns, which no cell can
-    # drive, and repair_design then stops with RSZ-0090. The SDC's own
-    # max_transition binds these pins instead. There is a copy for each
+    # drive, and repair_design then stops with RSZ-0090. The view's default
+    # max_transition of 0.5 ns then holds these pins. There is a copy for each
     # analysis corner, because OpenSTA refuses one library name in two corners.
     set text [read_text $sram_dir/lib/${macro}_TT_1p8V_25C.lib]
     set count [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text]

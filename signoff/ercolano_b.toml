@@ -92,7 +92,7 @@ load_ff = 10
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; the SDC holds these pins to its design-wide max_transition"
+reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; the flow holds these pins to the views' default limit of 0.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
