@@ -116,7 +116,7 @@ def noise_floor_and_threshold(samples, config):
 
 
 def near(peak, entry):
-    return peak is not None and abs(entry[1] - peak[1]) <= SUPPRESS
+    return peak is not None and peak[2] == entry[2] and abs(entry[1] - peak[1]) <= SUPPRESS
 
 
 def peak_pair(entries, thr):

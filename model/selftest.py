@@ -65,11 +65,19 @@ check('lane peaks, weak burst before a strong neighbour', peaks == ((190, 101), 
 kept = model.local_peaks([(5, 0), (5, 1), (3, 2), (4, 3), (4, 4), (2, 5), (6, 6)])
 check('local peaks, ties and window ends', kept == [(5, 0), (5, 1), (4, 3), (4, 4), (6, 6)], str(kept))
 
-pair = model.peak_pair([(100, 50, 1), (90, 52, 2), (80, 120, 3), None, (60, 200, 4), (120, 121, 5)], 70)
+pair = model.peak_pair([(100, 50, 1), (90, 52, 1), (80, 120, 3), None, (60, 200, 4), (120, 121, 5)], 70)
 check('peak pairing', pair == ((120, 121, 5), (100, 50, 1)), str(pair))
 
-pair = model.peak_pair([(100, 50, 1), (80, 56, 2), (110, 53, 3)], 0)
-check('peak pairing, second emptied', pair == ((110, 53, 3), None), str(pair))
+pair = model.peak_pair([(100, 50, 1), (80, 56, 1), (110, 53, 1)], 0)
+check('peak pairing, second emptied', pair == ((110, 53, 1), None), str(pair))
+
+# Nearness holds within one pattern only
+pair = model.peak_pair([(100, 50, 1), (90, 52, 1)], 0)
+other = model.peak_pair([(100, 50, 1), (90, 52, 2)], 0)
+level = model.peak_pair([(90, 50, 1), (100, 50, 2), (80, 53, 2)], 0)
+check('peak pairing, close starts of two patterns',
+      pair == ((100, 50, 1), None) and other == ((100, 50, 1), (90, 52, 2)) and level == ((100, 50, 2), (90, 50, 1)),
+      '%s %s %s' % (pair, other, level))
 
 
 # JOINT LEAST SQUARES

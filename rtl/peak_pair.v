@@ -83,8 +83,8 @@ module peak_pair (
 
   assign first_distance = {1'b0, offset} - {1'b0, offset_a};
   assign second_distance = {1'b0, offset} - {1'b0, offset_b};
-  assign near_first = ($signed(first_distance) <= SUPPRESSION) && ($signed(first_distance) >= -SUPPRESSION);
-  assign near_second = ($signed(second_distance) <= SUPPRESSION) && ($signed(second_distance) >= -SUPPRESSION);
+  assign near_first = (pattern == pattern_a) && ($signed(first_distance) <= SUPPRESSION) && ($signed(first_distance) >= -SUPPRESSION);
+  assign near_second = (pattern == pattern_b) && ($signed(second_distance) <= SUPPRESSION) && ($signed(second_distance) >= -SUPPRESSION);
   assign accepted = entry_live && ({1'b0, magnitude} > threshold);
   assign above_first = !first_valid || (magnitude > first_magnitude);
   assign above_second = !second_valid || (magnitude > second_magnitude);

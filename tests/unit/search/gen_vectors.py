@@ -71,6 +71,11 @@ def slots():
         # One preamble, B 9 dB down and four samples early. The half-height value one
         # sample before A's peak is not a local maximum, so it cannot take B's place.
         slot('shoulder', [burst(100, 1, 1.0, 0.4), burst(96, 1, 0.355, 0.0)]),
+
+        # Two preambles that start together or two samples apart are both paired,
+        # because nearness holds only within one pattern.
+        slot('same_start', [burst(120, 1, 1.0, 0.4), burst(120, 14, 0.7, 2.0)]),
+        slot('two_apart', [burst(70, 5, 1.0, -0.6), burst(72, 6, 0.7, 1.2)]),
     ]
 
 
