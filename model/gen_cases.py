@@ -173,12 +173,13 @@ def case_outcomes():
 
     # Three candidates, one a lane, so every lane ends the search of 0x65 on a burst's peak.
     # In 0x66 the three bursts start together at the first position of the window, so each
-    # lane peaks there, and no lane may offer the earlier slot's peak as its second one.
+    # lane peaks there and two of them are paired. A lane that offered the earlier slot's
+    # stronger peak would change the pair.
     lone = settings(cand_base=20, cand_count=3, thr_abs=300, burst_len=40, passes=1)
     slots += [
         {'tag': 0x65, 'bursts': pair(100, 21, 160, 20, 40, gain_b=0.9) + [burst(30, 22, 0.8, 1.0, 40)],
          'config': lone},
-        {'tag': 0x66, 'bursts': [burst(0, 20 + k, 0.6, 0.3 + 2.1 * k, 40) for k in range(3)], 'accept': aborted},
+        {'tag': 0x66, 'bursts': [burst(0, 20 + k, 0.6, 0.3 + 2.1 * k, 40) for k in range(3)]},
     ]
 
     # Near-equal bursts whose LS gains reverse the order of their peaks
