@@ -4,6 +4,7 @@
     "rtl/clock_gate.v",
     "rtl/sync_2ff.v",
     "rtl/sync_reset.v",
+    "rtl/reset_delay.v",
     "rtl/sram_512x32.v",
     "rtl/sram_1024x8.v",
     "rtl/cdc_handshake.v",

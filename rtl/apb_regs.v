@@ -17,6 +17,7 @@ module apb_regs #(
   // CORE SIDE
   input  wire        clk,
   input  wire        rst_core_n,
+  input  wire        rst_library_n,    // the core reset, delayed past a library word
 
   // CONFIGURATION
   output reg  [9:0]  config_nom,
@@ -71,31 +72,46 @@ module apb_regs #(
   // The core's reset state is sampled on pclk. The slave waits two cycles
   // after its own reset so that this sample is valid before the first access.
   reg [1:0] awake;
-  reg       waiting;
+  reg       waiting;                     // request sent, no response yet
+  reg       held;                        // library write taken, not yet sent
 
   // A transfer is taken on apb_sel alone, which also catches an access whose
   // setup cycle fell inside the APB reset, so apb_enable carries nothing new.
   wire unused_apb_enable = apb_enable;
 
   wire id_access = apb_addr == 12'h000;
-  wire transfer = apb_sel && awake[1] && !waiting && !apb_ready;
+  wire library_write_access = apb_write && (apb_addr[11:10] == 2'b01) && (apb_addr[1:0] == 2'b00);
+  wire transfer = apb_sel && awake[1] && !waiting && !held && !apb_ready;
   wire answer_local = transfer && (id_access || !core_running);
+  wire take = transfer && !id_access && core_running;
+  wire resume = held && core_running;
 
-  assign source_start = transfer && !id_access && core_running && source_idle;
+  assign source_start = (take || resume) && source_idle;
   assign source_cancel = waiting && !core_running;
 
-  // An access that meets a core reset is answered with an error at once and
-  // its request level is dropped. The level is low again within three pclk
-  // edges of the reset's assertion (120 ns), well inside the 200 ns minimum,
-  // so the target's synchronizer leaves reset seeing no request and can
-  // never perform a stale access. A presetn reset clears the level at once,
-  // and within the same 200 ns the target finishes the access it may have
-  // begun and drops its acknowledge, so the source leaves reset with both
-  // levels low.
+  // RESPONSE AND CORE RESET
+  // Every access that the core reset meets has its request level dropped.
+  // The level is low again within three pclk edges of the reset's assertion
+  // (120 ns), well inside the 200 ns minimum, so the target's synchronizer
+  // leaves reset seeing no request and never performs a stale access. A
+  // library write is then held with apb_ready at 0 and sent again once the
+  // core runs, because the library writer finishes every word that it has
+  // begun and the rewrite leaves the same word. Every other access is
+  // answered with an error. A library write that waits for the previous
+  // handshake to clear is held as well, so no write taken while the core
+  // runs fails for its reset.
+  wire cancel_error = source_cancel && !library_write_access;
+  wire answered = waiting && source_done && !cancel_error;
+  wire hold = library_write_access && ((take && !source_idle) || (source_cancel && !source_done));
+
+  // A presetn reset clears the level at once, and within the same 200 ns
+  // the target finishes the access it may have begun and drops its
+  // acknowledge, so the source leaves reset with both levels low.
   always @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       awake <= 2'b00;
       waiting <= 1'b0;
+      held <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
     end else begin
@@ -105,12 +121,17 @@ module apb_regs #(
       end else if (source_cancel || source_done) begin
         waiting <= 1'b0;
       end
-      apb_ready <= answer_local || source_cancel || (waiting && source_done);
+      if (source_start) begin
+        held <= 1'b0;
+      end else if (hold) begin
+        held <= 1'b1;
+      end
+      apb_ready <= answer_local || cancel_error || answered;
       if (answer_local) begin
         apb_slverr <= !id_access || apb_write;
-      end else if (source_cancel) begin
+      end else if (cancel_error) begin
         apb_slverr <= 1'b1;
-      end else if (waiting && source_done) begin
+      end else if (answered) begin
         apb_slverr <= source_response[32];
       end else begin
         apb_slverr <= 1'b0;
@@ -121,9 +142,9 @@ module apb_regs #(
   always @(posedge pclk) begin
     if (answer_local) begin
       apb_rdata <= (id_access && !apb_write) ? ID_VALUE : 32'd0;
-    end else if (source_cancel) begin
+    end else if (cancel_error) begin
       apb_rdata <= 32'd0;
-    end else if (waiting && source_done) begin
+    end else if (answered) begin
       apb_rdata <= source_response[31:0];
     end
   end
@@ -275,6 +296,9 @@ module apb_regs #(
 
   // LIBRARY WORD
   // The four bytes go to port 0 on consecutive cycles and come back in order.
+  // The writer runs on its own delayed reset and finishes a word across a
+  // core reset. Its request word stays put meanwhile, since the APB side
+  // sends nothing new until the core runs again.
   reg [2:0]  library_issue;               // 4 when no byte is left to issue
   reg [1:0]  library_received;
   reg [23:0] library_word;
@@ -287,8 +311,12 @@ module apb_regs #(
   assign library_address = {access_address[9:2], library_issue[1:0]};
   assign library_write_data = access_data[8 * library_issue[1:0] +: 8];
 
-  always @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // library_start comes from flops on rst_core_n and can change at any time
+  // when that reset asserts. Whatever part of a start the flops take, the
+  // sequence goes on from a byte no later than the one due, with the same
+  // request word, so the word is written whole or, from idle, not at all.
+  always @(posedge clk or negedge rst_library_n) begin
+    if (!rst_library_n) begin
       library_issue <= 3'd4;
       library_received <= 2'd0;
     end else begin

@@ -45,6 +45,7 @@ module ercolano #(
 
   // RESETS
   wire rst_core_n;
+  wire rst_library_n;
   wire rst_apb_n;
 
   sync_reset u_sync_rst_core (
@@ -52,6 +53,17 @@ module ercolano #(
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_core_n)
+  );
+
+  // The library writer sees the core reset 9 or 10 clk edges late, so a
+  // word that it has begun is written whole before it stops.
+  reset_delay #(
+    .STAGES (8)
+  ) u_delay_rst_library (
+    .clk       (clk),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_library_n)
   );
 
   sync_reset u_sync_rst_apb (
@@ -98,6 +110,7 @@ module ercolano #(
     .apb_slverr          (apb_slverr),
     .clk                 (clk),
     .rst_core_n          (rst_core_n),
+    .rst_library_n       (rst_library_n),
     .config_nom          (config_nom),
     .config_cand_base    (config_cand_base),
     .config_cand_count   (config_cand_count),
@@ -304,6 +317,7 @@ module ercolano #(
   pattern_lib u_pattern_lib (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .rst_library_n      (rst_library_n),
     .library_request    (library_request),
     .library_write      (library_write),
     .library_address    (library_address),

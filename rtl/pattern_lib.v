@@ -2,6 +2,7 @@
 module pattern_lib (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_library_n,    // the core reset, delayed past a library word
 
   // PORT 0 BYTE ACCESS
   input  wire        library_request,
@@ -21,6 +22,8 @@ module pattern_lib (
 );
 
   // PORT 0 PIPELINE
+  // Port 0 runs on the library writer's own reset, so a word that the writer
+  // has begun reaches the macro whole across a core reset.
   reg       port0_enable;
   reg       port0_write;
   reg [9:0] port0_address;
@@ -30,8 +33,8 @@ module pattern_lib (
 
   wire [7:0] port0_read_data;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge rst_library_n) begin
+    if (!rst_library_n) begin
       port0_enable <= 1'b0;
       port0_in_macro <= 1'b0;
       library_done <= 1'b0;

@@ -28,7 +28,7 @@ pattern_lib: $(MODEL_1024X8)
 	! grep -q "WARNING: Writing and reading" $(BUILD)/pattern_lib.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/pattern_lib.log
 
-APB_RTL := $(RTL)/apb_regs.v $(RTL)/cdc_handshake.v $(RTL)/sync_2ff.v $(RTL)/sync_reset.v \
+APB_RTL := $(RTL)/apb_regs.v $(RTL)/cdc_handshake.v $(RTL)/sync_2ff.v $(RTL)/sync_reset.v $(RTL)/reset_delay.v \
   $(RTL)/pattern_lib.v $(RTL)/sram_1024x8.v
 
 apb: $(MODEL_1024X8)

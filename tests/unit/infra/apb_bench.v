@@ -15,6 +15,7 @@ module apb_bench;
   reg rst_n = 1'b0;
   reg presetn = 1'b0;
   wire rst_core_n;
+  wire rst_library_n;
   wire rst_apb_n;
 
   sync_reset u_sync_rst_core (
@@ -22,6 +23,15 @@ module apb_bench;
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
     .rst_n_out (rst_core_n)
+  );
+
+  reset_delay #(
+    .STAGES (8)
+  ) u_delay_rst_library (
+    .clk       (clk),
+    .rst_n_in  (rst_core_n),
+    .test_mode (1'b0),
+    .rst_n_out (rst_library_n)
   );
 
   sync_reset u_sync_rst_apb (
@@ -81,6 +91,7 @@ module apb_bench;
     .apb_slverr          (apb_slverr),
     .clk                 (clk),
     .rst_core_n          (rst_core_n),
+    .rst_library_n       (rst_library_n),
     .config_nom          (config_nom),
     .config_cand_base    (config_cand_base),
     .config_cand_count   (config_cand_count),
@@ -105,6 +116,7 @@ module apb_bench;
   pattern_lib u_pattern_lib (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .rst_library_n      (rst_library_n),
     .library_request    (library_request),
     .library_write      (library_write),
     .library_address    (library_address),
@@ -171,9 +183,12 @@ module apb_bench;
   // Called right after a pclk edge. The setup cycle starts at once, and the
   // task returns right after the edge that ends the ready cycle, so a
   // following call starts back to back. An APB reset abandons the transfer.
+  // A library write that meets the core reset is held past it, so it alone
+  // may take longer than 12 cycles.
   reg        result_error;
   reg [31:0] result_data;
   reg        result_completed;
+  reg        result_core_reset;
   integer    result_cycles;
 
   task apb_access;
@@ -189,9 +204,13 @@ module apb_bench;
       apb_wdata = data;
       result_cycles = 1;
       result_completed = 1'b0;
+      result_core_reset = !rst_n;
       finished = 1'b0;
       while (!finished) begin
         @(posedge pclk);
+        if (!rst_n) begin
+          result_core_reset = 1'b1;
+        end
         if (!presetn) begin
           finished = 1'b1;
         end else if (apb_enable && apb_ready) begin
@@ -214,7 +233,7 @@ module apb_bench;
         if (result_cycles > longest) begin
           longest = result_cycles;
         end
-        if (result_cycles > 12) begin
+        if (result_cycles > 12 && !(write && address[11:10] == 2'b01 && result_core_reset)) begin
           fail("transfer took more than 12 pclk cycles");
         end
         if (result_error && result_data != 32'd0) begin
@@ -309,6 +328,7 @@ module apb_bench;
   integer outcome_normal;
   integer outcome_error;
   integer outcome_abandoned;
+  integer held_writes;
   integer first_after_error;
   integer first_after_normal;
 
@@ -357,8 +377,14 @@ module apb_bench;
         end
       end else if (result_error) begin
         outcome_error = outcome_error + 1;
+        if (library_target && reset_kind == 2) begin
+          fail("library write failed for the core reset");
+        end
       end else begin
         outcome_normal = outcome_normal + 1;
+        if (library_target && reset_kind == 2 && result_core_reset) begin
+          held_writes = held_writes + 1;
+        end
       end
       apb_idle;
 
@@ -402,6 +428,12 @@ module apb_bench;
       end else if (!library_target && value_stable != 32'd96) begin
         $display("  NOM %0d after a core reset", value_stable);
         fail("stale write after the core reset");
+      end else if (library_target && reset_kind == 2 && value_stable != value_written) begin
+        $display("  word %h, written %h, before %h", value_stable, value_written, value_before);
+        fail("library write across the core reset not whole");
+      end else if (library_target && reset_kind == 3 && value_stable != value_before && value_stable != value_written) begin
+        $display("  word %h, written %h, before %h", value_stable, value_written, value_before);
+        fail("library write across both resets left part of a word");
       end
       pclk_cycles(20);
       apb_access(1'b0, target, 32'd0);
@@ -420,6 +452,7 @@ module apb_bench;
     outcome_normal = 0;
     outcome_error = 0;
     outcome_abandoned = 0;
+    held_writes = 0;
     first_after_error = 0;
     first_after_normal = 0;
 
@@ -459,6 +492,8 @@ module apb_bench;
     count_cycles = 1'b0;
 
     // Accesses while the core is held in reset complete with an error
+    apb_access(1'b1, 12'h7fc, 32'ha2886ef0);
+    expect_normal("library write before a core reset");
     pclk_cycles(1);
     rst_n = 1'b0;
     pclk_cycles(3);
@@ -472,9 +507,18 @@ module apb_bench;
     if (!result_completed || result_error || result_data != 32'h45524331) begin
       fail("ID during a core reset");
     end
+    apb_access(1'b1, 12'h7fc, 32'h1e248a20);
+    if (!result_completed || !result_error) begin
+      fail("library write during a core reset");
+    end
     pclk_cycles(2);
     rst_n = 1'b1;
     pclk_cycles(8);
+    apb_access(1'b0, 12'h7fc, 32'd0);
+    expect_normal("library read after a refused write");
+    if (result_data !== 32'ha2886ef0) begin
+      fail("library write during a core reset changed its word");
+    end
 
     // Each reset in each pclk cycle of a transfer, then at random points
     for (kind = 1; kind <= 3; kind = kind + 1) begin
@@ -492,6 +536,7 @@ module apb_bench;
     end
 
     $display("apb: cut transfers: %0d normal, %0d error, %0d abandoned", outcome_normal, outcome_error, outcome_abandoned);
+    $display("apb: library writes held across a core reset: %0d", held_writes);
     $display("apb: first access after a core reset: %0d error, %0d normal", first_after_error, first_after_normal);
     $display("apb: %0d accesses, longest %0d pclk cycles", accesses, longest);
     if (failures == 0) begin

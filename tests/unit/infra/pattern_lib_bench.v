@@ -22,6 +22,7 @@ module pattern_lib_bench;
   pattern_lib dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_library_n      (rst_n),
     .library_request    (library_request),
     .library_write      (library_write),
     .library_address    (library_address),
