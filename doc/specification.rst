@@ -435,8 +435,10 @@ are kept beside them.
      - 700
      - 2,875
    * - registers
-     - ``apb_regs``, ``cdc_handshake``, ``sync_2ff``, ``sync_reset``
-     - APB map, crossings, status, reset synchronizers
+     - ``apb_regs``, ``cdc_handshake``, ``sync_2ff``, ``sync_reset``,
+       ``reset_delay``
+     - APB map, crossings, status, reset synchronizers, the library
+       writer's delayed reset
      - 1,500
      - 910
    * - slot control
@@ -613,6 +615,19 @@ idle, and no port accepts a transfer while the logic behind it is in reset.
 Each reset synchronizer sits behind ``sync_reset``, whose output selects the
 reset port itself when ``test_mode`` is 1. Shifting a chain through the
 synchronizer's flops therefore never resets the other chains.
+
+The library writer has a reset of its own. It is made up of the byte
+sequencer of ``apb_regs`` (``library_issue`` and ``library_received``) and the
+port 0 registers of ``pattern_lib`` that drive the macro. ``reset_delay``
+passes the core reset through a chain of eight ``clk`` flops, so the writer's
+reset asserts 9 or 10 edges after the core reset and releases one edge after
+it. A word whose start is taken at the first edge of the core reset has its
+last byte captured by the macro at the sixth edge, so a word that the writer
+has begun is written whole. The 200 ns minimum holds the core reset for at
+least 18 edges, so power-up still clears the writer. Its request word sits on the APB side and does not change until
+the core runs again, because a library write that the core reset meets is
+held there and sent once more. Like ``sync_reset``, ``reset_delay`` passes
+the core reset straight through when ``test_mode`` is 1.
 
 Every flop is a scan flop. There are eight core chains, balanced within 10%,
 and one APB chain, each stitched by placement, with no chain ending on a
