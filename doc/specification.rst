@@ -145,6 +145,10 @@ Patterns
 The pattern library holds 128 patterns of 32 symbols. Symbol m of pattern k is
 bits [2(m mod 4)+1 : 2(m mod 4)] of byte 8k + (m div 4). The candidates of a
 search are the patterns (CAND_BASE + j) mod 128 for j = 0 to CAND_COUNT-1.
+No two candidates of a search may be equal, even after a rotation by a
+multiple of a quarter turn. Such a pair gives equal correlation magnitudes at
+every position, so one burst pairs with its own image, the LS determinant is
+zero and the slot is aborted.
 
 Correlation
 ~~~~~~~~~~~
@@ -642,8 +646,8 @@ reset asserts 9 or 10 edges after the core reset and releases one edge after
 it. A word whose start is taken at the first edge of the core reset has its
 last byte captured by the macro at the sixth edge, so a word that the writer
 has begun is written whole. The 200 ns minimum holds the core reset for at
-least 18 edges, so power-up still clears the writer. Its request word sits on the APB side and does not change until
-the core runs again, because a library write that the core reset meets is
+least 18 edges, so power-up still clears the writer. Its request word sits
+on the APB side and does not change until the core runs again, because a library write that the core reset meets is
 held there and sent once more. Like ``sync_reset``, ``reset_delay`` passes
 the core reset straight through when ``test_mode`` is 1.
 

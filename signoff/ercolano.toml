@@ -161,11 +161,6 @@ reason = "the first product of every group (steps 0, 3, 6, 9, 12 and 16) is adde
 
 [[coverage.exclude]]
 module = "ls_solver"
-text = ["if (det_positive) begin"]
-reason = "the two peaks are at least four samples apart, so at the earlier start one burst's known symbol is zero and the other's is not, and by Cauchy-Schwarz det is positive"
-
-[[coverage.exclude]]
-module = "ls_solver"
 text = ["default: state <= IDLE;"]
 reason = "no input leads the state register to an unused code after reset"
 
