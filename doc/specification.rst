@@ -145,10 +145,10 @@ Patterns
 The pattern library holds 128 patterns of 32 symbols. Symbol m of pattern k is
 bits [2(m mod 4)+1 : 2(m mod 4)] of byte 8k + (m div 4). The candidates of a
 search are the patterns (CAND_BASE + j) mod 128 for j = 0 to CAND_COUNT-1.
-No two candidates of a search may be equal, even after a rotation by a
-multiple of a quarter turn. Such a pair gives equal correlation magnitudes at
-every position, so one burst pairs with its own image, the LS determinant is
-zero and the slot is aborted.
+Two candidates that are equal, even after a rotation by a multiple of a
+quarter turn, give equal correlation magnitudes at every position. A burst on
+either then pairs with its own image, the LS determinant is zero and the slot
+is aborted, so a search should not offer such candidates together.
 
 Correlation
 ~~~~~~~~~~~
