@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import math
 import os
 import sys
+
+import numpy as np
 
 import ercolano_model as model
 
@@ -37,6 +40,14 @@ def found_as_planned(bursts, slot):
     results = slot['results']
     return (abs(results['position_a'] - bursts[0]['start']) <= 1
             and abs(results['position_b'] - bursts[1]['start']) <= 1)
+
+
+def paired_exactly(bursts, slot):
+    if slot['outcome'] != 'done':
+        return False
+    results = slot['results']
+    found = (results['position_a'], results['pattern_a'], results['position_b'], results['pattern_b'])
+    return found == (bursts[0]['start'], bursts[0]['pattern'], bursts[1]['start'], bursts[1]['pattern'])
 
 
 def spacing(residue):
@@ -238,6 +249,21 @@ def case_shoulder():
     return {'seed': 21, 'config': config, 'slots': slots, 'noise': 60.0}
 
 
+def case_closepair():
+    # Two patterns whose starts are 0 to 3 samples apart, the stronger one first
+    seed = 22
+    generator = np.random.RandomState(seed)
+    config = settings(burst_len=900)
+    plans = [(1, 166, 14, 166, 3.5), (0, 133, 4, 134, 6.0), (6, 24, 5, 22, 4.5), (8, 65, 11, 68, 5.0)]
+    slots = []
+    for index, (pattern_a, start_a, pattern_b, start_b, ratio) in enumerate(plans):
+        phase_a, phase_b = generator.uniform(0.0, 2.0 * math.pi, 2)
+        slots.append({'tag': 0xC0 + index, 'accept': paired_exactly,
+                      'bursts': pair(start_a, pattern_a, start_b, pattern_b, 900, gain_b=10 ** (-ratio / 20),
+                                     phase_a=phase_a, phase_b=phase_b)})
+    return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
 def case_reset():
     config = settings(burst_len=256, passes=3)
     slots = [
@@ -259,8 +285,8 @@ def case_library():
 
 CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal, 'tail': case_tail,
          'stalls': case_stalls, 'outcomes': case_outcomes, 'offset': case_offset,
-         'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'reset': case_reset,
-         'library': case_library}
+         'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'closepair': case_closepair,
+         'reset': case_reset, 'library': case_library}
 
 
 # GENERATION
@@ -268,15 +294,15 @@ CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal
 def slot_samples(library_bytes, plan, config, noise, seed):
     accept = plan.get('accept', found_as_planned)
     for attempt in range(ATTEMPTS):
-        samples, _ = model.make_slot(library_bytes, plan['bursts'], noise, seed + attempt)
+        samples, codes = model.make_slot(library_bytes, plan['bursts'], noise, seed + attempt)
         if 'length' in plan:
-            return samples[:plan['length']]
+            return samples[:plan['length']], codes
         slot = model.process_slot(samples, library_bytes, config)
         if getattr(accept, 'wants_samples', False):
             if accept(plan['bursts'], slot, samples, library_bytes):
-                return samples
+                return samples, codes
         elif accept(plan['bursts'], slot):
-            return samples
+            return samples, codes
     raise RuntimeError('no seed from %d gives the planned slot with tag 0x%02x' % (seed, plan['tag']))
 
 
@@ -310,13 +336,16 @@ def build(case):
     current = config
     refused = list(case.get('refused', []))
     by_tag = {}
+    sent = []
     for index, plan in enumerate(case['slots']):
         slot_config = plan.get('config', current)
         seed = 1000 * case['seed'] + 50 * index
         if 'samples_of' in plan:
             samples = by_tag[plan['samples_of']]
         else:
-            samples = slot_samples(library_bytes, plan, slot_config, case['noise'], seed)
+            samples, codes = slot_samples(library_bytes, plan, slot_config, case['noise'], seed)
+            if case.get('sent') and planned_outcome(plan) == 'done':
+                sent.append(sent_slot(plan, codes, slot_config['burst_len']))
         by_tag[plan['tag']] = samples
         if 'threshold' in plan:
             slot_config = threshold_config(samples, library_bytes, slot_config, plan['threshold'])
@@ -339,7 +368,22 @@ def build(case):
     stepping_b = model.run_stream(stream, library_bytes, model.registers_from_config(config), midwrites,
                                   stepping_b=True)
     return {'writes': writes, 'stream': stream, 'midwrites': midwrites, 'expected': expected,
-            'stepping_b': stepping_b}
+            'stepping_b': stepping_b, 'sent': sent}
+
+
+# SENT SYMBOLS
+# Symbol n of a burst is whole when both of its samples lie inside the slot.
+def sent_slot(plan, codes, burst_len):
+    stronger, weaker = plan['bursts']
+    symbols = []
+    for n in range(burst_len):
+        entry = 0
+        for shift, burst, burst_codes in ((0, stronger, codes[0]), (3, weaker, codes[1])):
+            if n < len(burst_codes) and burst['start'] + 2 * n + 1 < model.SLOT_SAMPLES:
+                entry |= (4 | burst_codes[n]) << shift
+        symbols.append(entry)
+    ratio = round(-200 * math.log10(abs(weaker['gain']) / abs(stronger['gain'])))
+    return {'tag': plan['tag'], 'stronger': stronger, 'weaker': weaker, 'ratio': ratio, 'symbols': symbols}
 
 
 # FILES
@@ -373,6 +417,21 @@ def write_case(name, built):
 
     write_hex(os.path.join(folder, 'beats_b.hex'),
               [(last << 32) | (tag << 24) | data for last, tag, data in built['stepping_b']['beats']], 9)
+
+    symbols_path = os.path.join(folder, 'sent_symbols.hex')
+    bursts_path = os.path.join(folder, 'sent_bursts.hex')
+    if built['sent']:
+        symbols = [entry for slot in built['sent'] for entry in slot['symbols']]
+        if len(symbols) != len(built['expected']['beats']):
+            raise RuntimeError('%s: %d sent symbols for %d beats' % (name, len(symbols), len(built['expected']['beats'])))
+        write_hex(symbols_path, symbols, 2)
+        write_hex(bursts_path, [(slot['tag'] << 44) | (slot['stronger']['start'] << 33)
+                                | (slot['stronger']['pattern'] << 26) | (slot['weaker']['start'] << 15)
+                                | (slot['weaker']['pattern'] << 8) | slot['ratio'] for slot in built['sent']], 13)
+    else:
+        for path in (symbols_path, bursts_path):
+            if os.path.exists(path):
+                os.remove(path)
 
 
 def summary(name, built):

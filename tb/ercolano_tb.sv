@@ -33,6 +33,7 @@ module ercolano_tb;
   localparam int  MAX_ERRORS        = 8;
   localparam int  SLOT_CYCLES_LIMIT = 4096;
   localparam int  SLOT_SAMPLES      = 2048;
+  localparam int  MISMATCH_DIVISOR  = 3;      // a lane fails when over a third of its whole symbols disagree
 
   // VECTOR SIZES
   localparam int MAX_CONFIG    = 1024;
@@ -109,7 +110,7 @@ module ercolano_tb;
   // RUN SETTINGS
   string       test_name;
   string       case_name;
-  string       next_case;                 // case whose slots follow, after a pause
+  string       next_cases      [$];       // cases whose slots follow, each after a pause
   string       stepping;                  // a, or b for the gain drop
   string       beats_file;
   int unsigned seed;
@@ -130,11 +131,14 @@ module ercolano_tb;
   logic [32:0] beat_vector     [0:MAX_BEATS];
   logic [15:0] status_vector   [0:3];
   logic [59:0] midwrite_vector [0:MAX_MIDWRITES];
+  logic [15:0] sent_vector     [0:MAX_BEATS];     // the count is wider than an entry
+  logic [51:0] sent_burst      [0:MAX_SLOTS];
   int          config_count;
   int          sample_count;
   int          beat_count;
   int          midwrite_count;
   int          midwrite_next;
+  bit          sent_known;
   int          beat_slot       [0:MAX_BEATS];
   int          beat_symbol     [0:MAX_BEATS];
   int          expected_slots;
@@ -174,6 +178,12 @@ module ercolano_tb;
   logic [7:0]  held_tag;
   int          last_beats_seen;
   longint      last_beat_cycle [0:MAX_SLOTS];
+
+  // SENT SYMBOL CHECK
+  int          mismatches      [2][2];    // lane A or B against the stronger or weaker burst
+  int          whole_symbols   [2];       // stronger, weaker
+  int          lost_slots;
+  string       lost_summary;
 
   // APB STATE
   bit          apb_loop_stop;
@@ -263,6 +273,7 @@ module ercolano_tb;
     string directory;
     int    slot;
     int    symbol;
+    int    file;
     directory = {"tests/cases/", case_name};
     $readmemh({directory, "/config.hex"}, config_vector);
     $readmemh({directory, "/samples.hex"}, sample_vector);
@@ -289,6 +300,18 @@ module ercolano_tb;
         fail($sformatf("%s/midwrites.hex holds %0d entries", directory, midwrite_count));
     end
 
+    // sent symbols, where the case gives them
+    file = $fopen({directory, "/sent_symbols.hex"}, "r");
+    sent_known = file != 0;
+    if (sent_known) begin
+      $fclose(file);
+      $readmemh({directory, "/sent_symbols.hex"}, sent_vector);
+      $readmemh({directory, "/sent_bursts.hex"}, sent_burst);
+      if (int'(sent_vector[0]) != beat_count)
+        fail($sformatf("%s/sent_symbols.hex holds %0d entries for %0d beats", directory, sent_vector[0], beat_count));
+    end
+    clear_mismatches();
+
     // slot and symbol of every beat
     slot = 0;
     symbol = 0;
@@ -306,6 +329,8 @@ module ercolano_tb;
       fail($sformatf("%s does not end with sb_last", beats_file));
     if (expected_slots > MAX_SLOTS)
       fail($sformatf("%s holds too many slots", beats_file));
+    if (sent_known && int'(sent_burst[0]) != expected_slots)
+      fail($sformatf("%s/sent_bursts.hex holds %0d slots and %s %0d", directory, sent_burst[0], beats_file, expected_slots));
   endtask
 
   // CLOCKS
@@ -633,6 +658,11 @@ module ercolano_tb;
         beat_error($sformatf("beat %0d (slot %0d, symbol %0d):%s", beat_index, beat_slot[beat_index],
                              beat_symbol[beat_index], fields));
       end
+      if (sent_known) begin
+        count_mismatches(data, sent_vector[beat_index + 1][5:0]);
+        if (expected[32])
+          judge_slot(beat_slot[beat_index]);
+      end
     end
     if (last) begin
       if (last_beats_seen <= MAX_SLOTS)
@@ -640,6 +670,78 @@ module ercolano_tb;
       last_beats_seen++;
     end
     beat_index++;
+  endfunction
+
+  // SENT SYMBOL CHECK
+  // The sign of each soft bit is the lane's decision, so the decisions can be held against the symbols
+  // sent in both bursts. The bit-exact comparison cannot see a burst that the model loses as well.
+  function automatic void clear_mismatches();
+    mismatches = '{'{0, 0}, '{0, 0}};
+    whole_symbols = '{0, 0};
+  endfunction
+
+  function automatic void count_mismatches(input logic [23:0] data, input logic [5:0] sent);
+    logic [1:0] decision [2];
+    decision[0] = {data[11], data[5]};
+    decision[1] = {data[23], data[17]};
+    for (int burst = 0; burst < 2; burst++)
+      if (sent[3 * burst + 2]) begin
+        whole_symbols[burst]++;
+        for (int lane = 0; lane < 2; lane++)
+          if (decision[lane] != sent[3 * burst +: 2])
+            mismatches[lane][burst]++;
+      end
+  endfunction
+
+  function automatic real mismatch_share(input int lane, input int burst);
+    return whole_symbols[burst] == 0 ? 0.0 : real'(mismatches[lane][burst]) / real'(whole_symbols[burst]);
+  endfunction
+
+  // worse lane of the assignment that gives lane A the burst burst_a
+  function automatic real assignment_share(input int burst_a);
+    real share_a;
+    real share_b;
+    share_a = mismatch_share(0, burst_a);
+    share_b = mismatch_share(1, 1 - burst_a);
+    return share_a > share_b ? share_a : share_b;
+  endfunction
+
+  function automatic string sent_name(input logic [51:0] sent, input int burst);
+    if (burst == 0)
+      return $sformatf("%0d@%0d", sent[32:26], sent[43:33]);
+    return $sformatf("%0d@%0d", sent[14:8], sent[25:15]);
+  endfunction
+
+  // Either lane may carry either burst, so the better of the two assignments is judged.
+  function automatic void judge_slot(input int slot);
+    logic [51:0] sent;
+    int          burst_of [2];
+    bit          lost;
+    string       line;
+    sent = sent_burst[slot + 1];
+    if (assignment_share(0) <= assignment_share(1))
+      burst_of = '{0, 1};
+    else
+      burst_of = '{1, 0};
+    lost = 1'b0;
+    for (int lane = 0; lane < 2; lane++)
+      if (MISMATCH_DIVISOR * mismatches[lane][burst_of[lane]] > whole_symbols[burst_of[lane]])
+        lost = 1'b1;
+    line = $sformatf("slot %0d of %s (tag %02h): sent %s and %s, %0d.%0d dB apart; lane A %0d of %0d symbols agree with %s, lane B %0d of %0d with %s",
+                     slot, case_name, sent[51:44], sent_name(sent, 0), sent_name(sent, 1), sent[7:0] / 10, sent[7:0] % 10,
+                     whole_symbols[burst_of[0]] - mismatches[0][burst_of[0]], whole_symbols[burst_of[0]],
+                     sent_name(sent, burst_of[0]),
+                     whole_symbols[burst_of[1]] - mismatches[1][burst_of[1]], whole_symbols[burst_of[1]],
+                     sent_name(sent, burst_of[1]));
+    if (lost)
+      line = {line, ", LOST"};
+    $display("%s", line);
+    if (lost) begin
+      if (lost_slots == 0)
+        lost_summary = line;
+      lost_slots++;
+    end
+    clear_mismatches();
   endfunction
 
   function automatic logic choose_ready();
@@ -1017,16 +1119,18 @@ module ercolano_tb;
     end
     if (test_name == "outcomes" && refused_midwrites == 0)
       fail("no midwrite was refused");
+    if (lost_slots > 0)
+      fail($sformatf("%0d slots with a lane off the sent bursts, the first in %s", lost_slots, lost_summary));
     if (!failed)
       $display("BENCH PASS");
     $finish;
   endtask
 
-  // FOLLOWING CASE
-  // The two cases have different libraries, so the second configuration is written only after every
-  // slot of the first has sent its beats. The status counters run on, so the second case's counts
-  // are added to the first's.
-  task automatic run_next_case();
+  // FOLLOWING CASES
+  // Each case has its own library, so a case's configuration is written only after every slot of the
+  // case before it has sent its beats. The status counters run on, so each case's counts are added
+  // to those before it.
+  task automatic run_next_case(input string name);
     logic [15:0] status_before [1:3];
     int          beats_before;
 
@@ -1035,7 +1139,8 @@ module ercolano_tb;
       return;
     beats_before = beat_index;
     status_before = expected_status;
-    case_name = next_case;
+    case_name = name;
+    ingress_pace = case_pace(name);
     load_vectors();
     for (int k = 1; k <= 3; k++)
       expected_status[k] = expected_status[k] + status_before[k];
@@ -1399,7 +1504,8 @@ module ercolano_tb;
       end
     endcase
     case_name = (test_number >= 9 && test_number <= 11) ? "reset" : test_name;
-    next_case = (test_name == "samepreamble") ? "shoulder" : "";
+    if (test_name == "samepreamble")
+      next_cases = '{"shoulder", "closepair"};
     void'($urandom(seed * 32 + test_number));
 
     // pclk edges fall 0.1 to 0.2 ns past a whole ns, clear of clk edges and of the bench's reset edges
@@ -1416,6 +1522,8 @@ module ercolano_tb;
     drain = 1'b0;
     beat_index = 0;
     beat_errors = 0;
+    lost_slots = 0;
+    lost_summary = "";
     stall_left = 0;
     beat_pending = 1'b0;
     hold_pending = 1'b0;
@@ -1450,16 +1558,10 @@ module ercolano_tb;
     if (test_number >= 9)
       watchdog_ns = 2.5 * watchdog_ns;
 
-    ingress_pace = PACE_HALF;
+    ingress_pace = case_pace(case_name);
     ready_mode = READY_ALWAYS;
-    // Outcomes runs at one sample a cycle as well, so that a slot's window can land while the
-    // previous slot's search is still running, and that search's end starts both the lanes and the next search.
-    if (test_name == "workload" || test_name == "outcomes")
-      ingress_pace = PACE_FULL;
-    if (test_name == "nominal") begin
-      ingress_pace = PACE_GAPS;
+    if (test_name == "nominal")
       ready_mode = READY_RANDOM;
-    end
     if (test_name == "stalls") begin
       ready_mode = READY_SWEEP;
       plan_stall_sweep();
@@ -1478,6 +1580,16 @@ module ercolano_tb;
     $display("test %s, case %s, stepping %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns",
              test_name, case_name, stepping, seed, period_ns, pclk_offset_ns);
   endtask
+
+  // Outcomes runs at one sample a cycle so that a slot's window can land while the previous slot's
+  // search is still running, and that search's end starts both the lanes and the next search.
+  function automatic int case_pace(input string name);
+    case (name)
+      "workload", "outcomes", "closepair": return PACE_FULL;
+      "nominal": return PACE_GAPS;
+      default: return PACE_HALF;
+    endcase
+  endfunction
 
   task automatic measure_core_access();
     logic [31:0] value;
@@ -1519,8 +1631,8 @@ module ercolano_tb;
       "library":    run_library();
       default: begin
         start_traffic();
-        if (next_case != "")
-          run_next_case();
+        foreach (next_cases[n])
+          run_next_case(next_cases[n]);
         finish_run();
       end
     endcase
