@@ -50,6 +50,10 @@ def paired_exactly(bursts, slot):
     return found == (bursts[0]['start'], bursts[0]['pattern'], bursts[1]['start'], bursts[1]['pattern'])
 
 
+def done(bursts, slot):
+    return slot['outcome'] == 'done'
+
+
 def spacing(residue):
     def accept(bursts, slot):
         if not found_as_planned(bursts, slot):
@@ -264,6 +268,39 @@ def case_closepair():
     return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
 
 
+def case_weak():
+    # The weaker burst 6.0 to 12.0 dB down, anywhere in the window
+    seed = 23
+    generator = np.random.RandomState(seed)
+    length = 928
+    config = settings(burst_len=length)
+    slots = []
+    for index, ratio in enumerate((6.0, 7.2, 8.4, 9.6, 10.8, 12.0)):
+        patterns = generator.choice(16, 2, replace=False)
+        starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
+        while abs(starts[0] - starts[1]) < 8:
+            starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
+        phases = generator.uniform(0.0, 2.0 * math.pi, 2)
+        offsets = generator.uniform(-0.0005, 0.0005, 2)
+        bursts = [burst(int(starts[0]), int(patterns[0]), 1.0, phases[0], length, offsets[0]),
+                  burst(int(starts[1]), int(patterns[1]), 10 ** (-ratio / 20), phases[1], length, offsets[1])]
+        slots.append({'tag': 0xD0 + index, 'bursts': bursts, 'accept': done})
+    return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
+def case_weak_shared():
+    # One pattern for both bursts, B at half amplitude, at the reset configuration
+    seed = 24
+    generator = np.random.RandomState(seed)
+    slots = []
+    for index in range(6):
+        pattern = int(generator.randint(0, 16))
+        phase_a, phase_b = generator.uniform(0.0, 2.0 * math.pi, 2)
+        slots.append({'tag': 0xE0 + index, 'accept': done,
+                      'bursts': pair(150, pattern, 60, pattern, 1024, gain_b=0.5, phase_a=phase_a, phase_b=phase_b)})
+    return {'seed': seed, 'config': settings(), 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
 def case_reset():
     config = settings(burst_len=256, passes=3)
     slots = [
@@ -286,7 +323,7 @@ def case_library():
 CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal, 'tail': case_tail,
          'stalls': case_stalls, 'outcomes': case_outcomes, 'offset': case_offset,
          'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'closepair': case_closepair,
-         'reset': case_reset, 'library': case_library}
+         'reset': case_reset, 'library': case_library, 'weak': case_weak, 'weak_shared': case_weak_shared}
 
 
 # GENERATION

@@ -1498,6 +1498,7 @@ module ercolano_tb;
       "reset_apb":    test_number = 10;
       "reset_both":   test_number = 11;
       "library":      test_number = 12;
+      "weak":         test_number = 13;
       default: begin
         test_number = 0;
         fail($sformatf("unknown test %s", test_name));
@@ -1506,6 +1507,8 @@ module ercolano_tb;
     case_name = (test_number >= 9 && test_number <= 11) ? "reset" : test_name;
     if (test_name == "samepreamble")
       next_cases = '{"shoulder", "closepair"};
+    if (test_name == "weak")
+      next_cases = '{"weak_shared"};
     void'($urandom(seed * 32 + test_number));
 
     // pclk edges fall 0.1 to 0.2 ns past a whole ns, clear of clk edges and of the bench's reset edges
@@ -1585,7 +1588,7 @@ module ercolano_tb;
   // search is still running, and that search's end starts both the lanes and the next search.
   function automatic int case_pace(input string name);
     case (name)
-      "workload", "outcomes", "closepair": return PACE_FULL;
+      "workload", "outcomes", "closepair", "weak", "weak_shared": return PACE_FULL;
       "nominal": return PACE_GAPS;
       default: return PACE_HALF;
     endcase
