@@ -25,6 +25,7 @@ module ercolano_tb;
   localparam int  APB_RESET_WINDOW  = 6;      // pclk cycles after rst_n rises
   localparam int  READY_AFTER_RESET = 4;      // clk cycles after rst_n rises
   localparam int  RESET_READ_STEPS  = 50;     // 3 ns steps of rst_n across a library read
+  localparam int  RESET_WRITE_STEPS = 214;    // 3 ns steps of rst_n from 160 ns before a library write's setup edge
   localparam int  TIMED_FIRST_BEAT  = 3203;   // clk cycles from sample 0 to the first beat of the timed slot
   localparam int  ANGLE_DONE_CYCLES [2] = '{2502, 2536};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
   localparam int  PROGRESS_LIMIT    = 25000;  // clk cycles
@@ -163,6 +164,7 @@ module ercolano_tb;
   int          timed_beat;                // its first beat
   longint      timed_start_cycle;
   longint      core_release_cycle;        // clk cycle in which rst_n last rose
+  real         core_release_ns;
 
   // EGRESS STATE
   int          ready_mode;
@@ -399,6 +401,7 @@ module ercolano_tb;
     if (core) begin
       rst_n = 1'b1;
       core_release_cycle = cycle;
+      core_release_ns = $realtime;
     end
     if (apb)
       presetn = 1'b1;
@@ -839,6 +842,12 @@ module ercolano_tb;
     apb_write = 1'b0;
   endtask
 
+  // A library write that meets the core reset is held until the core has left it, so such a write
+  // gets APB_CORE_CYCLES pclk cycles from the release of rst_n.
+  function automatic bit core_reset_recent();
+    return rst_n !== 1'b1 || $realtime - core_release_ns < real'(APB_CORE_CYCLES) * 2.0 * PCLK_HALF_NS;
+  endfunction
+
   // The access is abandoned when presetn falls, as the APB master shares that reset.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output int cycles,
@@ -877,7 +886,7 @@ module ercolano_tb;
       end
       if (apb_ready === 1'b1)
         break;
-      if (cycles >= APB_CORE_CYCLES)
+      if (cycles >= APB_CORE_CYCLES && !(write && is_library(address) && core_reset_recent()))
         fail($sformatf("APB %s of %03h did not complete within %0d pclk cycles",
                        write ? "write" : "read", address, APB_CORE_CYCLES));
     end
@@ -1228,6 +1237,7 @@ module ercolano_tb;
     join
 
     library_reads_across_reset();
+    library_writes_across_reset();
     resets_on_angle_results();
     restart_case("after rst_n");
     finish_run();
@@ -1290,6 +1300,83 @@ module ercolano_tb;
     $display("library reads across rst_n: %0d completed, %0d refused", completed, refused);
     if (completed == 0 || refused == 0)
       fail("the library reads across rst_n did not reach both outcomes");
+  endtask
+
+  // A library write that rst_n meets is held and performed whole once the core has left reset, so it
+  // completes normally with its word new. rst_n falls in 3 ns steps from four pclk cycles before the
+  // write's setup edge to 12 after it, and the word is read back 7 pclk cycles after rst_n rises. A
+  // write whose setup edge comes after the fall may instead be refused, and must then leave its word as
+  // it was. pclk is stretched by 0 to 11 ns before each step to move its edges against clk.
+  task automatic library_writes_across_reset();
+    localparam logic [31:0] OLD_WORD = 32'hA288_6EF0;
+    localparam logic [31:0] NEW_WORD = 32'h1E24_8A20;
+    localparam int          WORD = 200;             // pattern 100, outside every candidate set
+    logic [11:0] address;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] read_value;
+    logic        read_error;
+    int          cycles;
+    bit          abandoned;
+    real         delay_ns;
+    int          whole;
+    int          refused;
+    int          refused_late;
+    int          changed;
+    string       first_wrong;
+
+    address = ADDR_LIBRARY_FIRST + 12'(4 * WORD);
+    original = library_value[WORD];
+    whole = 0;
+    refused = 0;
+    refused_late = 0;
+    changed = 0;
+    first_wrong = "";
+    for (int step = 0; step < RESET_WRITE_STEPS; step++) begin
+      delay_ns = -8.0 * PCLK_HALF_NS + 0.3 + 3.0 * real'(step);
+      pclk_stretch_ns = real'((5 * step) % 12);
+      apb_write_expect(address, OLD_WORD, 1'b0, "library word before the write across rst_n");
+
+      // the setup edge is the fourth rising edge of pclk after the fork
+      fork
+        begin
+          wait_pclk_cycles(3);
+          apb_transfer(1'b1, address, NEW_WORD, value, error, cycles, abandoned);
+        end
+        begin
+          @(posedge pclk);
+          #(8.0 * PCLK_HALF_NS + delay_ns);
+          pulse_resets(1'b1, 1'b0, RESET_NS);
+          wait_pclk_cycles(APB_RESET_WINDOW + 1);
+        end
+      join
+      if (abandoned)
+        fail($sformatf("library write with rst_n %0.1f ns after its setup edge was abandoned", delay_ns));
+      apb_transfer(1'b0, address, 32'h0, read_value, read_error, cycles, abandoned);
+      if (abandoned || read_error !== 1'b0)
+        fail($sformatf("read-back of the library write with rst_n %0.1f ns after its setup edge failed", delay_ns));
+
+      if (error === 1'b0 && read_value === NEW_WORD) begin
+        whole++;
+      end else if (error === 1'b1 && read_value === OLD_WORD && delay_ns < 0.0) begin
+        refused++;
+      end else begin
+        if (error === 1'b1 && read_value === OLD_WORD)
+          refused_late++;
+        else
+          changed++;
+        if (first_wrong == "")
+          first_wrong = $sformatf("rst_n %0.1f ns after the setup edge: apb_slverr %b, word %08h", delay_ns, error, read_value);
+      end
+    end
+    apb_write_expect(address, original, 1'b0, "library word after the writes across rst_n");
+
+    $display("library writes across rst_n: %0d whole, %0d refused before the setup edge, %0d refused after it, %0d with a wrong outcome or word",
+             whole, refused, refused_late, changed);
+    if (refused_late + changed > 0)
+      fail($sformatf("%0d of %0d library writes across rst_n failed or changed part of their word, the first with %s",
+                     refused_late + changed, RESET_WRITE_STEPS, first_wrong));
   endtask
 
   // rst_n falls in each cycle in which the LS's CORDIC holds done, which must clear at once although no port
@@ -1543,6 +1630,7 @@ module ercolano_tb;
     timed_beat = 0;
     timed_start_cycle = 0;
     core_release_cycle = 0;
+    core_release_ns = 0.0;
     core_access_cycles = APB_CORE_CYCLES;
     for (int word = 0; word < 256; word++) begin
       library_value[word] = 32'h0;
