@@ -700,13 +700,9 @@ module ercolano_tb;
     return whole_symbols[burst] == 0 ? 0.0 : real'(mismatches[lane][burst]) / real'(whole_symbols[burst]);
   endfunction
 
-  // worse lane of the assignment that gives lane A the burst burst_a
+  // both lanes' shares when lane A is given the burst burst_a
   function automatic real assignment_share(input int burst_a);
-    real share_a;
-    real share_b;
-    share_a = mismatch_share(0, burst_a);
-    share_b = mismatch_share(1, 1 - burst_a);
-    return share_a > share_b ? share_a : share_b;
+    return mismatch_share(0, burst_a) + mismatch_share(1, 1 - burst_a);
   endfunction
 
   function automatic string sent_name(input logic [51:0] sent, input int burst);
@@ -715,7 +711,8 @@ module ercolano_tb;
     return $sformatf("%0d@%0d", sent[14:8], sent[25:15]);
   endfunction
 
-  // Either lane may carry either burst, so the better of the two assignments is judged.
+  // Either lane may carry either burst, so the assignment with fewer differences in all is judged, lane by
+  // lane. Taking the one whose worse lane is better would hand a lost lane's near tie to the other lane.
   function automatic void judge_slot(input int slot);
     logic [51:0] sent;
     int          burst_of [2];
