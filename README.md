@@ -202,7 +202,7 @@ bursts, 2,048-sample buffers and 192-sample window cannot all hold at once.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench (twelve runs) and its white-box harness (`tb/whitebox.sh`) |
+| `tb/` | the self-checking top-level testbench (twelve sign-off runs and the weak-burst run) and its white-box harness (`tb/whitebox.sh`) |
 | `model/` | the reference model, its self-test, the vector generator and the schedule check |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the search path, the lanes and the infrastructure |
@@ -229,6 +229,7 @@ project's sign-off.
 | `make ci` | the test command: model self-test and schedule, four-state check, unit benches, the bench's runs under the white-box harness, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with the floorplan, log and scan checks and `signoff run --early` |
 | `make place` | synthesis to detailed placement |
 | `make scan-sim` | the shift simulation through every chain, once whole and once with a broken chain that must fail |
+| `make weak-burst` | the bench's weak-burst run, outside the sign-off runs, with one line a slot; it fails while the search loses the weaker burst of 5 of its 12 slots (test plan, The weak-burst run) |
 | `make cts` | the clock tree and the repair after it |
 | `make finish` | the flow to the final database and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
