@@ -25,6 +25,7 @@ module ercolano_tb;
   localparam int  APB_RESET_WINDOW  = 6;      // pclk cycles after rst_n rises
   localparam int  READY_AFTER_RESET = 4;      // clk cycles after rst_n rises
   localparam int  RESET_READ_STEPS  = 50;     // 3 ns steps of rst_n across a library read
+  localparam int  RESET_WRITE_STEPS = 214;    // 3 ns steps of rst_n from 160 ns before a library write's setup edge
   localparam int  TIMED_FIRST_BEAT  = 3203;   // clk cycles from sample 0 to the first beat of the timed slot
   localparam int  ANGLE_DONE_CYCLES [2] = '{2502, 2536};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
   localparam int  PROGRESS_LIMIT    = 25000;  // clk cycles
@@ -33,6 +34,7 @@ module ercolano_tb;
   localparam int  MAX_ERRORS        = 8;
   localparam int  SLOT_CYCLES_LIMIT = 4096;
   localparam int  SLOT_SAMPLES      = 2048;
+  localparam int  MISMATCH_DIVISOR  = 3;      // a lane fails when over a third of its whole symbols disagree
 
   // VECTOR SIZES
   localparam int MAX_CONFIG    = 1024;
@@ -109,7 +111,7 @@ module ercolano_tb;
   // RUN SETTINGS
   string       test_name;
   string       case_name;
-  string       next_case;                 // case whose slots follow, after a pause
+  string       next_cases      [$];       // cases whose slots follow, each after a pause
   string       stepping;                  // a, or b for the gain drop
   string       beats_file;
   int unsigned seed;
@@ -130,11 +132,14 @@ module ercolano_tb;
   logic [32:0] beat_vector     [0:MAX_BEATS];
   logic [15:0] status_vector   [0:3];
   logic [59:0] midwrite_vector [0:MAX_MIDWRITES];
+  logic [15:0] sent_vector     [0:MAX_BEATS];     // the count is wider than an entry
+  logic [51:0] sent_burst      [0:MAX_SLOTS];
   int          config_count;
   int          sample_count;
   int          beat_count;
   int          midwrite_count;
   int          midwrite_next;
+  bit          sent_known;
   int          beat_slot       [0:MAX_BEATS];
   int          beat_symbol     [0:MAX_BEATS];
   int          expected_slots;
@@ -159,6 +164,7 @@ module ercolano_tb;
   int          timed_beat;                // its first beat
   longint      timed_start_cycle;
   longint      core_release_cycle;        // clk cycle in which rst_n last rose
+  real         core_release_ns;
 
   // EGRESS STATE
   int          ready_mode;
@@ -174,6 +180,12 @@ module ercolano_tb;
   logic [7:0]  held_tag;
   int          last_beats_seen;
   longint      last_beat_cycle [0:MAX_SLOTS];
+
+  // SENT SYMBOL CHECK
+  int          mismatches      [2][2];    // lane A or B against the stronger or weaker burst
+  int          whole_symbols   [2];       // stronger, weaker
+  int          lost_slots;
+  string       lost_summary;
 
   // APB STATE
   bit          apb_loop_stop;
@@ -263,6 +275,7 @@ module ercolano_tb;
     string directory;
     int    slot;
     int    symbol;
+    int    file;
     directory = {"tests/cases/", case_name};
     $readmemh({directory, "/config.hex"}, config_vector);
     $readmemh({directory, "/samples.hex"}, sample_vector);
@@ -289,6 +302,18 @@ module ercolano_tb;
         fail($sformatf("%s/midwrites.hex holds %0d entries", directory, midwrite_count));
     end
 
+    // sent symbols, where the case gives them
+    file = $fopen({directory, "/sent_symbols.hex"}, "r");
+    sent_known = file != 0;
+    if (sent_known) begin
+      $fclose(file);
+      $readmemh({directory, "/sent_symbols.hex"}, sent_vector);
+      $readmemh({directory, "/sent_bursts.hex"}, sent_burst);
+      if (int'(sent_vector[0]) != beat_count)
+        fail($sformatf("%s/sent_symbols.hex holds %0d entries for %0d beats", directory, sent_vector[0], beat_count));
+    end
+    clear_mismatches();
+
     // slot and symbol of every beat
     slot = 0;
     symbol = 0;
@@ -306,6 +331,8 @@ module ercolano_tb;
       fail($sformatf("%s does not end with sb_last", beats_file));
     if (expected_slots > MAX_SLOTS)
       fail($sformatf("%s holds too many slots", beats_file));
+    if (sent_known && int'(sent_burst[0]) != expected_slots)
+      fail($sformatf("%s/sent_bursts.hex holds %0d slots and %s %0d", directory, sent_burst[0], beats_file, expected_slots));
   endtask
 
   // CLOCKS
@@ -374,6 +401,7 @@ module ercolano_tb;
     if (core) begin
       rst_n = 1'b1;
       core_release_cycle = cycle;
+      core_release_ns = $realtime;
     end
     if (apb)
       presetn = 1'b1;
@@ -633,6 +661,11 @@ module ercolano_tb;
         beat_error($sformatf("beat %0d (slot %0d, symbol %0d):%s", beat_index, beat_slot[beat_index],
                              beat_symbol[beat_index], fields));
       end
+      if (sent_known) begin
+        count_mismatches(data, sent_vector[beat_index + 1][5:0]);
+        if (expected[32])
+          judge_slot(beat_slot[beat_index]);
+      end
     end
     if (last) begin
       if (last_beats_seen <= MAX_SLOTS)
@@ -640,6 +673,75 @@ module ercolano_tb;
       last_beats_seen++;
     end
     beat_index++;
+  endfunction
+
+  // SENT SYMBOL CHECK
+  // The sign of each soft bit is the lane's decision, so the decisions can be held against the symbols
+  // sent in both bursts. The bit-exact comparison cannot see a burst that the model loses as well.
+  function automatic void clear_mismatches();
+    mismatches = '{'{0, 0}, '{0, 0}};
+    whole_symbols = '{0, 0};
+  endfunction
+
+  function automatic void count_mismatches(input logic [23:0] data, input logic [5:0] sent);
+    logic [1:0] decision [2];
+    decision[0] = {data[11], data[5]};
+    decision[1] = {data[23], data[17]};
+    for (int burst = 0; burst < 2; burst++)
+      if (sent[3 * burst + 2]) begin
+        whole_symbols[burst]++;
+        for (int lane = 0; lane < 2; lane++)
+          if (decision[lane] != sent[3 * burst +: 2])
+            mismatches[lane][burst]++;
+      end
+  endfunction
+
+  function automatic real mismatch_share(input int lane, input int burst);
+    return whole_symbols[burst] == 0 ? 0.0 : real'(mismatches[lane][burst]) / real'(whole_symbols[burst]);
+  endfunction
+
+  // both lanes' shares when lane A is given the burst burst_a
+  function automatic real assignment_share(input int burst_a);
+    return mismatch_share(0, burst_a) + mismatch_share(1, 1 - burst_a);
+  endfunction
+
+  function automatic string sent_name(input logic [51:0] sent, input int burst);
+    if (burst == 0)
+      return $sformatf("%0d@%0d", sent[32:26], sent[43:33]);
+    return $sformatf("%0d@%0d", sent[14:8], sent[25:15]);
+  endfunction
+
+  // Either lane may carry either burst, so the assignment with fewer differences in all is judged, lane by
+  // lane. Taking the one whose worse lane is better would hand a lost lane's near tie to the other lane.
+  function automatic void judge_slot(input int slot);
+    logic [51:0] sent;
+    int          burst_of [2];
+    bit          lost;
+    string       line;
+    sent = sent_burst[slot + 1];
+    if (assignment_share(0) <= assignment_share(1))
+      burst_of = '{0, 1};
+    else
+      burst_of = '{1, 0};
+    lost = 1'b0;
+    for (int lane = 0; lane < 2; lane++)
+      if (MISMATCH_DIVISOR * mismatches[lane][burst_of[lane]] > whole_symbols[burst_of[lane]])
+        lost = 1'b1;
+    line = $sformatf("slot %0d of %s (tag %02h): sent %s and %s, %0d.%0d dB apart; lane A %0d of %0d symbols agree with %s, lane B %0d of %0d with %s",
+                     slot, case_name, sent[51:44], sent_name(sent, 0), sent_name(sent, 1), sent[7:0] / 10, sent[7:0] % 10,
+                     whole_symbols[burst_of[0]] - mismatches[0][burst_of[0]], whole_symbols[burst_of[0]],
+                     sent_name(sent, burst_of[0]),
+                     whole_symbols[burst_of[1]] - mismatches[1][burst_of[1]], whole_symbols[burst_of[1]],
+                     sent_name(sent, burst_of[1]));
+    if (lost)
+      line = {line, ", LOST"};
+    $display("%s", line);
+    if (lost) begin
+      if (lost_slots == 0)
+        lost_summary = line;
+      lost_slots++;
+    end
+    clear_mismatches();
   endfunction
 
   function automatic logic choose_ready();
@@ -737,6 +839,12 @@ module ercolano_tb;
     apb_write = 1'b0;
   endtask
 
+  // A library write that meets the core reset is held until the core has left it, so such a write
+  // gets APB_CORE_CYCLES pclk cycles from the release of rst_n.
+  function automatic bit core_reset_recent();
+    return rst_n !== 1'b1 || $realtime - core_release_ns < real'(APB_CORE_CYCLES) * 2.0 * PCLK_HALF_NS;
+  endfunction
+
   // The access is abandoned when presetn falls, as the APB master shares that reset.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output int cycles,
@@ -775,7 +883,7 @@ module ercolano_tb;
       end
       if (apb_ready === 1'b1)
         break;
-      if (cycles >= APB_CORE_CYCLES)
+      if (cycles >= APB_CORE_CYCLES && !(write && is_library(address) && core_reset_recent()))
         fail($sformatf("APB %s of %03h did not complete within %0d pclk cycles",
                        write ? "write" : "read", address, APB_CORE_CYCLES));
     end
@@ -1017,16 +1125,18 @@ module ercolano_tb;
     end
     if (test_name == "outcomes" && refused_midwrites == 0)
       fail("no midwrite was refused");
+    if (lost_slots > 0)
+      fail($sformatf("%0d slots with a lane off the sent bursts, the first in %s", lost_slots, lost_summary));
     if (!failed)
       $display("BENCH PASS");
     $finish;
   endtask
 
-  // FOLLOWING CASE
-  // The two cases have different libraries, so the second configuration is written only after every
-  // slot of the first has sent its beats. The status counters run on, so the second case's counts
-  // are added to the first's.
-  task automatic run_next_case();
+  // FOLLOWING CASES
+  // Each case has its own library, so a case's configuration is written only after every slot of the
+  // case before it has sent its beats. The status counters run on, so each case's counts are added
+  // to those before it.
+  task automatic run_next_case(input string name);
     logic [15:0] status_before [1:3];
     int          beats_before;
 
@@ -1035,7 +1145,8 @@ module ercolano_tb;
       return;
     beats_before = beat_index;
     status_before = expected_status;
-    case_name = next_case;
+    case_name = name;
+    ingress_pace = case_pace(name);
     load_vectors();
     for (int k = 1; k <= 3; k++)
       expected_status[k] = expected_status[k] + status_before[k];
@@ -1123,6 +1234,7 @@ module ercolano_tb;
     join
 
     library_reads_across_reset();
+    library_writes_across_reset();
     resets_on_angle_results();
     restart_case("after rst_n");
     finish_run();
@@ -1185,6 +1297,83 @@ module ercolano_tb;
     $display("library reads across rst_n: %0d completed, %0d refused", completed, refused);
     if (completed == 0 || refused == 0)
       fail("the library reads across rst_n did not reach both outcomes");
+  endtask
+
+  // A library write that rst_n meets is held and performed whole once the core has left reset, so it
+  // completes normally with its word new. rst_n falls in 3 ns steps from four pclk cycles before the
+  // write's setup edge to 12 after it, and the word is read back 7 pclk cycles after rst_n rises. A
+  // write whose setup edge comes after the fall may instead be refused, and must then leave its word as
+  // it was. pclk is stretched by 0 to 11 ns before each step to move its edges against clk.
+  task automatic library_writes_across_reset();
+    localparam logic [31:0] OLD_WORD = 32'hA288_6EF0;
+    localparam logic [31:0] NEW_WORD = 32'h1E24_8A20;
+    localparam int          WORD = 200;             // pattern 100, outside every candidate set
+    logic [11:0] address;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] read_value;
+    logic        read_error;
+    int          cycles;
+    bit          abandoned;
+    real         delay_ns;
+    int          whole;
+    int          refused;
+    int          refused_late;
+    int          changed;
+    string       first_wrong;
+
+    address = ADDR_LIBRARY_FIRST + 12'(4 * WORD);
+    original = library_value[WORD];
+    whole = 0;
+    refused = 0;
+    refused_late = 0;
+    changed = 0;
+    first_wrong = "";
+    for (int step = 0; step < RESET_WRITE_STEPS; step++) begin
+      delay_ns = -8.0 * PCLK_HALF_NS + 0.3 + 3.0 * real'(step);
+      pclk_stretch_ns = real'((5 * step) % 12);
+      apb_write_expect(address, OLD_WORD, 1'b0, "library word before the write across rst_n");
+
+      // the setup edge is the fourth rising edge of pclk after the fork
+      fork
+        begin
+          wait_pclk_cycles(3);
+          apb_transfer(1'b1, address, NEW_WORD, value, error, cycles, abandoned);
+        end
+        begin
+          @(posedge pclk);
+          #(8.0 * PCLK_HALF_NS + delay_ns);
+          pulse_resets(1'b1, 1'b0, RESET_NS);
+          wait_pclk_cycles(APB_RESET_WINDOW + 1);
+        end
+      join
+      if (abandoned)
+        fail($sformatf("library write with rst_n %0.1f ns after its setup edge was abandoned", delay_ns));
+      apb_transfer(1'b0, address, 32'h0, read_value, read_error, cycles, abandoned);
+      if (abandoned || read_error !== 1'b0)
+        fail($sformatf("read-back of the library write with rst_n %0.1f ns after its setup edge failed", delay_ns));
+
+      if (error === 1'b0 && read_value === NEW_WORD) begin
+        whole++;
+      end else if (error === 1'b1 && read_value === OLD_WORD && delay_ns < 0.0) begin
+        refused++;
+      end else begin
+        if (error === 1'b1 && read_value === OLD_WORD)
+          refused_late++;
+        else
+          changed++;
+        if (first_wrong == "")
+          first_wrong = $sformatf("rst_n %0.1f ns after the setup edge: apb_slverr %b, word %08h", delay_ns, error, read_value);
+      end
+    end
+    apb_write_expect(address, original, 1'b0, "library word after the writes across rst_n");
+
+    $display("library writes across rst_n: %0d whole, %0d refused before the setup edge, %0d refused after it, %0d with a wrong outcome or word",
+             whole, refused, refused_late, changed);
+    if (refused_late + changed > 0)
+      fail($sformatf("%0d of %0d library writes across rst_n failed or changed part of their word, the first with %s",
+                     refused_late + changed, RESET_WRITE_STEPS, first_wrong));
   endtask
 
   // rst_n falls in each cycle in which the LS's CORDIC holds done, which must clear at once although no port
@@ -1393,13 +1582,17 @@ module ercolano_tb;
       "reset_apb":    test_number = 10;
       "reset_both":   test_number = 11;
       "library":      test_number = 12;
+      "weak":         test_number = 13;
       default: begin
         test_number = 0;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
     case_name = (test_number >= 9 && test_number <= 11) ? "reset" : test_name;
-    next_case = (test_name == "samepreamble") ? "shoulder" : "";
+    if (test_name == "samepreamble")
+      next_cases = '{"shoulder", "closepair"};
+    if (test_name == "weak")
+      next_cases = '{"weak_shared"};
     void'($urandom(seed * 32 + test_number));
 
     // pclk edges fall 0.1 to 0.2 ns past a whole ns, clear of clk edges and of the bench's reset edges
@@ -1416,6 +1609,8 @@ module ercolano_tb;
     drain = 1'b0;
     beat_index = 0;
     beat_errors = 0;
+    lost_slots = 0;
+    lost_summary = "";
     stall_left = 0;
     beat_pending = 1'b0;
     hold_pending = 1'b0;
@@ -1432,6 +1627,7 @@ module ercolano_tb;
     timed_beat = 0;
     timed_start_cycle = 0;
     core_release_cycle = 0;
+    core_release_ns = 0.0;
     core_access_cycles = APB_CORE_CYCLES;
     for (int word = 0; word < 256; word++) begin
       library_value[word] = 32'h0;
@@ -1450,16 +1646,10 @@ module ercolano_tb;
     if (test_number >= 9)
       watchdog_ns = 2.5 * watchdog_ns;
 
-    ingress_pace = PACE_HALF;
+    ingress_pace = case_pace(case_name);
     ready_mode = READY_ALWAYS;
-    // Outcomes runs at one sample a cycle as well, so that a slot's window can land while the
-    // previous slot's search is still running, and that search's end starts both the lanes and the next search.
-    if (test_name == "workload" || test_name == "outcomes")
-      ingress_pace = PACE_FULL;
-    if (test_name == "nominal") begin
-      ingress_pace = PACE_GAPS;
+    if (test_name == "nominal")
       ready_mode = READY_RANDOM;
-    end
     if (test_name == "stalls") begin
       ready_mode = READY_SWEEP;
       plan_stall_sweep();
@@ -1478,6 +1668,16 @@ module ercolano_tb;
     $display("test %s, case %s, stepping %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns",
              test_name, case_name, stepping, seed, period_ns, pclk_offset_ns);
   endtask
+
+  // Outcomes runs at one sample a cycle so that a slot's window can land while the previous slot's
+  // search is still running, and that search's end starts both the lanes and the next search.
+  function automatic int case_pace(input string name);
+    case (name)
+      "workload", "outcomes", "closepair", "weak", "weak_shared": return PACE_FULL;
+      "nominal": return PACE_GAPS;
+      default: return PACE_HALF;
+    endcase
+  endfunction
 
   task automatic measure_core_access();
     logic [31:0] value;
@@ -1519,8 +1719,8 @@ module ercolano_tb;
       "library":    run_library();
       default: begin
         start_traffic();
-        if (next_case != "")
-          run_next_case();
+        foreach (next_cases[n])
+          run_next_case(next_cases[n]);
         finish_run();
       end
     endcase
