@@ -300,10 +300,12 @@ domain is cleared.
        The next sample taken is sample 0 of a new slot. An APB access that
        meets the core reset completes with ``apb_slverr`` = 1, unless the
        core had answered it before the assertion. A library read can instead
-       complete normally with all four bytes. A library write that meets the
-       core reset is held until the core has left reset, is then performed
-       whole, and completes normally, so it never fails for the reset and
-       never changes part of its word.
+       complete normally with all four bytes. A library write that has started
+       when the core reset asserts is held until the core has left reset, is
+       then performed whole, and completes normally within 12 ``pclk``
+       cycles of the release, so it never fails for that reset and never
+       changes part of its word. One that starts while the core is in reset
+       is refused, as above.
    * - ``presetn`` alone
      - The APB side returns to idle, and an access under way is abandoned
        (its write takes effect or not). A library write abandoned by
