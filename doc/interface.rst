@@ -305,7 +305,8 @@ domain is cleared.
        then performed whole, and completes normally within 12 ``pclk``
        cycles of the release, so it never fails for that reset and never
        changes part of its word. One that starts while the core is in reset
-       is refused, as above.
+       is refused, or is held in the same way when the reset asserted less
+       than 3 ``pclk`` cycles before its start.
    * - ``presetn`` alone
      - The APB side returns to idle, and an access under way is abandoned
        (its write takes effect or not). A library write abandoned by
