@@ -349,6 +349,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/11_route_antenna.log $(LOGS)/11_route_eco_repair.log $(LOGS)/11_route_eco.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
+	$(MAKE) --no-print-directory weak-burst || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 
