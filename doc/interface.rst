@@ -302,7 +302,7 @@ domain is cleared.
        core had answered it before the assertion. A library read can instead
        complete normally with all four bytes. A library write that has started
        when the core reset asserts is held until the core has left reset, is
-       then performed whole, and completes normally within 12 ``pclk``
+       then performed whole, and completes normally within 13 ``pclk``
        cycles of the release, so it never fails for that reset and never
        changes part of its word. One that starts while the core is in reset
        is refused, or is held in the same way when the reset asserted less

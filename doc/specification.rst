@@ -146,9 +146,11 @@ The pattern library holds 128 patterns of 32 symbols. Symbol m of pattern k is
 bits [2(m mod 4)+1 : 2(m mod 4)] of byte 8k + (m div 4). The candidates of a
 search are the patterns (CAND_BASE + j) mod 128 for j = 0 to CAND_COUNT-1.
 Two candidates that are equal, even after a rotation by a multiple of a
-quarter turn, give equal correlation magnitudes at every position. A burst on
-either then pairs with its own image, the LS determinant is zero and the slot
-is aborted, so a search should not offer such candidates together.
+quarter turn, give equal correlation magnitudes at every position. When a
+burst on one of them gives the strongest entry, it pairs with its own image,
+the LS determinant is zero and the slot is aborted. When it is the weaker
+burst, the pair is found on whichever twin comes first in candidate order. A
+search should therefore not offer such candidates together.
 
 Correlation
 ~~~~~~~~~~~
@@ -203,9 +205,14 @@ same pattern (k = P.k) and ``|t - P.t| <= D``:
 2. Else, if e is not near P1 and m > P2.mag, P2 becomes e.
 3. Else e is dropped.
 
-Nearness compares entries of one pattern only. Two bursts of different
-patterns can start 0 to D samples apart, and an entry of another pattern
-within D samples of P1 is a burst of its own, not P1's shoulder.
+Nearness compares entries of one pattern only, because two bursts of
+different patterns can start 0 to D samples apart. The cost is that another
+candidate's correlation with the stronger burst, 0 to D samples from it, is
+no longer suppressed. When it outranks the weaker burst's peak it becomes P2,
+and the slot is reported done with the weaker burst lost, or a single burst
+above THR_ABS is reported done instead of aborted. With random 32-symbol
+patterns this moved about 3 in 500 well-separated pairs from right to wrong,
+against about 300 in 500 pairs 0 to 3 samples apart from wrong to right.
 
 The bursts of P1 and P2 go to the LS estimator. If P2 is empty the slot is
 aborted. Because the order of entries does not depend on
