@@ -210,9 +210,8 @@ different patterns can start 0 to D samples apart. The cost is that another
 candidate's correlation with the stronger burst, 0 to D samples from it, is
 no longer suppressed. When it outranks the weaker burst's peak it becomes P2,
 and the slot is reported done with the weaker burst lost, or a single burst
-above THR_ABS is reported done instead of aborted. With random 32-symbol
-patterns this moved about 3 in 500 well-separated pairs from right to wrong,
-against about 300 in 500 pairs 0 to 3 samples apart from wrong to right.
+above THR_ABS is reported done instead of aborted. This is far rarer than the
+close pairs that the rule recovers.
 
 The bursts of P1 and P2 go to the LS estimator. If P2 is empty the slot is
 aborted. Because the order of entries does not depend on
