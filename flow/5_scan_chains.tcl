@@ -56,8 +56,10 @@ foreach clock [dict keys $flops_of] {
 # CROSSING RECEIVERS
 # A flop whose D or DE cone starts at a flop of the other clock receives a
 # crossing, and so does a reset synchronizer's first stage (constant D, reset
-# straight from a port). Every synchronizer's first stage is among them. No
-# chain may end on one, because its output would then reach a port.
+# straight from a port). Every synchronizer's first stage is among them, and
+# so is a flop whose D cone starts at a reset synchronizer's flop, since it
+# samples that reset's asynchronous assertion (the library writer's reset
+# delay). No chain may end on one, because its output would then reach a port.
 interp recursionlimit {} 20000
 set sources_of [dict create]
 
@@ -76,6 +78,7 @@ proc cone_sources {net} {
         set master [$inst getMaster]
         if {[dict exists $clock_of $inst]} {
             lappend sources [dict get $clock_of $inst]
+            if {[reset_synchronizer_flop $inst]} { lappend sources reset }
         } elseif {[$master isBlock]} {
             lappend sources [clock_root [[$inst findITerm clk0] getNet]]
         } elseif {[string match *__conb_* [$master getName]]} {
@@ -99,6 +102,22 @@ proc reset_from_port {inst} {
         if {$iterm ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
     }
     return 0
+}
+
+proc constant_input {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc reset_synchronizer_flop {inst} {
+    if {![reset_from_port $inst]} { return 0 }
+    set data [$inst findITerm D]
+    if {[constant_input $data]} { return 1 }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set first [$driver getInst]
+    set first_data [$first findITerm D]
+    return [expr {$first_data ne "NULL" && [reset_from_port $first] && [constant_input $first_data]}]
 }
 
 set receivers [dict create]

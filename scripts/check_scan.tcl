@@ -180,7 +180,44 @@ if {[llength $core_lengths] && [tcl::mathfunc::min {*}$core_lengths] > 0} {
 # A flop that takes D from a flop of the other clock counts as the first
 # stage of a crossing, and so does a reset synchronizer's first flop, which
 # has a constant D and its reset straight from a port. Every synchronizer's
-# first stage is among them.
+# first stage is among them. A flop whose D is at most three gates from a
+# reset synchronizer's flop samples that reset's asynchronous assertion (the
+# library writer's reset delay), so it counts too.
+proc reset_from_port {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [llength [source_of [$iterm getNet]]] == 1} { return 1 }
+    }
+    return 0
+}
+
+proc reset_synchronizer_flop {inst} {
+    if {![reset_from_port $inst]} { return 0 }
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {[llength $source] != 2} { return 0 }
+    set driver [lindex $source 0]
+    if {[string match *__conb_* [[$driver getMaster] getName]]} { return 1 }
+    if {[$driver findITerm SCD] eq "NULL" || ![reset_from_port $driver]} { return 0 }
+    set first [source_of [[$driver findITerm D] getNet]]
+    return [expr {[llength $first] == 2 && [string match *__conb_* [[[lindex $first 0] getMaster] getName]]}]
+}
+
+proc reaches_reset_synchronizer {gate depth} {
+    if {$depth == 0} { return 0 }
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set input [source_of [$iterm getNet]]
+        if {[llength $input] != 2} { continue }
+        set inst [lindex $input 0]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            if {[reset_synchronizer_flop $inst]} { return 1 }
+        } elseif {[reaches_reset_synchronizer $inst [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set first_stages [dict create]
 foreach inst $scan_flops {
     set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -190,10 +227,9 @@ foreach inst $scan_flops {
         if {[$driver findITerm SCD] ne "NULL" && [clock_root [[$driver findITerm CLK] getNet]] ne $clock} {
             dict set first_stages $inst 1
         } elseif {[string match *__conb_* [[$driver getMaster] getName]]} {
-            foreach pin {RESET_B SET_B} {
-                set iterm [$inst findITerm $pin]
-                if {$iterm ne "NULL" && [llength [source_of [$iterm getNet]]] == 1} { dict set first_stages $inst 1 }
-            }
+            if {[reset_from_port $inst]} { dict set first_stages $inst 1 }
+        } elseif {[$driver findITerm SCD] eq "NULL" && ![reset_from_port $inst] && [reaches_reset_synchronizer $driver 3]} {
+            dict set first_stages $inst 1
         }
     }
 }
