@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before the design work, a
 second set of cases was read against the plan later, and the four changes that
 the design then made to the plan were reviewed in a third round. The revision
 after the first full pass was reviewed in a fourth, and each later macro
-move in the same way (rows 28 to 30). Each row gives the
-failing case, its severity, the fix now in the specification and the test or
-run that covers it. Bench runs are named by their plusargs (``test=basic``),
+move (rows 28 to 30) and functional fix (rows 31 to 37) in the same way.
+Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Bench runs are named by their plusargs (``test=basic``),
 and flow runs by their record in ``runs/``.
 
 First review
@@ -135,7 +135,8 @@ Second review
        outranks a burst 6 dB weaker, so the lane kept A twice and lost B.
      - high
      - Neighbour suppression (3 samples) applies inside each lane before
-       ranking, and again between candidates in the pairing.
+       ranking, and again in the pairing between entries of one pattern
+       (row 32).
      - model self-test, ``test=samepreamble``
    * - 14
      - A slot cut short, or with fewer than two peaks, had no defined outcome,
@@ -214,12 +215,15 @@ and are listed among the open items.
      - At 4.4 dB apart (tA = 100, tB = 150) a sidelobe of A's data against
        A's own pattern beats B's true peak, and the slot is reported done
        with B's soft bits wrong.
-     - medium
-     - Not fixed, stated as a limit in the specification. The pairing sees
-       only magnitudes and times, which do not tell the weaker preamble from
-       a sidelobe of the stronger burst's data, so no check is added that
-       would abort such a slot.
-     - none (limit stated, no bench case)
+     - high
+     - Open. The same ranking loses the weaker burst of most pairs 6 dB or
+       more apart, each slot reported done (weak-burst run: 8.4, 9.6, 10.8
+       and 12.0 dB lost, and one of six one-preamble slots). The fix needs
+       the weaker burst searched for after the stronger one is taken out,
+       and a second search costs 2,160 cycles at two correlator lanes, which
+       the slot rate does not leave. The search is to be reworked, with this
+       review for the change.
+     - ``make weak-burst`` (fails, listed in signoff/pending)
    * - 21
      - The magnitude range was stated as 0 to 2,048; it is 0 to 1,024.
      - low
@@ -414,3 +418,85 @@ rejected. The runs that cover rows 23 to 26 have not been made yet.
        moved, the nearest 19.29 um from a halo), the rows and taps (1,946
        row pieces, the shortest 28.52 um) and the timing of a 0.8 um move
        (at most 2.2 ps at ss).
+
+Functional fixes
+----------------
+
+Two faults seen at the ports were fixed in the model and the RTL, and the
+fixes were reviewed like the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - A library write of 0x1e248a20 over 0xa2886ef0, with ``rst_n``
+       asserted for 200 ns about 58 to 109 ns after the access's setup edge,
+       completes with ``apb_slverr`` = 1 but leaves one to four bytes new
+       (0xa2886e20), because the core reset stops the byte sequence and the
+       APB side answers every waiting access with an error.
+     - high
+     - The library writer runs on the core reset delayed by 9 or 10 ``clk``
+       edges (``reset_delay``), so it finishes a word that it has begun. The
+       APB side holds a library write that the reset meets and sends it
+       again once the core runs, and it completes normally.
+     - ``test=reset_core`` (214 reset positions over one write), the APB
+       unit bench
+   * - 32
+     - Two bursts of different patterns whose starts are 0 to 3 samples
+       apart (patterns 1 and 14 both at 166) are never both paired, since
+       the pairing called any entry within 3 samples near, and the slot is
+       reported done with lane B on a sidelobe.
+     - high
+     - Nearness holds only between entries of one pattern.
+     - ``test=samepreamble`` (case closepair), search unit slots
+       ``same_start`` and ``two_apart``
+   * - 33
+     - A library write whose first cycle comes in the first ``pclk`` cycle
+       after ``rst_n`` falls is held and performed, where the interface
+       refused every access in core reset. A held write stalls the APB
+       master for the whole reset.
+     - medium
+     - The interface allows either outcome within 3 ``pclk`` cycles of the
+       assertion, and the integration notes tell the integrator that the
+       master which releases ``rst_n`` must not be the one held.
+     - APB unit bench (writes in the first three cycles after the fall)
+   * - 34
+     - The held write had no completion bound after ``rst_n`` rises (9.9
+       ``pclk`` cycles measured at worst over 1,600 reset positions, about
+       12.5 with a cycle of metastability at each synchronizer).
+     - low
+     - The interface gives 13 ``pclk`` cycles from the release.
+     - APB unit bench
+   * - 35
+     - The delay chain's first flop samples the core reset's asynchronous
+       assertion, but the stitching and the scan check did not count it as
+       a crossing's first stage, so a chain could end on it.
+     - low
+     - Both count a flop whose D starts at a reset synchronizer's flop.
+     - ``check_scan`` on c36's stitching lists the chain's first flop and
+       passes
+   * - 36
+     - With two candidates equal up to a quarter turn, the text said that the
+       slot always aborts. It aborts only when the twinned burst gives the
+       strongest entry, and is done otherwise.
+     - low
+     - The specification states both outcomes.
+     - search unit slots ``twin_strong`` and ``twin_weak``
+   * - 37
+     - Another candidate's correlation with the stronger burst, 0 to 2
+       samples from it, is no longer suppressed. It can become P2, so the
+       weaker burst is lost with the slot reported done (A on pattern 12 at
+       185, B on pattern 1 at 34 with gain 0.35), or a single burst above
+       THR_ABS is reported done.
+     - low
+     - Stated as a limit in the specification. It is far rarer than the
+       close pairs that row 32 recovers. A check of the LS gains that
+       rejects a second burst far below the first is left to the search's
+       rework (row 20).
+     - search unit slots ``ghost_far`` and ``single_ghost``

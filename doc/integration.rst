@@ -222,6 +222,11 @@ every slot in progress, and ``smp_ready`` stays low from its assertion
 until at most 4 ``clk`` cycles after its release. ``presetn`` alone returns
 the APB side to idle and leaves the core's traffic running.
 
+A library write that ``rst_n`` meets is held, with ``apb_ready`` low, until
+the core has left reset, and then completes normally. The APB master that
+issued it is stalled for the whole reset, so ``rst_n`` must not be released
+by a write through that same master.
+
 Modes and scan
 --------------
 
@@ -320,16 +325,25 @@ estimates:
 Known functional limits
 -----------------------
 
-The design review left two cases open, and the specification states both as
-limits (Design review, section Review of the changes, rows 18 and 20):
+The design review leaves these cases open (Design review, rows 18, 20 and
+37). The first is a limit of the specification, the second a fault that the
+search's rework must remove:
 
 * A 180-degree slip of one lane's loop inside a 64-symbol segment makes the
   interpolated phase sweep through that segment, so the other lane's rebuild
   can leave up to twice the burst's amplitude for up to 41 symbols.
-* When the bursts are about 4.4 dB apart, a sidelobe of the stronger burst's
-  data can beat the weaker burst's true preamble peak. The slot is then
-  reported done with the weaker burst's soft bits wrong, because the pairing
-  sees only magnitudes and times.
+* From about 5 dB apart, the stronger burst's preamble and data correlate
+  with other candidates above the weaker burst's true peak, and the search
+  takes that sidelobe as the second burst. The slot is reported done with
+  the weaker burst's soft bits wrong. In the weak-burst run the weaker burst
+  is lost at 8.4, 9.6, 10.8 and 12.0 dB and resolved at 6.0 and 7.2 dB.
+* Another candidate's correlation with the stronger burst, 0 to 2 samples
+  from its start, can be taken as the second burst in the same way, or make
+  a single burst's slot done instead of aborted.
+* The lanes track a carrier offset of up to about 1/2,000 cycle a symbol on
+  the weaker burst alone in stepping A, and less in stepping B
+  (Ercolano-SIC specification, sections Cancellation lane and Stepping B
+  option).
 
 Positions past sample 2,047 of a slot read as zero and give zero soft bits,
 so a 1,024-symbol burst is whole only when it starts at position 0 or 1
