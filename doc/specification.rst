@@ -318,11 +318,13 @@ Because lane A's inputs do not change until pass 3, lane A's pass 2 repeats its
 pass 1 exactly, and lane B's pass 3 repeats its pass 2. PASSES = 2 therefore
 cancels A from B but not B from A.
 
-Cancellation works best with the bursts 6 dB or more apart. Near equal powers
-it removes part of the errors, and the weaker preamble may be missed when the
-stronger burst's data cover it. The slot is then reported done with the weaker
-burst's soft bits wrong, because the pairing has no way to tell the two cases
-apart. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
+Cancellation works best with the bursts 6 dB or more apart, and near equal
+powers it removes part of the errors. The search, however, finds the weaker
+burst only up to about 5 dB below the stronger one. Beyond that the stronger
+burst's preamble and data correlate with other candidates above the weaker
+burst's peak, the pairing takes that entry as P2, and the slot is reported
+done with the weaker burst's soft bits wrong (weak-burst run of the test
+plan). This is an open fault of the search. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
 interpolated phase sweep through that segment, so the other lane's rebuild can
 leave up to twice the burst's amplitude for up to 41 symbols.
 
