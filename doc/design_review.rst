@@ -221,8 +221,15 @@ and are listed among the open items.
        and 12.0 dB lost, and one of six one-preamble slots). The fix needs
        the weaker burst searched for after the stronger one is taken out,
        and a second search costs 2,160 cycles at two correlator lanes, which
-       the slot rate does not leave. The search is to be reworked, with this
-       review for the change.
+       the slot rate does not leave. A second stage that takes the stronger
+       burst off the window with a decision-directed tracker and searches
+       32 positions around the residual's onset fits the slot rate (about
+       674 cycles at two lanes) and found both bursts of 397 of 400 pairs at
+       12 dB on a copy of the model, but it adds about 4,400 cells, which
+       the frozen outline at 46% utilization does not hold. Its own review
+       found the onset fooled by the stronger burst's residual under carrier
+       offset, the residual search held to the first search's threshold, and
+       the tracker 2.7 ns over the cycle, so it is not yet a fix.
      - ``make weak-burst`` (fails, listed in signoff/pending)
    * - 21
      - The magnitude range was stated as 0 to 2,048; it is 0 to 1,024.
