@@ -22,6 +22,19 @@ blue, the LS estimator in teal, egress in purple east of the store and the
 clock tree in black. Lane A's loop fills the hub's northeast corner, where
 the global route's last rounds detour its nets.
 
+**Functional status.** Three faults seen at the ports were found after the
+layout work began. Two are fixed in the model and the RTL: two bursts of
+different patterns 0 to 3 samples apart are now both paired (4924da5,
+design review row 32), and a library write that meets the core reset is
+held and performed whole after it instead of failing with part of its word
+written (ed5e2d7, row 31). The third is open: the search loses the weaker
+burst of most pairs more than about 5 dB apart and reports the slot done.
+`make weak-burst` shows it (5 of 12 slots lost, at 8.4 to 12.0 dB and in one
+one-preamble slot), `signoff/pending` lists it as `weak_burst`, and design
+review row 20 gives the reviewed second-stage search that would fix it, at
+about 4,400 cells that the frozen outline does not hold. No layout of the
+fixed RTL has been routed yet (c36 reached the global-route stage).
+
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
 that synthesis ties off or merges, so the sign-off's rtl check passes on its
@@ -96,10 +109,14 @@ views of three corners and two modes, and the whole sign-off) ran on the
 committed scripts on c24's older route, whose every open item is a
 pending row (s1). The clock tree reaches 4.05 to
 5.10 ns at ss extracted against 4.0 and 0.30 ns, and the hub holds 64.3%
-of its rows after the tree against the plan's 55% (c32). A clean `make signoff`
-takes about 1 h to the tree, 40 min for the global-route stage with the
-smaller reserve and 4 h of detailed route on 10 to 14 threads before the
-antenna stage, the route ECO, the GDS and the sign-off, so it spans two
+of its rows after the tree against the plan's 55% (c32). On the present machine a clean `make signoff`
+on 8 threads takes 34 minutes to the tree and 13 minutes for the
+global-route stage (c35). Its detailed route with the smaller reserve
+converges more slowly than c24's did (86,428, 24,179, 9,150 and 6,271
+violations after iterations 0, 3, 5 and 7, against c24's 64,376, 15,102
+and 4,135 after iterations 0, 3 and 5 and 1,952 after 8), about 13 minutes
+an iteration, and with the antenna
+stage, the route ECO, the GDS and the sign-off after it the run spans two
 sessions of this machine with its build folder kept. The open items are
 listed below and in `signoff/pending`.
 
