@@ -73,6 +73,14 @@ def swapped(bursts, slot):
     return slot['search']['first'][1] == slot['results']['position_b']
 
 
+def last_entry_pairs(bursts, slot):
+    if not paired_exactly(bursts, slot):
+        return False
+    found = slot['search']
+    first, second = model.peak_pair(found['entries'][:-1], found['threshold'])
+    return first is not None and second is None
+
+
 def shoulder(config):
     """Both starts exact, and B's peak lost if every value entered the two-peak rule."""
     def accept(bursts, slot, samples, library_bytes):
@@ -220,6 +228,13 @@ def case_outcomes():
              'accept': margin(part), 'config': base, 'threshold': 'pass'},
             {'tag': tag + 1, 'bursts': [], 'samples_of': tag, 'config': base, 'threshold': 'miss'},
         ]
+
+    # Pair completed by the last entry
+    # The last entry offered is b2 of the last candidate, so both bursts sit on that pattern, and
+    # THR_ABS keeps every other entry out. The pairing result must be read after that entry lands.
+    last = settings(cand_base=112, cand_count=16, thr_rel=0, thr_abs=320, burst_len=64, passes=1)
+    slots.append({'tag': 0x74, 'bursts': pair(60, 127, 150, 127, 64, gain_b=0.75), 'accept': last_entry_pairs,
+                  'config': last})
     refused = [(model.REGISTER_ADDRESS['NOM'], 701)]
     return {'seed': seed, 'config': config, 'slots': slots, 'noise': 60.0, 'refused': refused}
 
