@@ -156,6 +156,23 @@ module apb_bench;
     end
   endtask
 
+  // PCLK EDGES
+  // The master reads the count one ns after an edge, so the edge has always been counted.
+  localparam HELD_WRITE_CYCLES = 13;   // release of rst_n to completion of a held library write
+
+  integer pclk_edges = 0;
+  integer release_edge = 0;
+  integer held_checked = 0;
+  integer held_longest = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges = pclk_edges + 1;
+  end
+
+  always @(posedge rst_n) begin
+    release_edge = pclk_edges;
+  end
+
   // PORT RULES
   reg ready_before = 1'b0;
 
@@ -184,19 +201,24 @@ module apb_bench;
   // task returns right after the edge that ends the ready cycle, so a
   // following call starts back to back. An APB reset abandons the transfer.
   // A library write that meets the core reset is held past it, so it alone
-  // may take longer than 12 cycles.
+  // may take longer than 12 cycles, and it must then complete within
+  // HELD_WRITE_CYCLES of the release of rst_n.
   reg        result_error;
   reg [31:0] result_data;
   reg        result_completed;
   reg        result_core_reset;
+  reg        result_held;
   integer    result_cycles;
+  integer    result_after_release;
 
   task apb_access;
     input        write;
     input [11:0] address;
     input [31:0] data;
     reg          finished;
+    integer      start_edge;
     begin
+      start_edge = pclk_edges;
       apb_sel = 1'b1;
       apb_enable = 1'b0;
       apb_write = write;
@@ -205,6 +227,8 @@ module apb_bench;
       result_cycles = 1;
       result_completed = 1'b0;
       result_core_reset = !rst_n;
+      result_held = 1'b0;
+      result_after_release = 0;
       finished = 1'b0;
       while (!finished) begin
         @(posedge pclk);
@@ -238,6 +262,19 @@ module apb_bench;
         end
         if (result_error && result_data != 32'd0) begin
           fail("failed access returned data");
+        end
+        if (write && address[11:10] == 2'b01 && result_core_reset && !result_error && rst_n
+            && release_edge > start_edge) begin
+          result_held = 1'b1;
+          result_after_release = pclk_edges - release_edge;
+          held_checked = held_checked + 1;
+          if (result_after_release > held_longest) begin
+            held_longest = result_after_release;
+          end
+          if (result_after_release > HELD_WRITE_CYCLES) begin
+            $display("  held library write completed %0d pclk cycles after the release", result_after_release);
+            fail("held library write completed too late");
+          end
         end
       end
     end
@@ -445,6 +482,94 @@ module apb_bench;
     end
   endtask
 
+  // EARLY LIBRARY WRITES
+  // The APB side sees the core reset through a synchronizer, so a library write whose setup cycle is
+  // one of the first three pclk cycles after rst_n falls may be held like one that the reset met, or
+  // refused. rst_n falls at 1 ns steps through a pclk cycle and is held for 200 to 360 ns, and each
+  // word is read back through the port once the core runs again.
+  integer early_held [1:3];
+  integer early_refused [1:3];
+  integer early_cycle;
+  integer early_step;
+  reg     early_completed;
+  reg     early_error;
+  reg     early_was_held;
+  real    early_fall;
+  real    early_width;
+
+  task early_write;
+    input integer start_cycle;
+    input real    fall_ns;
+    input real    width_ns;
+    begin
+      target = 12'h400 + 4 * ($unsigned($random(seed)) % 256);
+      value_before = $random(seed);
+      value_written = $random(seed);
+      apb_access(1'b1, target, value_before);
+      expect_normal("library word before an early write");
+      apb_idle;
+
+      @(posedge pclk);
+      #(fall_ns);
+      rst_n = 1'b0;
+      early_fall = $realtime;
+      repeat (start_cycle) @(posedge pclk);
+      #1;
+      fork
+        begin
+          apb_access(1'b1, target, value_written);
+          apb_idle;
+        end
+        begin
+          #(width_ns - ($realtime - early_fall));
+          rst_n = 1'b1;
+        end
+      join
+      early_completed = result_completed;
+      early_error = result_error;
+      early_was_held = result_held;
+
+      // the first six pclk cycles after the release may still refuse an access
+      pclk_cycles(8);
+      apb_access(1'b0, target, 32'd0);
+      expect_normal("library read after an early write");
+      if (!early_completed) begin
+        fail("early library write left unanswered");
+      end else if (!early_error && early_was_held && result_data === value_written) begin
+        early_held[start_cycle] = early_held[start_cycle] + 1;
+      end else if (early_error && result_data === value_before) begin
+        early_refused[start_cycle] = early_refused[start_cycle] + 1;
+      end else begin
+        $display("  write in pclk cycle %0d after rst_n fell (%0.1f ns into a cycle): error %b, held %b, word %h, written %h, before %h",
+                 start_cycle, fall_ns, early_error, early_was_held, result_data, value_written, value_before);
+        fail("early library write neither held whole nor refused unchanged");
+      end
+      pclk_cycles(2);
+    end
+  endtask
+
+  task early_writes;
+    begin
+      for (early_cycle = 1; early_cycle <= 3; early_cycle = early_cycle + 1) begin
+        early_held[early_cycle] = 0;
+        early_refused[early_cycle] = 0;
+      end
+      for (early_step = 0; early_step < 40; early_step = early_step + 1) begin
+        for (early_cycle = 1; early_cycle <= 3; early_cycle = early_cycle + 1) begin
+          early_width = 200.0 + ($unsigned($random(seed)) % 160000) / 1000.0;
+          early_write(early_cycle, early_step + 0.5, early_width);
+        end
+      end
+      for (early_cycle = 1; early_cycle <= 3; early_cycle = early_cycle + 1) begin
+        $display("apb: library writes starting in pclk cycle %0d after rst_n fell: %0d held, %0d refused", early_cycle,
+                 early_held[early_cycle], early_refused[early_cycle]);
+      end
+      if (early_held[1] + early_held[2] + early_held[3] == 0) begin
+        fail("no early library write was held");
+      end
+    end
+  endtask
+
   reg [15:0] done_low;
   reg [15:0] done_high;
 
@@ -520,6 +645,9 @@ module apb_bench;
       fail("library write during a core reset changed its word");
     end
 
+    // Library writes that start in the first three pclk cycles after rst_n falls
+    early_writes;
+
     // Each reset in each pclk cycle of a transfer, then at random points
     for (kind = 1; kind <= 3; kind = kind + 1) begin
       for (scenario = 0; scenario < 16; scenario = scenario + 1) begin
@@ -537,6 +665,8 @@ module apb_bench;
 
     $display("apb: cut transfers: %0d normal, %0d error, %0d abandoned", outcome_normal, outcome_error, outcome_abandoned);
     $display("apb: library writes held across a core reset: %0d", held_writes);
+    $display("apb: held library writes: %0d, the latest %0d pclk cycles after the release of rst_n", held_checked,
+             held_longest);
     $display("apb: first access after a core reset: %0d error, %0d normal", first_after_error, first_after_normal);
     $display("apb: %0d accesses, longest %0d pclk cycles", accesses, longest);
     if (failures == 0) begin
