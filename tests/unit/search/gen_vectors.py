@@ -13,6 +13,18 @@ import ercolano_model as model  # noqa: E402
 LIBRARY_SEED = 21
 NOISE = 60.0
 ATTEMPTS = 40
+TWIN = 40                                      # pattern TWIN + 1 is TWIN turned a quarter
+
+
+def search_library():
+    library = model.random_library(LIBRARY_SEED)
+    for byte in range(8):
+        value = 0
+        for index in range(4):
+            re, im = model.qpsk(model.pattern_code(library, TWIN, 4 * byte + index))
+            value |= model.qpsk_code((-im, re)) << (2 * index)
+        library[8 * (TWIN + 1) + byte] = value
+    return library
 
 
 def burst(start, pattern, gain, phase, symbols=128):
@@ -29,14 +41,19 @@ def settings(nom=96, cand_base=0, cand_count=16, thr_rel=16, thr_abs=64):
 # load, 0xFFFE during the LS reads). abort_mode 0 restarts 10 cycles after the
 # abort and 1 in the abort cycle. want is the expected outcome of the search and
 # want_swap whether the LS gains must put the second peak's burst on A (None when
-# either is accepted).
+# either is accepted). want_paired asks for a second peak, so that an abort comes
+# from the LS. seed replaces the search for a noise seed. A slot marked limit
+# expects a result that is known to be wrong.
 
-def slot(name, bursts, config=None, abort_cycle=0, abort_mode=0, want=True, want_swap=None, noise=NOISE):
+def slot(name, bursts, config=None, abort_cycle=0, abort_mode=0, want=True, want_swap=None, noise=NOISE,
+         want_paired=None, seed=None, limit=False):
     return {'name': name, 'bursts': bursts, 'config': config or settings(), 'abort_cycle': abort_cycle,
-            'abort_mode': abort_mode, 'want': want, 'want_swap': want_swap, 'noise': noise}
+            'abort_mode': abort_mode, 'want': want, 'want_swap': want_swap, 'noise': noise,
+            'want_paired': want_paired, 'seed': seed, 'limit': limit}
 
 
 def slots():
+    twins = settings(cand_base=32, cand_count=10)
     return [
         slot('spaced', [burst(60, 2, 1.0, 0.4), burst(120, 9, 0.6, 2.2)]),
         slot('reversed', [burst(150, 5, 1.0, 1.1), burst(71, 12, 0.6, -0.8)]),
@@ -76,6 +93,19 @@ def slots():
         # because nearness holds only within one pattern.
         slot('same_start', [burst(120, 1, 1.0, 0.4), burst(120, 14, 0.7, 2.0)]),
         slot('two_apart', [burst(70, 5, 1.0, -0.6), burst(72, 6, 0.7, 1.2)]),
+
+        # Pattern 41 is pattern 40 turned a quarter, so both give equal magnitudes. When
+        # the burst on 40 gives the strongest entry, its image on 41 becomes the second
+        # and the LS determinant is zero. When it is the weaker, its image is not above it.
+        slot('twin_strong', [burst(60, TWIN, 1.0, 0.4), burst(120, 35, 0.6, 2.2)], twins, want=False,
+             want_paired=True),
+        slot('twin_weak', [burst(60, TWIN, 0.6, 0.4), burst(120, 35, 1.0, 2.2)], twins),
+
+        # Known limits. A strong burst's image on another candidate can outrank a weak
+        # burst (B 9 dB down, lost), or pair with a lone burst above a high THR_ABS.
+        slot('ghost_far', [burst(185, 12, 1.0, 0.3), burst(34, 1, 0.35, 1.0)], want=None, limit=True),
+        slot('single_ghost', [burst(172, 14, 1.0, 0.3)], settings(thr_abs=200), want=None, seed=1002,
+             limit=True),
     ]
 
 
@@ -102,6 +132,8 @@ def solve(samples, library, config):
 
 def as_planned(plan, search, results, swapped):
     found = results is not None
+    if plan['want_paired'] is not None and (search['second'] is not None) != plan['want_paired']:
+        return False
     if plan['want'] is None:
         return True
     if found != plan['want']:
@@ -123,9 +155,10 @@ def signed(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def expected_word(results):
+def expected_word(search, results):
+    paired = int(search['second'] is not None) << 109
     if results is None:
-        return 0
+        return paired
     fields = [(1, 1), (results['position_a'], 11), (results['position_b'], 11),
               (results['pattern_a'], 7), (results['pattern_b'], 7),
               (signed(results['gain_a'][0], 12), 12), (signed(results['gain_a'][1], 12), 12),
@@ -134,7 +167,7 @@ def expected_word(results):
     word = 0
     for value, bits in fields:
         word = (word << bits) | value
-    return word
+    return paired | word
 
 
 def write_hex(path, values, digits):
@@ -144,7 +177,7 @@ def write_hex(path, values, digits):
 
 
 def slot_vectors(out):
-    library = model.random_library(LIBRARY_SEED)
+    library = search_library()
     samples_all = []
     configs = []
     expects = []
@@ -155,8 +188,9 @@ def slot_vectors(out):
     for index, plan in enumerate(slots()):
         name = plan['name']
         config = plan['config']
-        for attempt in range(ATTEMPTS):
-            samples, _ = model.make_slot(library, plan['bursts'], plan['noise'], 1000 * index + attempt)
+        seeds = [plan['seed']] if plan['seed'] is not None else [1000 * index + attempt for attempt in range(ATTEMPTS)]
+        for seed in seeds:
+            samples, _ = model.make_slot(library, plan['bursts'], plan['noise'], seed)
             search, ls, results, swapped = solve(samples, library, config)
             if as_planned(plan, search, results, swapped):
                 break
@@ -172,7 +206,7 @@ def slot_vectors(out):
         configs.append((plan['abort_mode'] << 57) | (plan['abort_cycle'] << 41) | (config['thr_abs'] << 30)
                        | (config['thr_rel'] << 22) | (config['cand_count'] << 17)
                        | (config['cand_base'] << 10) | config['nom'])
-        expects.append(expected_word(results))
+        expects.append(expected_word(search, results))
         names.append(name)
         swaps += swapped
         detail = ''
@@ -181,6 +215,10 @@ def slot_vectors(out):
                                                         results['position_b'], results['pattern_b'],
                                                         results['gain_a'], results['gain_b'],
                                                         ' swapped' if swapped else '')
+        elif ls is not None:
+            detail = ' det %d' % ls['det']
+        if plan['limit']:
+            detail += ' (known limit)'
         print('slot %2d %-14s found %d%s' % (index, name, results is not None, detail))
     print('%d of %d slots swap A and B' % (swaps, len(names)))
 

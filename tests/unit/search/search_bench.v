@@ -164,6 +164,18 @@ module search_bench;
     end
   end
 
+  // LS START
+  // The model's second peak decides whether the LS runs, so an abort on a zero
+  // determinant is told apart from one without a pair.
+  reg ls_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (start)
+      ls_started <= 1'b0;
+    else if (u_search.u_search_ctrl.ls_start)
+      ls_started <= 1'b1;
+  end
+
   // CHECKS
   task run_slot;
     input integer index;
@@ -244,6 +256,9 @@ module search_bench;
         errors = errors + 1;
       end else if (expected[108] != found || (found && seen != expected[108:0])) begin
         $display("ERROR slot %0d expected %h seen %h", index, expected[108:0], seen);
+        errors = errors + 1;
+      end else if (expected[109] != ls_started) begin
+        $display("ERROR slot %0d LS started %0d, expected %0d", index, ls_started, expected[109]);
         errors = errors + 1;
       end else begin
         $display("slot %0d found %0d A %0d/%0d B %0d/%0d cycles %0d", index, found,
