@@ -159,14 +159,15 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21); with the hub macros' channel blocked -0.539 and -0.693 ns placed, -0.577 and -0.824 ns after the tree, -2.532 ns after the second repair and -3.147 and -3.478 ns after the stage's full route (c27); -11.088 and -6.135 ns after the stage's full route, whose detours reach 4.8 mm (r2); with every macro's top edge on the router's grid and 30% of met1 and 25% of met2 kept in global route, -2.154 and -2.102 ns after the global-route stage (c33) | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21, c27 (8c1b05b), r2 (dd352e7), c33 (a7e01cd with 7eb1e94's reserve) |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21); with the hub macros' channel blocked -0.539 and -0.693 ns placed, -0.577 and -0.824 ns after the tree, -2.532 ns after the second repair and -3.147 and -3.478 ns after the stage's full route (c27); -11.088 and -6.135 ns after the stage's full route, whose detours reach 4.8 mm (r2); with every macro's top edge on the router's grid and 30% of met1 and 25% of met2 kept in global route, -2.154 and -2.102 ns after the global-route stage (c33, repeated by a clean build in c35); with the functional fixes -2.030 and -2.450 ns after the global-route stage (c36) | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21, c27 (8c1b05b), r2 (dd352e7), c33 (a7e01cd with 7eb1e94's reserve), c35 (6ed11e2), c36 (77ed770) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
-| slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa |
-| bench | all runs pass | 12 of 12 on RTL, with the timed slot that holds the cut slots to the search schedule and the library reads across the core reset; 24 of 24 on the final netlist (gatesim) | RTL: CI at the final commit; gatesim on c8, 0526174 |
-| mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20; survivors 24 (the CORDIC's done without reset) and 27 (a clock gate's test enable stuck at 1), which no port shows; the white-box harness (`tb/whitebox.sh`) catches both on hand-mutated copies (`tests/plan.rst`) | CI at the final commit |
+| slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa; unchanged at 89a7134 |
+| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak-burst run (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the close pairs of the samepreamble run all resolved | `make weak-burst` at 18257d6, CI at the final commit |
+| bench | all runs pass | 12 of 12 on RTL (89a7134, with the close pairs, the library writes across the core reset and the pair completed by the last entry), with the timed slot that holds the cut slots to the search schedule and the library reads across the core reset; 24 of 24 on the final netlist (gatesim) | RTL: CI at the final commit; gatesim on c8, 0526174 |
+| mutants | 26 of 30, 14 of 20 control | pass, 27 of 30 and 19 of 20; survivors 24 (the CORDIC's done without reset), 26 (the library writer's reset delay broken), 28 (a clock gate's test enable stuck at 1) and 111 (a search-control condition inverted only where its result is never read), which no port shows; the white-box harness (`tb/whitebox.sh`) catches 24, 26 and 28 on hand-mutated copies (`tests/plan.rst`) | 9517636, CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
 | final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); not yet run on a routed database of this RTL | s3 (7ac4054), c21m (48edfa9) |
@@ -174,13 +175,13 @@ recomputes the 46% outline for every database that it reads.
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
-| hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd) |
+| hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32, c35); with the functional fixes 64.7% (98 bins, densest 97%) (c36) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd), c35, c36 |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
-| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33 |
-| detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage) | c21 (48edfa9 on c17), c24 |
+| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33, and c35 from a clean checkout); none with the functional fixes (c36) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33, c35 (6ed11e2), c36 (77ed770) |
+| detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage); with the smaller reserve 5,513 after iteration 8 on 8 threads, still converging (c35) | c21 (48edfa9 on c17), c24, c35 (6ed11e2) |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
-| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | s3 (7ac4054), c14 (f19bbd6) |
+| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,391 at synthesis with the functional fixes (c36); 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | c36 (77ed770), s3 (7ac4054), c14 (f19bbd6) |
 | stepping B ECO | at most 200 cells added or moved; proved equal | on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
