@@ -165,7 +165,7 @@ recomputes the 46% outline for every database that it reads.
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
 | slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa; unchanged at 89a7134 |
-| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak-burst run (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the close pairs of the samepreamble run all resolved | `make weak-burst` at 18257d6, CI at the final commit |
+| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak-burst run (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the close pairs of the samepreamble run all resolved | `make weak-burst` at 18257d6; samepreamble: CI at the final commit |
 | bench | all runs pass | 12 of 12 on RTL (89a7134, with the close pairs, the library writes across the core reset and the pair completed by the last entry), with the timed slot that holds the cut slots to the search schedule and the library reads across the core reset; 24 of 24 on the final netlist (gatesim) | RTL: CI at the final commit; gatesim on c8, 0526174 |
 | mutants | 26 of 30, 14 of 20 control | pass, 27 of 30 and 19 of 20; survivors 24 (the CORDIC's done without reset), 26 (the library writer's reset delay broken), 28 (a clock gate's test enable stuck at 1) and 111 (a search-control condition inverted only where its result is never read), which no port shows; the white-box harness (`tb/whitebox.sh`) catches 24, 26 and 28 on hand-mutated copies (`tests/plan.rst`) | 9517636, CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
