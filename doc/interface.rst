@@ -165,7 +165,8 @@ An access completes with ``apb_slverr`` = 1, and changes nothing, when:
 * the address is unmapped or not a multiple of 4,
 * it writes a read-only register,
 * it writes a value outside a field's range (given below),
-* or the core is in reset, except a read of ID.
+* or the core is in reset, except a read of ID and a library write held
+  across the reset (see Resets).
 
 A failed read returns 0.
 
