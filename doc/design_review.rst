@@ -453,7 +453,8 @@ fixes were reviewed like the rows above.
        APB side holds a library write that the reset meets and sends it
        again once the core runs, and it completes normally.
      - ``test=reset_core`` (214 reset positions over one write), the APB
-       unit bench
+       unit bench, the white-box check of the writer's reset, and the
+       sign-off's crossings check on c36's global-route database
    * - 32
      - Two bursts of different patterns whose starts are 0 to 3 samples
        apart (patterns 1 and 14 both at 166) are never both paired, since
