@@ -170,7 +170,7 @@ recomputes the 46% outline for every database that it reads.
 | mutants | 26 of 30, 14 of 20 control | pass, 27 of 30 and 19 of 20; survivors 24 (the CORDIC's done without reset), 26 (the library writer's reset delay broken), 28 (a clock gate's test enable stuck at 1) and 111 (a search-control condition inverted only where its result is never read), which no port shows; the white-box harness (`tb/whitebox.sh`) catches 24, 26 and 28 on hand-mutated copies (`tests/plan.rst`) | 9517636, CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
-| final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); not yet run on a routed database of this RTL | s3 (7ac4054), c21m (48edfa9) |
+| final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); with the functional fixes it passes on c36's global-route database (25 of 27,678 points on random cycles), as does the final-against-synthesized equivalence | s3 (7ac4054), c21m (48edfa9), c36 (77ed770) |
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
