@@ -182,7 +182,7 @@ recomputes the 46% outline for every database that it reads.
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,391 at synthesis with the functional fixes (c36); 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | c36 (77ed770), s3 (7ac4054), c14 (f19bbd6) |
-| stepping B ECO | at most 200 cells added or moved; proved equal | on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c16 (92faeaf), c6 (3a61a58) |
+| stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis failed on a register that the two syntheses numbered differently, which a936000 names after its D net (s2b); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
 | power on the bench workload | (figure only) | 160.2 mW | c8, 0526174 |
