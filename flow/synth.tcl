@@ -155,21 +155,9 @@ foreach line [split [read $channel] \n] {
     if {$name ne ""} { lappend wires $name }
 }
 close $channel
-# A register output that has no RTL name (a copy that synthesis made) is
-# named after the register's D net instead, so that stepping B's added nets
-# can't shift its name and the equivalence check pairs it by name.
 yosys cd $design_name
-set taken [dict create]
 foreach name [lsort $wires] {
     regexp {^((?:[A-Za-z_][A-Za-z0-9_]*(?:\[[0-9]+\])?\.)*)} $name -> unit
-    if {[regexp {^(.*)_sky130_fd_sc_hd__[a-z0-9]+_[0-9]+_D_Q$} $name -> data]} {
-        set register_name [string map {[ _ ] _} $data]_q
-        if {![dict exists $taken $register_name]} {
-            dict set taken $register_name 1
-            yosys rename $name $register_name
-            continue
-        }
-    }
     incr unit_wires($unit)
     yosys rename $name ${unit}w$unit_wires($unit)_
 }
