@@ -61,7 +61,9 @@ The router's violations after each iteration:
 
 c35 starts from a third more violations than c24 and loses them more slowly
 until iteration 10, where the router's schedule widens its search. It was
-stopped in iteration 12 to free the cores for CI and c37. c36, on the
+stopped at 70% of iteration 12, with 1,828 violations there. c38, a build of
+the same RTL as c36 started by mistake on 8 threads, repeated c36's
+global-route stage and its router's first two iterations exactly. c36, on the
 fixed RTL and its own placement, runs between c24 and c35. Its
 iterations take about 13 minutes up to iteration 9 and 36 minutes at
 iteration 10. After iteration 10 the faults are met1 shorts (1,212) and
