@@ -46,6 +46,10 @@ The router's violations after each iteration:
      - 4,135
      - 9,150
      - 5,839
+   * - 7
+     - 
+     - 6,271
+     - 3,591
    * - 8
      - 1,952
      - 5,513
@@ -117,7 +121,7 @@ holds the ECO's netlist to stepping B's RTL, passes.
 Not checked
 -----------
 
-* c36's route and c35's had not ended, so no antenna stage, route ECO, GDS
+* c36's route had reached iteration 8 at the landing, and c35's was stopped, so no antenna stage, route ECO, GDS
   or sign-off of either exists.
 * The weak-burst fault is not in any layout yet: its fix is not designed to
   the point of RTL (design review, row 20).

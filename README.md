@@ -33,7 +33,8 @@ burst of most pairs more than about 5 dB apart and reports the slot done.
 one-preamble slot), `signoff/pending` lists it as `weak_burst`, and design
 review row 20 gives the reviewed second-stage search that would fix it, at
 about 4,400 cells that the frozen outline does not hold. No layout of the
-fixed RTL has been routed yet (c36 reached the global-route stage).
+fixed RTL has been routed to the end yet (c36's detailed route left 3,591
+violations after iteration 7 at the landing).
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
