@@ -52,16 +52,14 @@ yosys share
 yosys opt
 
 # MEMORIES
-# The memory pass is written out so that read registers are not merged into
-# the ROMs that proc makes of case tables. A register in front of a table
-# would otherwise be moved behind it (the rebuild table's other_phase5[5:0]
-# became rebuild_cos and rebuild_sin), and the netlist would lose a register
-# that the RTL comparison pairs by name.
+# No read register is merged into a memory. A merged register is rebuilt by
+# memory_map under a hidden name, so the netlist would lose a register that
+# the RTL comparison pairs by name (a register in front of a case table also
+# moved behind it), and a stepping's own synthesis numbers it differently.
 yosys opt_mem
 yosys opt_mem_priority
 yosys opt_mem_feedback
 yosys memory_bmux2rom
-yosys memory_dff * m:\$auto\$proc_rom* %d
 yosys opt_clean
 yosys memory_share -nowiden
 yosys opt_mem_widen
