@@ -51,8 +51,9 @@ The equivalence check pairs registers by name, so every register of stepping
 A keeps its name in stepping B. For the same reason synthesis merges no read
 register into an inferred memory, because memory_map would rebuild it under
 a numbered hidden name, and the numbers shift with stepping B's added logic.
-Neither new register needs a reset, because ``pass_start`` clears the count before the first symbol of every pass, as it
-does for the other pass settings.
+Neither new register needs a reset, because ``pass_start`` clears the count
+before the first symbol of every pass, as it does for the other pass
+settings.
 
 Build
 -----
