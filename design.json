@@ -14,9 +14,11 @@
     "rtl/pattern_lib.v",
     "rtl/egress.v",
     "rtl/slot_ctrl.v",
+    "rtl/residual_tracker.v",
     "rtl/corr_delay.v",
     "rtl/corr_lane.v",
     "rtl/peak_pair.v",
+    "rtl/onset_range.v",
     "rtl/serial_divider.v",
     "rtl/cordic_angle.v",
     "rtl/ls_solver.v",

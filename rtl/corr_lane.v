@@ -11,6 +11,8 @@ module corr_lane (
   input  wire         round_start,     // take the next pattern and empty both peaks
   input  wire         peak_update,     // magnitude holds position peak_offset
   input  wire [7:0]   peak_offset,
+  input  wire         peak_first,      // first position of the round
+  input  wire         peak_last,       // last position of the round
   output reg          best_valid,
   output wire [10:0]  best_magnitude,
   output reg  [7:0]   best_offset,
@@ -24,7 +26,6 @@ module corr_lane (
   // |Re C| + |Im C| = 2 max(|U|, |V|).
 
   localparam SUPPRESSION = 3;
-  localparam [7:0] LAST_POSITION = 8'd192;
 
   wire lane_clk;
 
@@ -182,10 +183,10 @@ module corr_lane (
   // LOCAL MAXIMUM
   // Positions arrive on consecutive cycles, so magnitude_before holds the
   // position before, and u_sum and v_sum already hold the position after.
-  // At either end of the window the missing neighbour is not compared.
+  // At either end of the positions searched the missing neighbour is not compared.
 
-  wire not_below_before = (peak_offset == 8'd0) || (magnitude >= magnitude_before);
-  wire not_below_after = (peak_offset == LAST_POSITION) || ((magnitude >= u_magnitude) && (magnitude >= v_magnitude));
+  wire not_below_before = peak_first || (magnitude >= magnitude_before);
+  wire not_below_after = peak_last || ((magnitude >= u_magnitude) && (magnitude >= v_magnitude));
   wire local_peak = not_below_before && not_below_after;
 
   // TWO BEST PEAKS

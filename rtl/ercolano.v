@@ -171,6 +171,7 @@ module ercolano #(
   wire [4:0]  search_cand_count;
   wire [7:0]  search_thr_rel;
   wire [10:0] search_thr_abs;
+  wire [10:0] search_burst_length;
   wire        search_busy;
   wire        search_done;
   wire        search_found;
@@ -235,6 +236,7 @@ module ercolano #(
     .search_cand_count   (search_cand_count),
     .search_thr_rel      (search_thr_rel),
     .search_thr_abs      (search_thr_abs),
+    .search_burst_length (search_burst_length),
     .search_busy         (search_busy),
     .search_done         (search_done),
     .search_found        (search_found),
@@ -346,6 +348,7 @@ module ercolano #(
     .cand_count    (search_cand_count),
     .thr_rel       (search_thr_rel),
     .thr_abs       (search_thr_abs),
+    .burst_length  (search_burst_length),
     .busy          (search_busy),
     .done          (search_done),
     .found         (search_found),

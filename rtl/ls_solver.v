@@ -1,10 +1,11 @@
-// Joint least-squares estimate of both burst gains and of their starting phases.
+// Joint least-squares estimate of both burst gains and of their starting phases, and P1's gain pass.
 module ls_solver (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
   input  wire        clock_enable,
   input  wire        start,
+  input  wire        gain_start,         // P1's preamble alone, giving its two half gains
   input  wire        abort,
   input  wire [10:0] start_position_a,
   input  wire [10:0] start_position_b,
@@ -27,7 +28,12 @@ module ls_solver (
   output reg  [11:0] gain_b_re,
   output reg  [11:0] gain_b_im,
   output wire [11:0] angle_a,
-  output wire [11:0] angle_b
+  output wire [11:0] angle_b,
+  output wire [63:0] pattern_symbols_a,
+  output wire [12:0] half_gain_0_re,     // g_0 and g_1 of the gain pass
+  output wire [12:0] half_gain_0_im,
+  output wire [12:0] half_gain_1_re,
+  output wire [12:0] half_gain_1_im
 );
 
   localparam [2:0] IDLE  = 3'd0;
@@ -45,6 +51,8 @@ module ls_solver (
   );
 
   reg [2:0]  state;
+  reg        single_pass;
+  wire       read_start = start || gain_start;
   reg [63:0] symbols_a;
   reg [63:0] symbols_b;
   wire       exchange;                // results of A and B trade places
@@ -82,7 +90,7 @@ module ls_solver (
   wire [11:0] b_minus_a = {1'b0, position_b} - {1'b0, position_a};
 
   always @(posedge solver_clk) begin
-    if (start) begin
+    if (read_start) begin
       read_position <= start_position_a;
       other_distance <= a_minus_b;
     end else if (read_valid && (instant == 6'd31)) begin
@@ -100,8 +108,12 @@ module ls_solver (
   reg  [5:0] symbol_pipe2;
   reg  [5:0] symbol_pipe3;
   reg  [3:0] read_pipe;
+  // The gain pass accumulates its second preamble half as burst B, so that ca and cb
+  // hold the two halves.
+  wire       later_half = single_pass && instant[4];
   wire [5:0] issue_symbols = second_half ? {other_inside, other_symbol, 1'b1, own_symbol}
-                                         : {1'b1, own_symbol, other_inside, other_symbol};
+                           : later_half ? {1'b0, own_symbol, 1'b1, own_symbol}
+                                        : {1'b1, own_symbol, other_inside, other_symbol};
 
   always @(posedge solver_clk) begin
     symbol_pipe0 <= issue_symbols;
@@ -178,7 +190,7 @@ module ls_solver (
   reg [15:0] cb_im;
 
   always @(posedge solver_clk) begin
-    if (start) begin
+    if (read_start) begin
       raa_half <= 7'd0;
       rbb_half <= 7'd0;
       rab_re_half <= 8'd0;
@@ -386,6 +398,7 @@ module ls_solver (
       order_known <= 1'b0;
       angles_known <= 1'b0;
       b_stronger <= 1'b0;
+      single_pass <= 1'b0;
     end else begin
       done <= 1'b0;
       divide_start <= 1'b0;
@@ -413,22 +426,27 @@ module ls_solver (
       end else begin
         case (state)
           IDLE: begin
-            if (start) begin
+            if (read_start) begin
               state <= READ;
               read_valid <= 1'b1;
               instant <= 6'd0;
+              single_pass <= gain_start;
             end
           end
           READ: begin
             instant <= instant + 6'd1;
-            if (instant == 6'd63) begin
+            if ((instant == 6'd63) || (single_pass && (instant == 6'd31))) begin
               read_valid <= 1'b0;
               state <= DRAIN;
             end
           end
           // wait until the last sample has been accumulated
           DRAIN: begin
-            if (!pipe_busy && !read_pipe[0]) begin
+            if (!pipe_busy && !read_pipe[0] && single_pass) begin
+              state <= IDLE;
+              done <= 1'b1;
+              found <= 1'b1;
+            end else if (!pipe_busy && !read_pipe[0]) begin
               state <= SOLVE;
               group <= 3'd0;
               group_time <= 4'd0;
@@ -548,6 +566,16 @@ module ls_solver (
 
   assign angle_a = angle_a_value;
   assign angle_b = angle_b_value;
+
+  // GAIN PASS RESULTS
+  // Each half has Raa = 32, so its gain in Q.4 is (ca + 1) >> 1. A half sums 16
+  // terms of at most 256, so the gain reaches 2048 and keeps a thirteenth bit.
+
+  assign pattern_symbols_a = symbols_a;
+  assign half_gain_0_re = ca_re[13:1] + {12'd0, ca_re[0]};
+  assign half_gain_0_im = ca_im[13:1] + {12'd0, ca_im[0]};
+  assign half_gain_1_re = cb_re[13:1] + {12'd0, cb_re[0]};
+  assign half_gain_1_im = cb_im[13:1] + {12'd0, cb_im[0]};
 
   serial_divider u_divider (
     .clk         (solver_clk),

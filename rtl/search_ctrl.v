@@ -1,4 +1,4 @@
-// Search sequencing: pattern loads, sample rounds, peak hand-over and the LS start.
+// Search sequencing: pattern loads, sample rounds of both searches, peak hand-over and the LS starts.
 module search_ctrl #(
   parameter CORR_LANES = 2
 ) (
@@ -22,6 +22,23 @@ module search_ctrl #(
   output reg  [6:0]               load_pattern,
   input  wire                     load_done,
 
+  // RESIDUAL TRACKER AND LINE
+  output reg                      residual_select,
+  output reg                      tracker_clock_enable,
+  output reg                      tracker_gain_load,
+  output wire                     tracker_sample_valid,
+  output wire                     tracker_save,
+  output wire                     tracker_restore,
+  output wire                     copy_take,
+  output reg                      copy_restore,
+
+  // ONSET
+  output wire                     onset_clear,
+  output wire [7:0]               onset_term_offset,
+  input  wire                     onset_found,
+  input  wire [7:0]               range_first,
+  input  wire [7:0]               range_last,
+
   // CORRELATOR LANES
   output reg                      line_clock_enable,
   output reg  [CORR_LANES-1:0]    lane_clock_enable,
@@ -29,6 +46,8 @@ module search_ctrl #(
   output reg                      round_start,
   output wire                     peak_update,
   output reg  [7:0]               peak_offset,
+  output wire                     peak_first,
+  output wire                     peak_last,
   input  wire [CORR_LANES-1:0]    lane_best_valid,
   input  wire [CORR_LANES*11-1:0] lane_best_magnitude,
   input  wire [CORR_LANES*8-1:0]  lane_best_offset,
@@ -38,11 +57,13 @@ module search_ctrl #(
 
   // PEAK PAIRING
   output reg                      pair_clear,
+  output wire                     pair_hold,
   output wire                     floor_valid,
   output reg                      entry_valid,
   output reg  [10:0]              entry_magnitude,
   output reg  [7:0]               entry_offset,
   output reg  [6:0]               entry_pattern,
+  input  wire                     first_found,
   input  wire                     pair_found,
   input  wire [7:0]               pair_offset_a,
   input  wire [7:0]               pair_offset_b,
@@ -52,6 +73,7 @@ module search_ctrl #(
   // LS ESTIMATOR
   output reg                      ls_clock_enable,
   output reg                      ls_start,
+  output reg                      ls_gain_start,
   output wire [10:0]              ls_position_a,
   output wire [10:0]              ls_position_b,
   output wire                     ls_symbols_load_a,
@@ -61,8 +83,9 @@ module search_ctrl #(
 );
 
   localparam LANES = CORR_LANES;
-  localparam FLOOR_DELAY = 5;          // read request to the floor term
-  localparam HEAD_DELAY = 5;           // read request to the head of the line
+  localparam DIRECT_DELAY = 5;         // read request to the line's head, first search
+  localparam RESIDUAL_DELAY = 8;       // the same through the tracker's three stages
+  localparam DATA_DELAY = 4;           // read request to the read data
   localparam LANE_DELAY = 3;           // tap cycle to peak update
 
   localparam [7:0] LAST_SAMPLE = 8'd255;     // reads NOM-96 to NOM+159
@@ -74,6 +97,13 @@ module search_ctrl #(
   localparam [2:0] LAST_ENTRY = ENTRY_COUNT[2:0] - 3'd1;
   localparam [4:0] ROUND_STEP = LANE_COUNT[4:0];
 
+  // A residual round starts its reads 2 CORR_LANES + 5 cycles before the previous
+  // round's entries end, so that its restored line meets the lanes two cycles after
+  // their pattern switch.
+  localparam [8:0] OFFLOAD_LEAD = 9'd2 * LANE_COUNT[8:0];
+  localparam [8:0] PASS_LAST = 9'd261 + OFFLOAD_LEAD;
+  localparam [8:0] ROUND_LAST = 9'd5 + OFFLOAD_LEAD;
+
   localparam [2:0] IDLE      = 3'd0;
   localparam [2:0] SEARCH    = 3'd1;
   localparam [2:0] PAIR      = 3'd2;
@@ -81,48 +111,50 @@ module search_ctrl #(
   localparam [2:0] LS_LOAD_B = 3'd4;
   localparam [2:0] LS_START  = 3'd5;
   localparam [2:0] LS_RUN    = 3'd6;
+  localparam [2:0] RESIDUAL  = 3'd7;
 
   localparam [2:0] TARGET_LS_A = 3'd4;
   localparam [2:0] TARGET_LS_B = 3'd5;
 
   reg  [2:0] state;
+  reg        joint;                    // the LS states run the joint LS, else the gain pass
   wire       launch = start && ((state == IDLE) || abort);
   wire       searching = (state == SEARCH);
+  wire       residual = (state == RESIDUAL);
+  wire       residual_launch = (state == LS_RUN) && !joint && ls_done && !abort;
 
   assign busy = (state != IDLE);
 
   // LOAD PORT
-  // A load under way at an abort keeps its request until its done arrives, and its
-  // data are dropped, so a later load can never take that done as its own. The
-  // request also stays low for a cycle after every done.
+  // A load under way at an abort or a new start keeps its request until its done
+  // arrives, and its data are dropped, so a later load can never take that done as
+  // its own. The request is low in the cycle after every done.
 
   reg        load_live;
-  reg        load_gap;
   reg  [2:0] load_target;
   reg        load_phase;
   reg  [1:0] load_lane;
   reg  [4:0] load_base;
-  wire       load_free = !load_request && !load_gap;
+  wire       load_free = !load_request;
   wire       load_arrived = load_done && load_live;
   wire [4:0] load_candidate = load_base + {3'd0, load_lane};
-  wire       lane_load_issue = searching && load_phase && load_free;
-  wire       ls_load_issue = ((state == LS_LOAD_A) || (state == LS_LOAD_B)) && load_free && !load_live;
+  wire       ls_loading = (state == LS_LOAD_A) || (state == LS_LOAD_B);
+  wire       lane_load_issue = busy && !ls_loading && load_phase && load_free;
+  wire       ls_load_issue = ls_loading && load_free && !load_live;
   wire       load_issue = (lane_load_issue || ls_load_issue) && !abort;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_request <= 1'b0;
       load_live <= 1'b0;
-      load_gap <= 1'b0;
     end else begin
-      load_gap <= load_done;
       if (load_done) begin
         load_request <= 1'b0;
         load_live <= 1'b0;
       end else if (load_issue) begin
         load_request <= 1'b1;
         load_live <= 1'b1;
-      end else if (abort) begin
+      end else if (abort || launch) begin
         load_live <= 1'b0;
       end
     end
@@ -157,28 +189,43 @@ module search_ctrl #(
   // A round is named by its first candidate index. The next round's patterns load
   // into the lanes' second pattern registers while the current round reads, and the
   // lanes switch patterns once the previous round's peaks have been handed over.
-  // The line refills for 63 cycles at every round, which covers the hand-over.
+  // In the first search the line refills for 63 cycles at every round, which covers
+  // the hand-over. Once the first search's last round has switched in, the loader
+  // wraps to round 0 and loads the residual pass's patterns, which stay waiting until
+  // the second search starts.
 
   reg        next_ready;      // load_base is loaded and waits for the lanes
+  reg        preloaded;       // load_base has wrapped to the second search
   reg        lanes_busy;      // the lanes hold a round not yet handed over
   reg  [4:0] stream_base;     // next round to read
   reg        stream_active;
-  reg  [7:0] stream_index;
+  reg        stream_short;    // the stream is a residual round after the residual pass
+  reg  [8:0] stream_index;
+  reg  [8:0] stream_end;
   reg  [4:0] offload_base;    // round held by the lanes
   reg        offload_active;
   reg  [2:0] offload_index;
+  reg        line_restored;   // the line has been restored, so the rounds are short
+  reg        choosing;
+  reg  [1:0] choose_count;
 
+  wire       residual_rounds = onset_found && !choosing;
+  wire [7:0] range_span = range_last - range_first;
   wire       load_lane_last = (load_lane == LAST_LANE) || (load_candidate + 5'd1 >= cand_count);
-  wire       swap = searching && next_ready && !lanes_busy;
-  wire       stream_last = stream_active && (stream_index == LAST_SAMPLE);
-  wire       stream_go = searching && (!stream_active || stream_last)
+  wire       swap = next_ready && !lanes_busy && ((searching && !preloaded) || residual);
+  wire [4:0] load_base_next = load_base + ROUND_STEP;
+  wire       load_wrap = searching && (load_base_next >= cand_count);
+  wire       stream_last = stream_active && (stream_index == stream_end);
+  wire       stream_go = (searching || (residual && ((stream_base == 5'd0) || residual_rounds)))
+                         && (!stream_active || stream_last)
                          && (stream_base < cand_count)
                          && ((stream_base != load_base) || next_ready);
-  wire       last_peak = peak_update && (peak_offset == LAST_POSITION);
+  wire       round_end;
   wire       offload_last = offload_active && (offload_index == LAST_ENTRY);
   wire [4:0] offload_base_next = offload_base + ROUND_STEP;
+  wire       rounds_done = offload_last && ((offload_base_next >= cand_count) || (residual && !onset_found));
 
-  assign read_valid = stream_active;
+  assign read_valid = stream_active && (stream_short ? (stream_index < {1'b0, range_span}) : (stream_index <= {1'b0, LAST_SAMPLE}));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,22 +233,26 @@ module search_ctrl #(
       load_lane <= 2'd0;
       load_phase <= 1'b0;
       next_ready <= 1'b0;
+      preloaded <= 1'b0;
       lanes_busy <= 1'b0;
       stream_base <= 5'd0;
       stream_active <= 1'b0;
-      stream_index <= 8'd0;
+      stream_short <= 1'b0;
+      stream_index <= 9'd0;
       offload_base <= 5'd0;
       offload_active <= 1'b0;
       offload_index <= 3'd0;
-    end else if (abort || launch || !searching) begin
+    end else if (abort || launch || !busy) begin
       load_base <= 5'd0;
       load_lane <= 2'd0;
       load_phase <= 1'b0;
       next_ready <= 1'b0;
+      preloaded <= 1'b0;
       lanes_busy <= 1'b0;
       stream_base <= 5'd0;
       stream_active <= 1'b0;
-      stream_index <= 8'd0;
+      stream_short <= 1'b0;
+      stream_index <= 9'd0;
       offload_base <= 5'd0;
       offload_active <= 1'b0;
       offload_index <= 3'd0;
@@ -222,22 +273,42 @@ module search_ctrl #(
       // pattern switch
       if (swap) begin
         next_ready <= 1'b0;
-        load_base <= load_base + ROUND_STEP;
         lanes_busy <= 1'b1;
+        if (load_wrap) begin
+          load_base <= 5'd0;
+          preloaded <= 1'b1;
+        end else begin
+          load_base <= load_base_next;
+        end
       end
 
       // sample reads
-      if (stream_go) begin
+      if (residual_launch) begin
+        stream_base <= 5'd0;
+        stream_active <= 1'b0;
+        stream_short <= 1'b0;
+      end else if (stream_go) begin
         stream_active <= 1'b1;
-        stream_index <= 8'd0;
+        stream_index <= 9'd0;
         stream_base <= stream_base + ROUND_STEP;
+        stream_short <= residual && (stream_base != 5'd0);
+        if (!residual)
+          stream_end <= {1'b0, LAST_SAMPLE};
+        else if (stream_base == 5'd0)
+          stream_end <= PASS_LAST;
+        else
+          stream_end <= {1'b0, range_span} + ROUND_LAST;
       end else if (stream_active) begin
         stream_active <= !stream_last;
-        stream_index <= stream_index + 8'd1;
+        stream_index <= stream_index + 9'd1;
       end
 
       // peak hand-over
-      if (last_peak) begin
+      if (residual_launch) begin
+        offload_active <= 1'b0;
+        offload_base <= 5'd0;
+        preloaded <= 1'b0;
+      end else if (round_end) begin
         offload_active <= 1'b1;
         offload_index <= 3'd0;
       end else if (offload_active) begin
@@ -259,50 +330,106 @@ module search_ctrl #(
   end
 
   always @(posedge clk) begin
-    if (stream_go)
-      read_position <= {1'b0, nom} - 11'd96;
-    else if (stream_active)
+    if (stream_go) begin
+      if (residual && (stream_base != 5'd0))
+        read_position <= {1'b0, nom} + {3'd0, range_first} - 11'd32;
+      else
+        read_position <= {1'b0, nom} - 11'd96;
+    end else if (read_valid) begin
       read_position <= read_position + 11'd1;
+    end
   end
 
   // LINE TIMING
-  // head_index counts the samples whose symbol reaches the head of the line. A head
-  // sample with index 63 or more completes the taps of position index - 63.
+  // head_index counts the samples that reach the head of the line in a full pass. A
+  // head sample with index 63 or more completes the taps of position index - 63. In
+  // a short round the restored line holds position lo, and every sample read adds the
+  // next position.
 
-  reg  [HEAD_DELAY-1:0] read_pipe;
-  reg  [LANE_DELAY-1:0] tap_pipe;
-  reg  [7:0]            head_index;
-  reg  [8:0]            floor_count;
-  wire                  head_valid = read_pipe[HEAD_DELAY-1];
-  wire                  tap_valid = head_valid && (head_index >= FIRST_TAP);
+  reg  [RESIDUAL_DELAY-1:0] read_pipe;
+  reg  [LANE_DELAY-1:0]     tap_pipe;
+  reg  [LANE_DELAY-2:0]     restore_pipe;
+  reg                       restore_tap;
+  reg  [7:0]                head_index;
+  reg  [7:0]                data_index;
+  reg  [8:0]                floor_count;
+  wire                      head_valid = residual_select ? read_pipe[RESIDUAL_DELAY-1] : read_pipe[DIRECT_DELAY-1];
+  wire                      tap_valid = line_restored ? (head_valid || restore_tap) : (head_valid && (head_index >= FIRST_TAP));
+  wire                      peak_stage = tap_pipe[LANE_DELAY-1];
+  wire [7:0]                window_first = residual_select ? range_first : 8'd0;
+  wire [7:0]                window_last = residual_select ? range_last : LAST_POSITION;
+  wire                      in_range = !residual_select || (onset_found && (peak_offset >= range_first) && (peak_offset <= range_last));
+  wire                      pipe_clear = abort || launch || residual_launch;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe <= {HEAD_DELAY{1'b0}};
+      read_pipe <= {RESIDUAL_DELAY{1'b0}};
       tap_pipe <= {LANE_DELAY{1'b0}};
+      restore_pipe <= {(LANE_DELAY-1){1'b0}};
+      restore_tap <= 1'b0;
+      line_restored <= 1'b0;
       head_index <= 8'd0;
+      data_index <= 8'd0;
       floor_count <= 9'd0;
       peak_offset <= 8'd0;
-    end else if (abort || launch) begin
-      read_pipe <= {HEAD_DELAY{1'b0}};
+    end else if (pipe_clear) begin
+      read_pipe <= {RESIDUAL_DELAY{1'b0}};
       tap_pipe <= {LANE_DELAY{1'b0}};
+      restore_pipe <= {(LANE_DELAY-1){1'b0}};
+      restore_tap <= 1'b0;
+      line_restored <= 1'b0;
       head_index <= 8'd0;
+      data_index <= 8'd0;
       floor_count <= 9'd0;
       peak_offset <= 8'd0;
     end else begin
-      read_pipe <= {read_pipe[HEAD_DELAY-2:0], read_valid};
+      read_pipe <= {read_pipe[RESIDUAL_DELAY-2:0], read_valid};
       tap_pipe <= {tap_pipe[LANE_DELAY-2:0], tap_valid};
-      if (head_valid)
+      restore_tap <= copy_restore;
+      restore_pipe <= {restore_pipe[LANE_DELAY-3:0], restore_tap};
+      if (copy_restore)
+        line_restored <= 1'b1;
+      if (head_valid && !line_restored)
         head_index <= head_index + 8'd1;
+      if (tracker_sample_valid && !stream_short)
+        data_index <= data_index + 8'd1;
       if (floor_valid)
         floor_count <= floor_count + 9'd1;
-      if (peak_update)
+      if (restore_pipe[LANE_DELAY-2])
+        peak_offset <= range_first;
+      else if (peak_stage)
         peak_offset <= (peak_offset == LAST_POSITION) ? 8'd0 : peak_offset + 8'd1;
     end
   end
 
-  assign peak_update = tap_pipe[LANE_DELAY-1];
-  assign floor_valid = read_pipe[FLOOR_DELAY-1] && !floor_count[8];
+  assign peak_update = peak_stage && in_range;
+  assign peak_first = (peak_offset == window_first);
+  assign peak_last = (peak_offset == window_last);
+  assign round_end = peak_stage && (peak_offset == (line_restored ? range_last : LAST_POSITION));
+  assign floor_valid = head_valid && !floor_count[8] && !line_restored;
+
+  // SAVED STATE
+  // The line is copied when position lo completes. The tracker's registers are taken
+  // three cycles earlier, when sample lo+64 is its input, because its stages then
+  // hold samples lo+61 to lo+63 and every effect of them that later samples see. A
+  // short round restores the tracker when its first read returns and the line three
+  // cycles later, so the lanes meet position lo and then lo+1 from the residual.
+
+  wire [8:0] save_index = {1'b0, range_first} + 9'd64;
+
+  assign onset_clear = residual_launch;
+  assign onset_term_offset = floor_count[7:0];
+  assign tracker_sample_valid = read_pipe[DATA_DELAY-1];
+  assign tracker_save = residual && onset_found && tracker_sample_valid && !stream_short && ({1'b0, data_index} == save_index);
+  assign tracker_restore = stream_active && stream_short && (stream_index == 9'd3);
+  assign copy_take = residual && onset_found && head_valid && !line_restored && (head_index == range_first + FIRST_TAP);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_restore <= 1'b0;
+    else
+      copy_restore <= stream_active && stream_short && (stream_index == 9'd5) && !abort;
+  end
 
   // ENTRIES FOR THE PAIRING
   // b1 then b2 of each lane in lane order, which is candidate order.
@@ -329,45 +456,61 @@ module search_ctrl #(
         end
       end
     end
-    entry_valid = entry_valid && offload_active && searching && (offload_candidate < cand_count);
+    entry_valid = entry_valid && offload_active && (searching || residual) && (offload_candidate < cand_count);
     entry_pattern = cand_base + {2'd0, offload_candidate};
   end
 
   // SEQUENCE
-  reg pair_settled;
+  // The first pairing's last entry reaches the pair registers one cycle after it
+  // enters, and the choice of P2 one cycle after that.
 
+  reg pair_settled;
+  wire choice_ready = choosing && (choose_count == 2'd2);
+
+  assign pair_hold = (state == PAIR) && pair_settled && first_found && !abort;
   assign ls_position_a = {1'b0, nom} - 11'd96 + {3'd0, pair_offset_a};
   assign ls_position_b = {1'b0, nom} - 11'd96 + {3'd0, pair_offset_b};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      joint <= 1'b0;
       done <= 1'b0;
       found <= 1'b0;
       pair_clear <= 1'b0;
       pair_settled <= 1'b0;
+      choosing <= 1'b0;
+      choose_count <= 2'd0;
       ls_start <= 1'b0;
+      ls_gain_start <= 1'b0;
+      residual_select <= 1'b0;
+      tracker_gain_load <= 1'b0;
     end else begin
       done <= 1'b0;
       pair_clear <= 1'b0;
       ls_start <= 1'b0;
+      ls_gain_start <= 1'b0;
+      tracker_gain_load <= 1'b0;
       if (launch) begin
         state <= SEARCH;
+        joint <= 1'b0;
         pair_clear <= 1'b1;
+        choosing <= 1'b0;
+        residual_select <= 1'b0;
       end else if (abort) begin
         state <= IDLE;
+        residual_select <= 1'b0;
       end else begin
         case (state)
           SEARCH: begin
             pair_settled <= 1'b0;
-            if (offload_last && (offload_base_next >= cand_count))
+            if (rounds_done)
               state <= PAIR;
           end
-          // the last entry reaches the pair registers one cycle after it enters
           PAIR: begin
             pair_settled <= 1'b1;
             if (pair_settled) begin
-              if (pair_found) begin
+              if (first_found) begin
                 state <= LS_LOAD_A;
               end else begin
                 state <= IDLE;
@@ -376,23 +519,52 @@ module search_ctrl #(
               end
             end
           end
+          // a lane load may still be under way when these states begin
           LS_LOAD_A: begin
-            if (load_arrived)
-              state <= LS_LOAD_B;
+            if (ls_symbols_load_a)
+              state <= LS_START;
           end
           LS_LOAD_B: begin
-            if (load_arrived)
+            if (ls_symbols_load_b)
               state <= LS_START;
           end
           LS_START: begin
-            ls_start <= 1'b1;
+            ls_start <= joint;
+            ls_gain_start <= !joint;
             state <= LS_RUN;
           end
           LS_RUN: begin
             if (ls_done) begin
-              state <= IDLE;
-              done <= 1'b1;
-              found <= ls_found;
+              if (joint) begin
+                state <= IDLE;
+                done <= 1'b1;
+                found <= ls_found;
+              end else begin
+                state <= RESIDUAL;
+                residual_select <= 1'b1;
+                tracker_gain_load <= 1'b1;
+                choosing <= 1'b0;
+              end
+            end
+          end
+          RESIDUAL: begin
+            if (rounds_done) begin
+              choosing <= 1'b1;
+              choose_count <= 2'd0;
+            end else if (choosing) begin
+              choose_count <= choose_count + 2'd1;
+            end
+            if (choice_ready) begin
+              residual_select <= 1'b0;
+              choosing <= 1'b0;
+              if (pair_found) begin
+                state <= LS_LOAD_B;
+                joint <= 1'b1;
+              end else begin
+                state <= IDLE;
+                done <= 1'b1;
+                found <= 1'b0;
+              end
             end
           end
           default: state <= IDLE;
@@ -403,19 +575,22 @@ module search_ctrl #(
 
   // CLOCK GATE ENABLES
   // Every enable is a register, so it is stable while the gate latch is open. A lane
-  // stays clocked while the round held in it or any later round uses it.
+  // stays clocked while the round held in it or any later round uses it, and while
+  // the loader fills it.
 
   // The LS and lane gates stay open during reset, so that the registers
   // behind them see clock edges and reset whatever state they started in.
+  wire ls_next = (state == LS_LOAD_A) || (state == LS_LOAD_B) || (state == LS_START) || ((state == LS_RUN) && !ls_done);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_clock_enable <= 1'b0;
+      tracker_clock_enable <= 1'b0;
       ls_clock_enable <= 1'b1;
     end else begin
-      line_clock_enable <= launch || (searching && !abort);
-      ls_clock_enable <= !launch && !abort && (((state == PAIR) && pair_settled && pair_found)
-                                               || (state == LS_LOAD_A) || (state == LS_LOAD_B)
-                                               || (state == LS_START) || ((state == LS_RUN) && !ls_done));
+      line_clock_enable <= launch || ((searching || residual || residual_launch) && !abort);
+      tracker_clock_enable <= !launch && !abort && (residual_launch || (residual && !choice_ready));
+      ls_clock_enable <= !launch && !abort && ((pair_hold) || (residual && choice_ready && pair_found) || ls_next);
     end
   end
 
@@ -428,7 +603,10 @@ module search_ctrl #(
         else if (launch)
           lane_clock_enable[l] <= (LANE_INDEX < cand_count);
         else
-          lane_clock_enable[l] <= searching && !abort && (offload_base + LANE_INDEX < cand_count);
+          lane_clock_enable[l] <= !abort && busy && !joint
+                                  && ((((searching || residual) && !residual_launch) && (offload_base + LANE_INDEX < cand_count))
+                                      || (residual_launch && (LANE_INDEX < cand_count))
+                                      || (load_phase && (load_base + LANE_INDEX < cand_count)));
       end
     end
   endgenerate

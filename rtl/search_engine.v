@@ -1,4 +1,4 @@
-// Preamble search and joint LS estimate of one slot.
+// Preamble search, second search on P1's residual, and joint LS estimate of one slot.
 module search_engine #(
   parameter CORR_LANES = 2
 ) (
@@ -12,6 +12,7 @@ module search_engine #(
   input  wire [4:0]  cand_count,
   input  wire [7:0]  thr_rel,
   input  wire [10:0] thr_abs,
+  input  wire [10:0] burst_length,
   output wire        busy,
   output wire        done,
   output wire        found,
@@ -72,6 +73,29 @@ module search_engine #(
   wire                 ls_found;
   wire                 ls_read_valid;
   wire [10:0]          ls_read_position;
+  wire                 ls_gain_start;
+  wire                 pair_hold;
+  wire                 first_found;
+  wire                 peak_first;
+  wire                 peak_last;
+  wire                 residual_select;
+  wire                 tracker_clock_enable;
+  wire                 tracker_gain_load;
+  wire                 tracker_sample_valid;
+  wire                 tracker_save;
+  wire                 tracker_restore;
+  wire                 copy_take;
+  wire                 copy_restore;
+  wire                 onset_clear;
+  wire [7:0]           onset_term_offset;
+  wire                 onset_found;
+  wire [7:0]           range_first;
+  wire [7:0]           range_last;
+  wire [63:0]          pattern_symbols_a;
+  wire [12:0]          half_gain_0_re;
+  wire [12:0]          half_gain_0_im;
+  wire [12:0]          half_gain_1_re;
+  wire [12:0]          half_gain_1_im;
 
   search_ctrl #(
     .CORR_LANES (LANES)
@@ -91,12 +115,27 @@ module search_engine #(
     .load_request          (load_request),
     .load_pattern          (load_pattern),
     .load_done             (load_done),
+    .residual_select       (residual_select),
+    .tracker_clock_enable  (tracker_clock_enable),
+    .tracker_gain_load     (tracker_gain_load),
+    .tracker_sample_valid  (tracker_sample_valid),
+    .tracker_save          (tracker_save),
+    .tracker_restore       (tracker_restore),
+    .copy_take             (copy_take),
+    .copy_restore          (copy_restore),
+    .onset_clear           (onset_clear),
+    .onset_term_offset     (onset_term_offset),
+    .onset_found           (onset_found),
+    .range_first           (range_first),
+    .range_last            (range_last),
     .line_clock_enable     (line_clock_enable),
     .lane_clock_enable     (lane_clock_enable),
     .pattern_load          (pattern_load),
     .round_start           (round_start),
     .peak_update           (peak_update),
     .peak_offset           (peak_offset),
+    .peak_first            (peak_first),
+    .peak_last             (peak_last),
     .lane_best_valid       (lane_best_valid),
     .lane_best_magnitude   (lane_best_magnitude),
     .lane_best_offset      (lane_best_offset),
@@ -104,11 +143,13 @@ module search_engine #(
     .lane_second_magnitude (lane_second_magnitude),
     .lane_second_offset    (lane_second_offset),
     .pair_clear            (pair_clear),
+    .pair_hold             (pair_hold),
     .floor_valid           (floor_valid),
     .entry_valid           (entry_valid),
     .entry_magnitude       (entry_magnitude),
     .entry_offset          (entry_offset),
     .entry_pattern         (entry_pattern),
+    .first_found           (first_found),
     .pair_found            (pair_found),
     .pair_offset_a         (pair_offset_a),
     .pair_offset_b         (pair_offset_b),
@@ -116,6 +157,7 @@ module search_engine #(
     .pair_pattern_b        (pair_pattern_b),
     .ls_clock_enable       (ls_clock_enable),
     .ls_start              (ls_start),
+    .ls_gain_start         (ls_gain_start),
     .ls_position_a         (ls_position_a),
     .ls_position_b         (ls_position_b),
     .ls_symbols_load_a     (ls_symbols_load_a),
@@ -129,19 +171,57 @@ module search_engine #(
   assign read_valid = stream_read_valid || ls_read_valid;
   assign read_position = ls_read_valid ? ls_read_position : stream_read_position;
 
+  // RESIDUAL OF P1
+  wire [7:0] residual;
+
+  residual_tracker u_residual_tracker (
+    .clk            (clk),
+    .test_mode      (test_mode),
+    .clock_enable   (tracker_clock_enable),
+    .gain_load      (tracker_gain_load),
+    .half_gain_0_re (half_gain_0_re),
+    .half_gain_0_im (half_gain_0_im),
+    .half_gain_1_re (half_gain_1_re),
+    .half_gain_1_im (half_gain_1_im),
+    .burst_offset   (pair_offset_a),
+    .burst_length   (burst_length),
+    .symbols        (pattern_symbols_a),
+    .sample_valid   (tracker_sample_valid),
+    .read_data      (read_data),
+    .state_save     (tracker_save),
+    .state_restore  (tracker_restore),
+    .residual       (residual)
+  );
+
   // CORRELATORS
   wire [159:0] tap_real;
   wire [159:0] tap_imaginary;
   wire [4:0]   floor_term;
 
   corr_delay u_corr_delay (
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .clock_enable    (line_clock_enable),
+    .read_data       (read_data),
+    .residual_select (residual_select),
+    .residual        (residual),
+    .copy_take       (copy_take),
+    .copy_restore    (copy_restore),
+    .tap_real        (tap_real),
+    .tap_imaginary   (tap_imaginary),
+    .floor_term      (floor_term)
+  );
+
+  onset_range u_onset_range (
     .clk            (clk),
-    .test_mode      (test_mode),
-    .clock_enable   (line_clock_enable),
-    .read_data      (read_data),
-    .tap_real       (tap_real),
-    .tap_imaginary  (tap_imaginary),
-    .floor_term     (floor_term)
+    .rst_n          (rst_n),
+    .clear          (onset_clear),
+    .term_valid     (floor_valid && residual_select),
+    .floor_term     (floor_term),
+    .term_offset    (onset_term_offset),
+    .found          (onset_found),
+    .first_position (range_first),
+    .last_position  (range_last)
   );
 
   genvar l;
@@ -159,6 +239,8 @@ module search_engine #(
         .round_start      (round_start),
         .peak_update      (peak_update),
         .peak_offset      (peak_offset),
+        .peak_first       (peak_first),
+        .peak_last        (peak_last),
         .best_valid       (lane_best_valid[l]),
         .best_magnitude   (lane_best_magnitude[11*l +: 11]),
         .best_offset      (lane_best_offset[8*l +: 8]),
@@ -174,6 +256,7 @@ module search_engine #(
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (pair_clear),
+    .hold            (pair_hold),
     .floor_valid     (floor_valid),
     .floor_term      (floor_term),
     .thr_rel         (thr_rel),
@@ -182,6 +265,7 @@ module search_engine #(
     .entry_magnitude (entry_magnitude),
     .entry_offset    (entry_offset),
     .entry_pattern   (entry_pattern),
+    .first_found     (first_found),
     .pair_found      (pair_found),
     .offset_a        (pair_offset_a),
     .pattern_a       (pair_pattern_a),
@@ -196,6 +280,7 @@ module search_engine #(
     .test_mode         (test_mode),
     .clock_enable      (ls_clock_enable),
     .start             (ls_start),
+    .gain_start        (ls_gain_start),
     .abort             (abort),
     .start_position_a  (ls_position_a),
     .start_position_b  (ls_position_b),
@@ -218,7 +303,12 @@ module search_engine #(
     .gain_b_re         (gain_b_re),
     .gain_b_im         (gain_b_im),
     .angle_a           (angle_a),
-    .angle_b           (angle_b)
+    .angle_b           (angle_b),
+    .pattern_symbols_a (pattern_symbols_a),
+    .half_gain_0_re    (half_gain_0_re),
+    .half_gain_0_im    (half_gain_0_im),
+    .half_gain_1_re    (half_gain_1_re),
+    .half_gain_1_im    (half_gain_1_im)
   );
 
 endmodule

@@ -34,6 +34,7 @@ module slot_ctrl (
   output wire [4:0]  search_cand_count,
   output wire [7:0]  search_thr_rel,
   output wire [10:0] search_thr_abs,
+  output reg  [10:0] search_burst_length,
   input  wire        search_busy,
   input  wire        search_done,
   input  wire        search_found,
@@ -196,8 +197,10 @@ module slot_ctrl (
 
   // ENGINE SETTINGS
   always @(posedge clk) begin
-    if (search_go)
+    if (search_go) begin
       search_config <= snapshot[search_go_buffer][63:23];
+      search_burst_length <= snapshot[search_go_buffer][12:2];
+    end
     if (lane_go) begin
       lane_config <= snapshot[lane_go_buffer][22:0];
       lane_result <= result[lane_go_buffer];
