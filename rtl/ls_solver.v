@@ -110,10 +110,9 @@ module ls_solver (
   reg  [3:0] read_pipe;
   // The gain pass accumulates its second preamble half as burst B, so that ca and cb
   // hold the two halves.
-  wire       later_half = single_pass && instant[4];
   wire [5:0] issue_symbols = second_half ? {other_inside, other_symbol, 1'b1, own_symbol}
-                           : later_half ? {1'b0, own_symbol, 1'b1, own_symbol}
-                                        : {1'b1, own_symbol, other_inside, other_symbol};
+                           : single_pass ? {!instant[4], own_symbol, instant[4], own_symbol}
+                                         : {1'b1, own_symbol, other_inside, other_symbol};
 
   always @(posedge solver_clk) begin
     symbol_pipe0 <= issue_symbols;
