@@ -163,8 +163,9 @@ module peak_pair (
 
   // CHOICE OF P2
   // F2 stays when it is strong against P1 and the residual shows no distinct peak, or
-  // when R2 is F2 moved by a sample or two. The choice is a register, so the LS start
-  // that reads it must come at least a cycle after the last entry.
+  // when R2 is F2 moved by a sample or two. pair_found follows the pair registers at
+  // once, but P2's position and pattern come from a register of the choice, so the
+  // LS load that reads them must come a cycle later.
 
   wire        f2_strong = {f2_magnitude, 1'b0} >= {1'b0, p1_magnitude};
   wire [10:0] residual_gap = first_magnitude - second_magnitude;
@@ -174,13 +175,14 @@ module peak_pair (
   wire [8:0]  agree_distance = {1'b0, first_offset} - {1'b0, f2_offset};
   wire        agree = first_valid && (first_pattern == f2_pattern)
                       && ($signed(agree_distance) <= SUPPRESSION) && ($signed(agree_distance) >= -SUPPRESSION);
+  wire        keep_choice = f2_valid && ((f2_strong && residual_flat) || agree);
   reg         keep_f2;
 
   always @(posedge clk)
-    keep_f2 <= f2_valid && ((f2_strong && residual_flat) || agree);
+    keep_f2 <= keep_choice;
 
   assign first_found = first_valid;
-  assign pair_found = p1_valid && (keep_f2 || first_valid);
+  assign pair_found = p1_valid && (keep_choice || first_valid);
   assign offset_a = p1_offset;
   assign pattern_a = p1_pattern;
   assign offset_b = keep_f2 ? f2_offset : first_offset;

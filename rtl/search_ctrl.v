@@ -88,6 +88,13 @@ module search_ctrl #(
   localparam DATA_DELAY = 4;           // read request to the read data
   localparam LANE_DELAY = 3;           // tap cycle to peak update
 
+  // The gain pass reads tP + 2m in the 32 cycles after its start, and both half sums
+  // are complete 38 cycles after it. The residual pass's first read comes three cycles
+  // before that, because the tracker needs the gain only when that sample reaches its
+  // rebuild. gain_timer is k - 1 in cycle k after the start.
+  localparam [5:0] GAIN_READS_END = 6'd33;   // the residual launch, 34 cycles after the start
+  localparam [5:0] GAIN_SUMS_END = 6'd37;    // the tracker's gain load follows, 39 cycles after it
+
   localparam [7:0] LAST_SAMPLE = 8'd255;     // reads NOM-96 to NOM+159
   localparam [7:0] LAST_POSITION = 8'd192;   // positions NOM-96 to NOM+96
   localparam [7:0] FIRST_TAP = 8'd63;
@@ -121,7 +128,9 @@ module search_ctrl #(
   wire       launch = start && ((state == IDLE) || abort);
   wire       searching = (state == SEARCH);
   wire       residual = (state == RESIDUAL);
-  wire       residual_launch = (state == LS_RUN) && !joint && ls_done && !abort;
+  reg  [5:0] gain_timer;
+  reg        gain_running;             // the LS runs the gain pass
+  wire       residual_launch = (state == LS_RUN) && !joint && (gain_timer == GAIN_READS_END) && !abort;
 
   assign busy = (state != IDLE);
 
@@ -206,20 +215,22 @@ module search_ctrl #(
   reg        offload_active;
   reg  [2:0] offload_index;
   reg        line_restored;   // the line has been restored, so the rounds are short
-  reg        choosing;
-  reg  [1:0] choose_count;
+  reg  [1:0] choose_pipe;
 
-  wire       residual_rounds = onset_found && !choosing;
+  // A round's patterns can switch in the cycle that its last load arrives.
   wire [7:0] range_span = range_last - range_first;
   wire       load_lane_last = (load_lane == LAST_LANE) || (load_candidate + 5'd1 >= cand_count);
-  wire       swap = next_ready && !lanes_busy && ((searching && !preloaded) || residual);
+  wire       load_complete = load_phase && load_arrived && load_lane_last;
+  wire       round_loaded = next_ready || load_complete;
+  wire       swap = round_loaded && !lanes_busy && ((searching && !preloaded) || residual);
   wire [4:0] load_base_next = load_base + ROUND_STEP;
   wire       load_wrap = searching && (load_base_next >= cand_count);
+  wire [4:0] load_base_swapped = load_wrap ? 5'd0 : load_base_next;
   wire       stream_last = stream_active && (stream_index == stream_end);
-  wire       stream_go = (searching || (residual && ((stream_base == 5'd0) || residual_rounds)))
+  wire       stream_go = (searching || (residual && ((stream_base == 5'd0) || onset_found)))
                          && (!stream_active || stream_last)
                          && (stream_base < cand_count)
-                         && ((stream_base != load_base) || next_ready);
+                         && ((stream_base != load_base) || round_loaded);
   wire       round_end;
   wire       offload_last = offload_active && (offload_index == LAST_ENTRY);
   wire [4:0] offload_base_next = offload_base + ROUND_STEP;
@@ -270,16 +281,15 @@ module search_ctrl #(
         end
       end
 
-      // pattern switch
+      // pattern switch, and the next round's loads from the following cycle
       if (swap) begin
         next_ready <= 1'b0;
         lanes_busy <= 1'b1;
-        if (load_wrap) begin
-          load_base <= 5'd0;
+        load_base <= load_base_swapped;
+        load_phase <= (load_base_swapped < cand_count);
+        load_lane <= 2'd0;
+        if (load_wrap)
           preloaded <= 1'b1;
-        end else begin
-          load_base <= load_base_next;
-        end
       end
 
       // sample reads
@@ -465,7 +475,7 @@ module search_ctrl #(
   // enters, and the choice of P2 one cycle after that.
 
   reg pair_settled;
-  wire choice_ready = choosing && (choose_count == 2'd2);
+  wire choice_ready = choose_pipe[1];
 
   assign pair_hold = (state == PAIR) && pair_settled && first_found && !abort;
   assign ls_position_a = {1'b0, nom} - 11'd96 + {3'd0, pair_offset_a};
@@ -479,8 +489,9 @@ module search_ctrl #(
       found <= 1'b0;
       pair_clear <= 1'b0;
       pair_settled <= 1'b0;
-      choosing <= 1'b0;
-      choose_count <= 2'd0;
+      choose_pipe <= 2'b00;
+      gain_timer <= 6'd0;
+      gain_running <= 1'b0;
       ls_start <= 1'b0;
       ls_gain_start <= 1'b0;
       residual_select <= 1'b0;
@@ -491,11 +502,21 @@ module search_ctrl #(
       ls_start <= 1'b0;
       ls_gain_start <= 1'b0;
       tracker_gain_load <= 1'b0;
+      choose_pipe <= {choose_pipe[0], residual && rounds_done && !abort && !launch};
+      if (ls_gain_start)
+        gain_timer <= 6'd0;
+      else if (gain_running)
+        gain_timer <= gain_timer + 6'd1;
+      if (ls_gain_start)
+        gain_running <= 1'b1;
+      else if (ls_done || abort || launch)
+        gain_running <= 1'b0;
+      if (gain_running && (gain_timer == GAIN_SUMS_END) && !abort && !launch)
+        tracker_gain_load <= 1'b1;
       if (launch) begin
         state <= SEARCH;
         joint <= 1'b0;
         pair_clear <= 1'b1;
-        choosing <= 1'b0;
         residual_select <= 1'b0;
       end else if (abort) begin
         state <= IDLE;
@@ -519,44 +540,35 @@ module search_ctrl #(
               end
             end
           end
-          // a lane load may still be under way when these states begin
+          // A lane load may still be under way when these states begin. The gain pass
+          // starts as soon as P1's pattern arrives.
           LS_LOAD_A: begin
-            if (ls_symbols_load_a)
-              state <= LS_START;
+            if (ls_symbols_load_a) begin
+              state <= LS_RUN;
+              ls_gain_start <= 1'b1;
+            end
           end
           LS_LOAD_B: begin
             if (ls_symbols_load_b)
               state <= LS_START;
           end
           LS_START: begin
-            ls_start <= joint;
-            ls_gain_start <= !joint;
+            ls_start <= 1'b1;
             state <= LS_RUN;
           end
           LS_RUN: begin
-            if (ls_done) begin
-              if (joint) begin
-                state <= IDLE;
-                done <= 1'b1;
-                found <= ls_found;
-              end else begin
-                state <= RESIDUAL;
-                residual_select <= 1'b1;
-                tracker_gain_load <= 1'b1;
-                choosing <= 1'b0;
-              end
+            if (joint && ls_done) begin
+              state <= IDLE;
+              done <= 1'b1;
+              found <= ls_found;
+            end else if (residual_launch) begin
+              state <= RESIDUAL;
+              residual_select <= 1'b1;
             end
           end
           RESIDUAL: begin
-            if (rounds_done) begin
-              choosing <= 1'b1;
-              choose_count <= 2'd0;
-            end else if (choosing) begin
-              choose_count <= choose_count + 2'd1;
-            end
             if (choice_ready) begin
               residual_select <= 1'b0;
-              choosing <= 1'b0;
               if (pair_found) begin
                 state <= LS_LOAD_B;
                 joint <= 1'b1;
@@ -580,7 +592,8 @@ module search_ctrl #(
 
   // The LS and lane gates stay open during reset, so that the registers
   // behind them see clock edges and reset whatever state they started in.
-  wire ls_next = (state == LS_LOAD_A) || (state == LS_LOAD_B) || (state == LS_START) || ((state == LS_RUN) && !ls_done);
+  wire ls_next = (state == LS_LOAD_A) || (state == LS_LOAD_B) || (state == LS_START) || ((state == LS_RUN) && !ls_done)
+                 || (gain_running && !ls_done);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
