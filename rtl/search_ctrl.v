@@ -216,6 +216,8 @@ module search_ctrl #(
   reg  [2:0] offload_index;
   reg        line_restored;   // the line has been restored, so the rounds are short
   reg  [1:0] choose_pipe;
+  reg  [3:0] load_age;        // cycles since the last load was issued, less one
+  reg        load_late;       // a short round was dropped and waits for its patterns
 
   // A round's patterns can switch in the cycle that its last load arrives.
   wire [7:0] range_span = range_last - range_first;
@@ -227,10 +229,20 @@ module search_ctrl #(
   wire       load_wrap = searching && (load_base_next >= cand_count);
   wire [4:0] load_base_swapped = load_wrap ? 5'd0 : load_base_next;
   wire       stream_last = stream_active && (stream_index == stream_end);
+
+  // A short round may start its reads while its last pattern is still loading. Its
+  // restored line meets the lanes eight cycles after the start, and a load issued six
+  // cycles before the start has arrived by then at the library's usual latency. If the
+  // patterns have still not switched in one cycle before the line would be restored,
+  // the round is dropped and read again once they have.
+  wire       load_nearly = load_phase && load_lane_last && load_live && (load_age >= 4'd5) && !load_late;
+  wire       short_next = residual && (stream_base != 5'd0);
+  wire [4:0] stream_round = stream_base - ROUND_STEP;
+  wire       stream_drop = stream_active && stream_short && (stream_index == 9'd5) && (load_base == stream_round) && !swap;
   wire       stream_go = (searching || (residual && ((stream_base == 5'd0) || onset_found)))
                          && (!stream_active || stream_last)
                          && (stream_base < cand_count)
-                         && ((stream_base != load_base) || round_loaded);
+                         && ((stream_base != load_base) || round_loaded || (short_next && load_nearly));
   wire       round_end;
   wire       offload_last = offload_active && (offload_index == LAST_ENTRY);
   wire [4:0] offload_base_next = offload_base + ROUND_STEP;
@@ -253,6 +265,8 @@ module search_ctrl #(
       offload_base <= 5'd0;
       offload_active <= 1'b0;
       offload_index <= 3'd0;
+      load_age <= 4'd0;
+      load_late <= 1'b0;
     end else if (abort || launch || !busy) begin
       load_base <= 5'd0;
       load_lane <= 2'd0;
@@ -267,8 +281,15 @@ module search_ctrl #(
       offload_base <= 5'd0;
       offload_active <= 1'b0;
       offload_index <= 3'd0;
+      load_age <= 4'd0;
+      load_late <= 1'b0;
     end else begin
       // loads of one round, lane by lane
+      if (load_issue)
+        load_age <= 4'd0;
+      else if (load_age != 4'd15)
+        load_age <= load_age + 4'd1;
+
       if (!load_phase && !next_ready && (load_base < cand_count)) begin
         load_phase <= 1'b1;
         load_lane <= 2'd0;
@@ -288,6 +309,7 @@ module search_ctrl #(
         load_base <= load_base_swapped;
         load_phase <= (load_base_swapped < cand_count);
         load_lane <= 2'd0;
+        load_late <= 1'b0;
         if (load_wrap)
           preloaded <= 1'b1;
       end
@@ -297,6 +319,10 @@ module search_ctrl #(
         stream_base <= 5'd0;
         stream_active <= 1'b0;
         stream_short <= 1'b0;
+      end else if (stream_drop) begin
+        stream_active <= 1'b0;
+        stream_base <= stream_round;
+        load_late <= 1'b1;
       end else if (stream_go) begin
         stream_active <= 1'b1;
         stream_index <= 9'd0;
@@ -393,7 +419,7 @@ module search_ctrl #(
       floor_count <= 9'd0;
       peak_offset <= 8'd0;
     end else begin
-      read_pipe <= {read_pipe[RESIDUAL_DELAY-2:0], read_valid};
+      read_pipe <= stream_drop ? {RESIDUAL_DELAY{1'b0}} : {read_pipe[RESIDUAL_DELAY-2:0], read_valid};
       tap_pipe <= {tap_pipe[LANE_DELAY-2:0], tap_valid};
       restore_tap <= copy_restore;
       restore_pipe <= {restore_pipe[LANE_DELAY-3:0], restore_tap};
@@ -438,7 +464,7 @@ module search_ctrl #(
     if (!rst_n)
       copy_restore <= 1'b0;
     else
-      copy_restore <= stream_active && stream_short && (stream_index == 9'd5) && !abort;
+      copy_restore <= stream_active && stream_short && (stream_index == 9'd5) && !stream_drop && !abort;
   end
 
   // ENTRIES FOR THE PAIRING
