@@ -130,7 +130,7 @@ module search_ctrl #(
   wire       residual = (state == RESIDUAL);
   reg  [5:0] gain_timer;
   reg        gain_running;             // the LS runs the gain pass
-  wire       residual_launch = (state == LS_RUN) && !joint && (gain_timer == GAIN_READS_END) && !abort;
+  wire       residual_launch = (state == LS_RUN) && !joint && gain_running && (gain_timer == GAIN_READS_END) && !abort;
 
   assign busy = (state != IDLE);
 
