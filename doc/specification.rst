@@ -22,13 +22,19 @@ Data flow
 
    smp_* --> ingress --> slot buffer 0 / 1 (4 x 512x32 each, port 0 writes)
                               | port 1 reads
-              +---------------+-------------------+
-              |                                   |
-        corr_delay --> corr_lane x CORR_LANES     cancel_lane A, B <--> decision_store
-              |              |                          |
-        search_ctrl --> peak_pair --> ls_solver --------+--> egress --> sb_*
+              +---------------+-------------------------+
+              |                                         |
+        residual_tracker <-- gain of P1 (ls_solver)     |
+              |                                         |
+        corr_delay --> corr_lane x CORR_LANES           cancel_lane A, B <--> decision_store
+         (saved copy)        |                                |
+        search_ctrl --> peak_pair --> ls_solver --------------+--> egress --> sb_*
+         (onset, range)      (P1, F2, R2, R3, choice)
               ^                            ^
               +------ pattern_lib ---------+          apb_regs <--> APB (pclk)
+
+In the first search the residual tracker passes the samples through
+unchanged. In the second search it takes P1's rebuilt burst off them.
 
 Slot schedule
 -------------
@@ -54,6 +60,9 @@ slot n.
    * - search
      - ceil(CAND_COUNT / CORR_LANES) rounds of 256 reads plus about 15, port 1
      - 8 x 270 = 2,160 (1,620 at 3 lanes)
+   * - second search
+     - 32 + 256 + 7 x 48 reads at most, port 1 (section Second search)
+     - at most 793 (661 at 3 lanes)
    * - joint LS
      - 64 sample reads, port 1
      - about 200
@@ -67,6 +76,13 @@ passes bind, at about 3,200 cycles a slot, and ingress stalls (``smp_ready``
 low) until the buffer that it must fill next is free. The limit on the
 interval between the last beats of consecutive slots is 4,096 cycles
 (``slot_cycles``).
+
+At the nominal rate and NOM = 700 the search and LS of two lanes end up to
+785 cycles after the fill, so the passes start from the LS end. They still
+end 119 cycles before ingress needs the buffer again, so ingress never waits
+at the nominal rate with 2 to 4 lanes. ``model/schedule.py`` checks exactly
+this (no ingress wait at one sample every two cycles, and no interval over
+4,096 cycles) at NOM 96 and 700 and at one sample every one and two cycles.
 
 A slot starts at the first sample after reset or after the previous slot's
 2,048th sample. Sample s of a slot is written to macro s mod 4 of the fill
@@ -95,15 +111,15 @@ Every slot has exactly one of three outcomes, counted in the status registers:
      - condition
      - beats sent
    * - done
-     - 2,048 samples, two peaks above the threshold, and a positive LS
-       determinant
+     - 2,048 samples, P1 and P2 found (section Second search), and a
+       positive LS determinant
      - BURST_LEN beats, the last with ``sb_last``
    * - short
      - ``smp_tag`` changed before the slot's 2,048th sample
      - none
    * - aborted
-     - a full slot with fewer than two peaks above the threshold, or an LS
-       determinant of zero or less
+     - a full slot without P1 or without P2, or with an LS determinant of
+       zero or less
      - none
 
 A short slot releases its buffer at once, and any search or LS on it is
@@ -213,9 +229,212 @@ and the slot is reported done with the weaker burst lost, or a single burst
 above THR_ABS is reported done instead of aborted. This is far rarer than the
 close pairs that the rule recovers.
 
-The bursts of P1 and P2 go to the LS estimator. If P2 is empty the slot is
-aborted. Because the order of entries does not depend on
-CORR_LANES, the result does not either.
+If P1 is empty the slot is aborted. Otherwise the second search below
+replaces P2, and the bursts of P1 and its P2 go to the LS estimator. If that
+P2 is empty the slot is aborted. Because the order of entries does not depend
+on CORR_LANES, the result does not either.
+
+Second search
+~~~~~~~~~~~~~
+
+The stronger burst's preamble and data correlate with the other candidates
+at half to two thirds of its own peak. In the entries of the first search a
+weaker burst more than about 5 dB down therefore loses to such an entry, and
+at 12 dB its own peak is mostly not among the entries at all. We therefore
+take P1's burst off the samples and search again around the place where the
+remaining burst starts. Below, F2 is the P2 of the first search, which may
+be empty, and P1 is the burst at start tP with pattern p. The second search
+runs for every slot whose P1 is not empty.
+
+Gain of P1
+^^^^^^^^^^
+
+The gain is taken from each half of P1's preamble, with y the r8-rounded
+samples and h = 0, 1:
+
+.. code-block:: text
+
+   ca_h = sum over m = 16h..16h+15 of conj(p[m]) * y(tP + 2m)
+   g_h  = ((ca_h_re + 1) >> 1, (ca_h_im + 1) >> 1)
+
+g_h is the least-squares gain of one half (Raa = 32), in the Q.4 units of
+section Joint least squares, and always fits 12 bits. The gain of preamble
+symbol n interpolates the two halves, whose centres are symbols 8 and 24,
+and extends them to both ends. Per component,
+
+.. code-block:: text
+
+   G(n) = 16 g0 + (n - 8) (g1 - g0)            n = 0..31   (18 bits)
+   g(n) = clamp(G(n) >> 4, -2048, 2047)
+
+so G(0) = 16 g0 - 8 (g1 - g0), and each later symbol adds g1 - g0. One gain
+over the whole preamble holds the phase of its middle. Under a carrier
+offset of 1/1,000 to 1/500 cycle a symbol it leaves half an r4 step of P1 at
+P1's start, where the onset below would then fire.
+
+Rebuild and residual
+^^^^^^^^^^^^^^^^^^^^
+
+The residual w is formed for s = NOM-96 to NOM+159 in increasing order,
+with x the 12-bit sample and k = s - tP:
+
+.. code-block:: text
+
+   if k < 0 or (k >> 1) >= BURST_LEN:
+       w(s) = x(s)
+   else:
+       n    = k >> 1
+       r(n) = g(n) d(n) = (g_re d_re - g_im d_im, g_re d_im + g_im d_re)
+       w(s) = clamp(x(s) - r(n), -2048, 2047)                 per component
+   v(s) = r4(w(s))                                            per component
+
+Both samples of symbol n take the same r(n). The decisions are the
+preamble, d(n) = p[n] for n < 32, and from symbol 32 on they are sliced from
+the even sample with the top five bits of the gain:
+
+.. code-block:: text
+
+   L  = bit length of max(|g_re(n)|, |g_im(n)|)               (0 for 0)
+   sh = max(0, L - 4)
+   c  = (g_re(n) >> sh, g_im(n) >> sh)                        (-16 to 15)
+   y  = r8(x(tP + 2n))
+   z  = (c_re y_re + c_im y_im, c_re y_im - c_im y_re)
+   d(n) = (z_re < 0 ? -1 : 1, z_im < 0 ? -1 : 1)
+
+From symbol 32 on the gain follows the data by a decision-directed step,
+with e(n) = x(tP + 2n) - r(n) the error of the even sample (not clamped):
+
+.. code-block:: text
+
+   u(n) = ((e_re(n) d_re(n) + e_im(n) d_im(n)) >> 5,
+           (e_im(n) d_re(n) - e_re(n) d_im(n)) >> 5)
+   g(n) = clamp(g(n-1) + u(n-3), -2048, 2047)      per component, n >= 32
+
+The step of symbol n is added after symbol n+2 has been decided, and it
+first changes the gain of symbol n+3. The path from the slicer through the
+error and the step is too long for one 12.0 ns cycle, and this delay lets it
+be pipelined over four. The steps of preamble symbols 29 to 31 enter g(32)
+to g(34). The
+rebuild ends at BURST_LEN symbols and at NOM+159, whichever comes first.
+
+The residual's own floor and threshold follow the rule of section Peak
+pairing, because the first threshold was set by the stronger burst's power:
+
+.. code-block:: text
+
+   floor2 = sum over s = NOM-96..NOM+159 of (|v_i(s)| + |v_q(s)|)
+   thr2   = max(THR_ABS, (floor2 * THR_REL) >> 8)
+
+Onset and positions
+^^^^^^^^^^^^^^^^^^^
+
+The onset t is the least position from NOM-96 to NOM+152 at which eight
+floor terms of the residual reach 8. The residual rounds cover the positions
+lo to hi:
+
+.. code-block:: text
+
+   f(s) = |v_i(s)| + |v_q(s)|
+   t    = least t with f(t) + f(t+1) + ... + f(t+7) >= 8
+   lo = max(NOM-96, t - 16)
+   hi = min(NOM+96, t + 32)                                   (at most 49)
+
+If there is no onset, or lo > hi, R2 and R3 are empty and no residual round
+runs. At 15 dB the weaker burst lifts f by less than one r4 step a sample,
+and the onset fires up to about 25 samples after its start. The positions
+after t cover the other error, in which P1's residue fires the onset before
+the weaker burst.
+
+Residual rounds and the choice
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For each candidate, in the order of section Peak pairing, the magnitudes of
+section Correlation are formed on v at positions lo to hi. The local-peak
+test, with one neighbour at lo and at hi and none when lo = hi, and the
+two-peak rule of section Correlation give b1 and b2. These entries are
+offered in candidate order, b1 before b2. An empty entry, an entry with
+m <= thr2 and an entry near P1 (same pattern and ``|t - P1.t| <= D``) are
+dropped. The rest pass through the pairing rule of section Peak pairing,
+whose best and second entries are R2 and R3.
+
+F2 is kept as P2 when F2 is not empty and either of these holds:
+
+* 2 F2.mag >= P1.mag, and R2 is empty or R3 is not empty with
+  16 (R2.mag - R3.mag) < 5 R2.mag.
+* R2 is not empty, R2.k = F2.k and ``|R2.t - F2.t| <= D``.
+
+Otherwise P2 is R2, which may be empty. The first rule keeps F2 when the
+bursts are near equal in power, because the decision-directed rebuild of P1
+then fails and the residual has no clear peak. The second keeps F2 when both
+searches found one burst but the residual's peak moved by a sample, which
+happens when the samples clip. The LS then reads the original samples, as in
+section Joint least squares.
+
+Second search schedule
+^^^^^^^^^^^^^^^^^^^^^^
+
+The second search reads port 1 of the buffer that the first search read, and
+the correlator lanes run the residual rounds. Round 1 (candidates 0 to
+CORR_LANES-1) runs during the residual pass itself. Its patterns load into
+the lanes' second pattern registers during the last round of the first
+search, when the loader is otherwise idle. The lanes update their peaks only
+at positions lo to hi, which are known in time because the onset is found
+when sample t+7 enters the line and position lo completes with sample lo+63,
+at least 48 samples later.
+
+When position lo completes, the line and the tracker's state after sample
+lo+63 are saved in the same cycle. Each later round restores both and reads
+only samples lo+64 to hi+63, so every round sees exactly the v of the
+residual pass. A skew of one sample between the copy and the tracker's state
+would shift every later round. The next round's patterns load, 12 cycles
+each, while a round reads. The entries of round 1 are offered after the
+residual pass's last floor term, when thr2 is known.
+
+With R = ceil(CAND_COUNT / CORR_LANES) and P = hi - lo + 1 positions, the
+steps take at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - port 1 reads
+     - cycles, at most
+   * - gain pass, from the end of the first pairing to the residual pass's
+       first read
+     - P1's pattern load into the LS estimator, then tP + 2m, m = 0..31
+     - 55
+   * - residual pass with round 1, to the end of round 1's entries
+     - NOM-96 to NOM+159, one a cycle
+     - 274
+   * - each of rounds 2 to R
+     - restore, then lo+64 to hi+63, one a cycle
+     - max(P + 17, 12 CORR_LANES)
+   * - choice
+     -
+     - 2
+
+With 16 candidates and 49 positions this is 793, 661 and 529 cycles at 2, 3
+and 4 lanes. With no onset, or lo > hi, rounds 2 to R do not run. The final
+LS keeps P1's pattern from the gain pass and loads only P2's.
+
+A slot cut short during the second search abandons it at once, as during the
+first search. If the choice leaves P2 empty, the slot is aborted when the
+choice ends.
+
+Known limits
+^^^^^^^^^^^^
+
+* Bursts 0 to 3 dB apart. The rebuild of P1 fails near equal powers, so the
+  choice keeps F2 there, and the first search's limits at 0 to 3 dB remain.
+* A single burst is reported done in about a third of slots, with a residue
+  of its rebuild as R2.
+* Weaker bursts that r4 cannot see. With the stronger burst at 400 a
+  component, a weaker burst 12 dB down is about 100, below half an r4 step.
+* Three bursts. The onset finds the earliest remaining burst, not the
+  strongest.
+* Pulse shaping or multipath would leave a larger residue at P1's start than
+  the rectangular pulses that the reference model uses, and can move the
+  onset ahead of the weaker burst.
 
 Joint least squares
 ~~~~~~~~~~~~~~~~~~~
@@ -319,12 +538,7 @@ pass 1 exactly, and lane B's pass 3 repeats its pass 2. PASSES = 2 therefore
 cancels A from B but not B from A.
 
 Cancellation works best with the bursts 6 dB or more apart, and near equal
-powers it removes part of the errors. The search, however, finds the weaker
-burst only up to about 5 dB below the stronger one. Beyond that the stronger
-burst's preamble and data correlate with other candidates above the weaker
-burst's peak, the pairing takes that entry as P2, and the slot is reported
-done with the weaker burst's soft bits wrong (weak-burst run of the test
-plan). This is an open fault of the search. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
+powers it removes part of the errors. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
 interpolated phase sweep through that segment, so the other lane's rebuild can
 leave up to twice the burst's amplitude for up to 41 symbols.
 
@@ -479,9 +693,14 @@ are kept beside them.
      - 1,560
 
 The flow's flat synthesis of the reworked loop with two lanes has 73,720
-cells before the clock gates (run p24), 3,900 fewer than with three. At
-NOM = 700 and the nominal rate, the search and LS of two lanes end 8 cycles
-before the fill (``model/schedule.py``).
+cells before the clock gates (run p24), 3,900 fewer than with three.
+
+The second search is not in these counts. We estimate it at about 4,400
+cells: the residual tracker (about 2,100), the saved copy of the line in
+``corr_delay`` (about 1,300), the onset and position range (about 220), the
+choice in ``peak_pair`` (about 240), and about 560 in search control, the
+LS estimator's gain pass and the second pairing. On the outline fixed at RTL
+freeze this raises the utilization from about 46% to about 49%.
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision
