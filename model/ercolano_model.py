@@ -150,6 +150,176 @@ def search(samples, library_bytes, config):
             'first': first, 'second': second}
 
 
+# SECOND SEARCH
+
+GAIN_STEP_SHIFT = 5                            # decision-directed step of 1/32
+GAIN_STEP_DELAY = 3                            # step of symbol n enters the gain of symbol n+3
+SLICER_BITS = 5
+ONSET_LENGTH = 8
+ONSET_LEVEL = 8
+RANGE_BEFORE = 16
+RANGE_AFTER = 32
+KEEP_STRONG = (1, 2)                           # 2 F2.mag >= P1.mag
+KEEP_FLAT = (5, 16)                            # 16 (R2.mag - R3.mag) < 5 R2.mag
+
+
+def read_span(config):
+    return range(config['nom'] - WINDOW, config['nom'] + WINDOW + PREAMBLE_SPAN)
+
+
+def half_gains(samples, start, symbols):
+    gains = []
+    for half in range(2):
+        c_re = 0
+        c_im = 0
+        for m in range(16 * half, 16 * half + 16):
+            a, b = symbols[m]
+            t = start + 2 * m
+            yr = r8(samples[t][0])
+            yi = r8(samples[t][1])
+            c_re += a * yr + b * yi
+            c_im += a * yi - b * yr
+        gains.append(((c_re + 1) >> 1, (c_im + 1) >> 1))
+    return gains
+
+
+def slicer_gain(gain):
+    shift = max(0, max(abs(gain[0]), abs(gain[1])).bit_length() - (SLICER_BITS - 1))
+    return (gain[0] >> shift, gain[1] >> shift)
+
+
+def gain_step(error, d):
+    return ((error[0] * d[0] + error[1] * d[1]) >> GAIN_STEP_SHIFT,
+            (error[1] * d[0] - error[0] * d[1]) >> GAIN_STEP_SHIFT)
+
+
+def rebuild_residual(samples, config, first, library_bytes):
+    """Residual of P1's rebuilt burst over the search reads: w, v = r4(w), and the tracker's symbols."""
+    start = first[1]
+    symbols = pattern(library_bytes, first[2])
+    g0, g1 = half_gains(samples, start, symbols)
+    slope = (g1[0] - g0[0], g1[1] - g0[1])
+    gains = []
+    steps = []
+    decisions = []
+    w = {}
+    rebuilt = (0, 0)
+    for s in read_span(config):
+        x = samples[s]
+        k = s - start
+        if k < 0 or (k >> 1) >= config['burst_len']:
+            w[s] = x
+            continue
+        n = k >> 1
+        if k & 1 == 0:
+            if n < PREAMBLE_SYMBOLS:
+                interpolated = (16 * g0[0] + (n - 8) * slope[0], 16 * g0[1] + (n - 8) * slope[1])
+                gain = (clamp(interpolated[0] >> 4, -2048, 2047), clamp(interpolated[1] >> 4, -2048, 2047))
+                d = symbols[n]
+            else:
+                late = steps[n - GAIN_STEP_DELAY]
+                gain = (clamp(gains[n - 1][0] + late[0], -2048, 2047), clamp(gains[n - 1][1] + late[1], -2048, 2047))
+                c = slicer_gain(gain)
+                y = (r8(x[0]), r8(x[1]))
+                z = (c[0] * y[0] + c[1] * y[1], c[0] * y[1] - c[1] * y[0])
+                d = slicer(z)
+            rebuilt = (gain[0] * d[0] - gain[1] * d[1], gain[0] * d[1] + gain[1] * d[0])
+            gains.append(gain)
+            decisions.append(d)
+            steps.append(gain_step((x[0] - rebuilt[0], x[1] - rebuilt[1]), d))
+        w[s] = (clamp(x[0] - rebuilt[0], -2048, 2047), clamp(x[1] - rebuilt[1], -2048, 2047))
+    v = {s: (r4(w[s][0]), r4(w[s][1])) for s in w}
+    return {'half_gains': (g0, g1), 'gains': gains, 'decisions': decisions, 'w': w, 'v': v}
+
+
+def residual_threshold(v, config):
+    floor = sum(abs(a) + abs(b) for a, b in v.values())
+    return floor, max(config['thr_abs'], (floor * config['thr_rel']) >> 8)
+
+
+def onset(v, config):
+    terms = [abs(v[s][0]) + abs(v[s][1]) for s in read_span(config)]
+    low = config['nom'] - WINDOW
+    for index in range(len(terms) - ONSET_LENGTH + 1):
+        if sum(terms[index:index + ONSET_LENGTH]) >= ONSET_LEVEL:
+            return low + index
+    return None
+
+
+def round_positions(t, config):
+    if t is None:
+        return None
+    lo = max(config['nom'] - WINDOW, t - RANGE_BEFORE)
+    hi = min(config['nom'] + WINDOW, t + RANGE_AFTER)
+    return (lo, hi) if lo <= hi else None
+
+
+def correlate_rounded(v, pattern_symbols, t):
+    c_re = 0
+    c_im = 0
+    for m, (a, b) in enumerate(pattern_symbols):
+        xr = v[t + 2 * m][0] + v[t + 2 * m + 1][0]
+        xi = v[t + 2 * m][1] + v[t + 2 * m + 1][1]
+        c_re += a * xr + b * xi
+        c_im += a * xi - b * xr
+    return abs(c_re) + abs(c_im)
+
+
+def residual_entries(v, library_bytes, config, positions):
+    lo, hi = positions
+    entries = []
+    for k in candidates(config):
+        symbols = pattern(library_bytes, k)
+        mags = [(correlate_rounded(v, symbols, t), t) for t in range(lo, hi + 1)]
+        for peak in lane_peaks(local_peaks(mags)):
+            entries.append(None if peak is None else (peak[0], peak[1], k))
+    return entries
+
+
+def choose_second(first, f2, r2, r3):
+    if f2 is None:
+        return r2
+    strong = KEEP_STRONG[1] * f2[0] >= KEEP_STRONG[0] * first[0]
+    if r2 is None:
+        flat = True
+    elif r3 is None:
+        flat = False
+    else:
+        flat = KEEP_FLAT[1] * (r2[0] - r3[0]) < KEEP_FLAT[0] * r2[0]
+    agree = r2 is not None and near(r2, f2)
+    return f2 if (strong and flat) or agree else r2
+
+
+def second_search(samples, library_bytes, config, found):
+    first = found['first']
+    residual = rebuild_residual(samples, config, first, library_bytes)
+    floor, threshold = residual_threshold(residual['v'], config)
+    t = onset(residual['v'], config)
+    positions = round_positions(t, config)
+    entries = []
+    r2 = r3 = None
+    if positions is not None:
+        entries = residual_entries(residual['v'], library_bytes, config, positions)
+        kept = [e for e in entries if e is not None and not near(first, e)]
+        r2, r3 = peak_pair(kept, threshold)
+    residual.update(floor=floor, threshold=threshold, onset=t, positions=positions, entries=entries, r2=r2, r3=r3)
+    return residual
+
+
+def find_bursts(samples, library_bytes, config):
+    """First search, then the second search on P1's residual; 'second' is the P2 that goes to the LS."""
+    found = search(samples, library_bytes, config)
+    found['first_second'] = found['second']
+    found['residual'] = None
+    if found['first'] is None:
+        found['second'] = None
+        return found
+    residual = second_search(samples, library_bytes, config, found)
+    found['residual'] = residual
+    found['second'] = choose_second(found['first'], found['first_second'], residual['r2'], residual['r3'])
+    return found
+
+
 # JOINT LEAST SQUARES
 
 def cmul(a, b):
@@ -420,7 +590,7 @@ def process_slot(samples, library_bytes, config, stepping_b=False):
         slot['outcome'] = 'short'
         return slot
 
-    found = search(samples, library_bytes, config)
+    found = find_bursts(samples, library_bytes, config)
     slot['search'] = found
     if found['second'] is None:
         slot['outcome'] = 'aborted'

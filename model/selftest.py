@@ -111,6 +111,91 @@ for got, want in ((ls['gain_a'], true_a), (ls['gain_b'], true_b)):
 check('LS noiseless two-burst slot', error <= 12, 'worst gain error %.1f (Q.4, limit 12)' % error)
 
 
+
+# SECOND SEARCH
+
+library = model.random_library(7)
+pattern_a = model.pattern(library, 11)
+config = dict(model.DEFAULT_CONFIG, burst_len=256)
+samples = [(0, 0)] * model.SLOT_SAMPLES
+codes = [model.qpsk_code(p) for p in pattern_a] + [(3 * n + n // 7) % 4 for n in range(32, 256)]
+for t in range(40, 40 + 512):
+    d = model.qpsk(codes[(t - 40) >> 1])
+    samples[t] = tuple(16 * v for v in model.cmul((40, 10), d))
+gains = model.half_gains(samples, 40, pattern_a)
+residual = model.rebuild_residual(samples, config, (0, 40, 11), library)
+span = [s for s in model.read_span(config) if 40 <= s]
+check('second search, noiseless burst rebuilt exactly',
+      gains == [(640, 160), (640, 160)] and all(residual['w'][s] == (0, 0) for s in span)
+      and model.onset(residual['v'], config) is None,
+      'half gains %s, residual left at %d samples' % (gains, sum(residual['w'][s] != (0, 0) for s in span)))
+
+# The second half of the preamble at another gain, so the preamble gain is interpolated
+for t in range(40 + 32, 40 + 64):
+    d = model.qpsk(codes[(t - 40) >> 1])
+    samples[t] = tuple(16 * v for v in model.cmul((24, 26), d))
+residual = model.rebuild_residual(samples, config, (0, 40, 11), library)
+want = [(max(-2048, min(2047, (16 * 640 + (n - 8) * (384 - 640)) >> 4)),
+         max(-2048, min(2047, (16 * 160 + (n - 8) * (416 - 160)) >> 4))) for n in range(32)]
+check('second search, preamble gain interpolated between the halves',
+      residual['half_gains'] == ((640, 160), (384, 416)) and residual['gains'][:32] == want,
+      'g(0) %s, g(8) %s, g(24) %s, g(31) %s' % tuple(residual['gains'][n] for n in (0, 8, 24, 31)))
+
+# A gain step at data symbol 40 first reaches the gain of symbol 43
+for t in range(40, 40 + 512):
+    d = model.qpsk(codes[(t - 40) >> 1])
+    gain = (40, 10) if (t - 40) >> 1 < 40 else (48, 10)
+    samples[t] = tuple(16 * v for v in model.cmul(gain, d))
+residual = model.rebuild_residual(samples, config, (0, 40, 11), library)
+changed = [n for n in range(32, len(residual['gains'])) if residual['gains'][n] != (640, 160)]
+check('second search, gain step three symbols late', changed[:1] == [43],
+      'first changed gain at symbol %s, %s' % (changed[:1], residual['gains'][43]))
+
+sliced = [model.slicer_gain(g) for g in ((1000, -37), (15, 3), (16, 0), (0, 0), (-2048, 2047))]
+check('second search, slicer on five bits of the gain', sliced == [(15, -1), (15, 3), (8, 0), (0, 0), (-8, 7)],
+      str(sliced))
+
+config = dict(model.DEFAULT_CONFIG, nom=200)
+v = {s: (0, 0) for s in model.read_span(config)}
+for s in (150, 151, 152, 153, 154, 155, 156, 158, 159):
+    v[s] = (1, 0)
+late = model.onset(v, config)
+v[157] = (0, -1)
+early = model.onset(v, config)
+floor2 = model.residual_threshold(v, dict(config, thr_rel=64, thr_abs=1))
+check('second search, onset and threshold', (late, early) == (None, 150) and floor2 == (10, 2),
+      'onset %s, then %s; floor2 and thr2 %s' % (late, early, floor2))
+
+edges = [model.round_positions(t, config) for t in (104, 110, 200, 280, 312, 313, None)]
+check('second search, positions around the onset',
+      edges == [(104, 136), (104, 142), (184, 232), (264, 296), (296, 296), None, None], str(edges))
+
+p1 = (400, 100, 1)
+choices = [model.choose_second(p1, f2, r2, r3) for f2, r2, r3 in (
+    (None, (150, 60, 2), None),
+    ((200, 50, 3), None, None),
+    ((199, 50, 3), None, None),
+    ((200, 50, 3), (150, 60, 2), None),
+    ((200, 50, 3), (150, 60, 2), (104, 70, 4)),
+    ((200, 50, 3), (150, 60, 2), (103, 70, 4)),
+    ((120, 50, 3), (150, 52, 3), (140, 70, 4)),
+    ((120, 50, 3), (150, 54, 3), (140, 70, 4)))]
+check('second search, choice of P2', choices == [(150, 60, 2), (200, 50, 3), None, (150, 60, 2), (200, 50, 3),
+                                                 (150, 60, 2), (120, 50, 3), (150, 54, 3)], str(choices))
+
+# The fault's input: the weaker burst 12 dB down, lost by the first search
+config = dict(model.DEFAULT_CONFIG, burst_len=928)
+library = model.random_library(23)
+bursts = [{'start': 160, 'pattern': 4, 'gain': cmath.exp(0.3j), 'symbols': 928, 'offset': 0.0003},
+          {'start': 41, 'pattern': 9, 'gain': 10 ** (-12 / 20) * cmath.exp(2.0j), 'symbols': 928, 'offset': -0.0004}]
+samples, _ = model.make_slot(library, bursts, 20.0, 5)
+found = model.find_bursts(samples, library, config)
+check('second search finds a burst 12 dB down',
+      found['first'] == (found['first'][0], 160, 4) and found['second'] == (found['second'][0], 41, 9),
+      'P1 %s, F2 %s, P2 %s, onset %s' % (found['first'], found['first_second'], found['second'],
+                                          found['residual']['onset']))
+
+
 # CORDIC
 
 cordic_hand = model.cordic_angle(16, 0)
