@@ -50,6 +50,11 @@ def paired_exactly(bursts, slot):
     return found == (bursts[0]['start'], bursts[0]['pattern'], bursts[1]['start'], bursts[1]['pattern'])
 
 
+def paired_by_first_search(bursts, slot):
+    # The first search's own pair, so that the second search cannot stand in for its rules
+    return paired_exactly(bursts, slot) and slot['search']['first_second'] == slot['search']['second']
+
+
 def done(bursts, slot):
     return slot['outcome'] == 'done'
 
@@ -78,7 +83,8 @@ def last_entry_pairs(bursts, slot):
         return False
     found = slot['search']
     first, second = model.peak_pair(found['entries'][:-1], found['threshold'])
-    return first is not None and second is None
+    # The residual must give no R2 either, or it would stand in for a lost last entry
+    return first is not None and second is None and found['residual']['r2'] is None
 
 
 def shoulder(config):
@@ -87,6 +93,8 @@ def shoulder(config):
         if slot['outcome'] != 'done':
             return False
         found = slot['search']
+        if found['first_second'] != found['second']:
+            return False
         if (found['first'][1], found['second'][1]) != (bursts[0]['start'], bursts[1]['start']):
             return False
         symbols = model.pattern(library_bytes, bursts[1]['pattern'])
@@ -96,9 +104,19 @@ def shoulder(config):
     return accept
 
 
-def component_lead(samples, library_bytes, entry):
+def component_lead(samples, library_bytes, entry, residual=None):
     # Lanes sum U = (Re C + Im C) / 2 and V = (Re C - Im C) / 2, and the magnitude is 2 max(|U|, |V|)
-    c_re, c_im, _ = model.correlate(samples, model.pattern(library_bytes, entry[2]), entry[1])
+    if residual is None:
+        c_re, c_im, _ = model.correlate(samples, model.pattern(library_bytes, entry[2]), entry[1])
+    else:
+        c_re = 0
+        c_im = 0
+        for m, (a, b) in enumerate(model.pattern(library_bytes, entry[2])):
+            t = entry[1] + 2 * m
+            xr = residual[t][0] + residual[t + 1][0]
+            xi = residual[t][1] + residual[t + 1][1]
+            c_re += a * xr + b * xi
+            c_im += a * xi - b * xr
     return abs(c_re + c_im) // 2 - abs(c_re - c_im) // 2
 
 
@@ -107,21 +125,44 @@ def negative_count(library_bytes, k, part):
     return sum((model.pattern_code(library_bytes, k, m) >> bit) & 1 for m in range(model.PREAMBLE_SYMBOLS))
 
 
+def deciding_entry(found):
+    """F2 or the best residual entry, whichever leads the other by MARGIN_CLEAR, and whether it is residual."""
+    first = found['first']
+    f2 = found['first_second']
+    residual = found['residual']
+    kept = [e for e in residual['entries'] if e is not None and not model.near(first, e)] if residual else []
+    best = max(kept, key=lambda e: e[0]) if kept else None
+    if f2 is not None and (best is None or f2[0] >= best[0] + MARGIN_CLEAR):
+        return f2, False
+    if best is not None and (f2 is None or best[0] >= f2[0] + MARGIN_CLEAR):
+        return best, True
+    return None, False
+
+
 def margin(part):
-    """The second peak decides the slot alone and is led by U (part 'u') or V (part 'v')."""
+    """One entry decides the slot alone and is led by U (part 'u') or V (part 'v').
+
+    The entry is F2 when the weaker burst's peak in the first search leads its peak on the
+    residual, and that residual peak otherwise."""
     def accept(bursts, slot, samples, library_bytes):
         if not found_as_planned(bursts, slot):
             return False
         found = slot['search']
         first = found['first']
-        second = found['second']
-        lead = component_lead(samples, library_bytes, second)
+        deciding, on_residual = deciding_entry(found)
+        if deciding is None or deciding[1:] != (bursts[1]['start'], bursts[1]['pattern']):
+            return False
+        if not on_residual and 2 * deciding[0] < first[0]:
+            return False
+        residual = found['residual']['v'] if on_residual else None
+        lead = component_lead(samples, library_bytes, deciding, residual)
         if (lead if part == 'u' else -lead) < MARGIN_LEAD:
             return False
-        for entry in found['entries']:
-            if entry is None or entry == first or entry == second or model.near(first, entry):
+        others = found['entries'] + found['residual']['entries']
+        for entry in others:
+            if entry is None or entry == first or entry == deciding or model.near(first, entry):
                 continue
-            if entry[0] > second[0] - MARGIN_CLEAR:
+            if entry[0] > deciding[0] - MARGIN_CLEAR:
                 return False
         return True
     accept.wants_samples = True
@@ -198,9 +239,11 @@ def case_outcomes():
     # In 0x66 the three bursts start together at the first position of the window, so each
     # lane peaks there and two of them are paired. A lane that offered the earlier slot's
     # stronger peak would change the pair.
+    # The third burst of 0x65 starts after the pair. The second search looks for the earliest
+    # burst left once P1 is taken off, so a third burst ahead of the pair would become P2.
     lone = settings(cand_base=20, cand_count=3, thr_abs=300, burst_len=40, passes=1)
     slots += [
-        {'tag': 0x65, 'bursts': pair(100, 21, 160, 20, 40, gain_b=0.9) + [burst(30, 22, 0.8, 1.0, 40)],
+        {'tag': 0x65, 'bursts': pair(100, 21, 160, 20, 40, gain_b=0.9) + [burst(185, 22, 0.8, 1.0, 40)],
          'config': lone},
         {'tag': 0x66, 'bursts': [burst(0, 20 + k, 0.6, 0.3 + 2.1 * k, 40) for k in range(3)]},
     ]
@@ -277,7 +320,7 @@ def case_closepair():
     slots = []
     for index, (pattern_a, start_a, pattern_b, start_b, ratio) in enumerate(plans):
         phase_a, phase_b = generator.uniform(0.0, 2.0 * math.pi, 2)
-        slots.append({'tag': 0xC0 + index, 'accept': paired_exactly,
+        slots.append({'tag': 0xC0 + index, 'accept': paired_by_first_search,
                       'bursts': pair(start_a, pattern_a, start_b, pattern_b, 900, gain_b=10 ** (-ratio / 20),
                                      phase_a=phase_a, phase_b=phase_b)})
     return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
@@ -373,11 +416,11 @@ def planned_outcome(plan):
     return 'aborted' if plan.get('accept') is aborted else 'done'
 
 
-# A threshold slot sets THR_ABS so that its second peak passes by one unit ('pass') or
+# A threshold slot sets THR_ABS so that its deciding peak passes by one unit ('pass') or
 # equals it and is dropped ('miss'), so any change of that magnitude flips the outcome.
 def threshold_config(samples, library_bytes, config, kind):
-    second = model.search(samples, library_bytes, config)['second']
-    return dict(config, thr_rel=0, thr_abs=second[0] - (1 if kind == 'pass' else 0))
+    deciding, _ = deciding_entry(model.find_bursts(samples, library_bytes, config))
+    return dict(config, thr_rel=0, thr_abs=deciding[0] - (1 if kind == 'pass' else 0))
 
 
 def build(case):
