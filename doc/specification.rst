@@ -424,17 +424,59 @@ choice ends.
 Known limits
 ^^^^^^^^^^^^
 
+We measured the search on the reference model with the signals of the
+weak-burst run: NOM = 96, BURST_LEN = 928, the stronger burst at 800 a
+component, the weaker one below it, random patterns among the 16 candidates,
+random phases, starts at least 8 samples apart anywhere in the window, and
+noise sigma 20. A pair counts when both bursts are found at their exact
+start with their pattern. Each figure is of 400 pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier offsets within
+     - 0 dB
+     - 3 dB
+     - 6 dB
+     - 9 dB
+     - 12 dB
+     - 15 dB
+   * - 1/2,000 cycle a symbol
+     - 398
+     - 389
+     - 399
+     - 400
+     - 398
+     - 391
+   * - 1/500 cycle a symbol
+     -
+     -
+     - 392
+     -
+     - 383
+     -
+
+The remaining limits are these:
+
 * Bursts 0 to 3 dB apart. The rebuild of P1 fails near equal powers, so the
-  choice keeps F2 there, and the first search's limits at 0 to 3 dB remain.
-* A single burst is reported done in about a third of slots, with a residue
-  of its rebuild as R2.
+  choice keeps F2 there, and the first search's own losses remain (2 and
+  11 of 400 pairs at 0 and 3 dB).
+  The lanes' own limit at these powers is given under Cancellation lane.
+* The weaker burst's starting phase at 9 to 12 dB. The joint LS reads the
+  weaker preamble under the stronger burst's data, so lane B can start a
+  quarter or half turn off and stay there. Of 100 whole slots at 12 dB the
+  weaker burst is on a lane in all 100 but decided with under 1% symbol
+  errors in 75 (95 of 98 at 9 dB).
+* A single burst is reported done in 160 of 400 slots, with a residue of
+  its rebuild as R2. Noise alone is aborted in every slot.
 * Weaker bursts that r4 cannot see. With the stronger burst at 400 a
-  component, a weaker burst 12 dB down is about 100, below half an r4 step.
+  component, a weaker burst 12 dB down is about 100, below half an r4 step,
+  and the pair is found in 36 of 200.
 * Three bursts. The onset finds the earliest remaining burst, not the
   strongest.
 * Pulse shaping or multipath would leave a larger residue at P1's start than
-  the rectangular pulses that the reference model uses, and can move the
-  onset ahead of the weaker burst.
+  the rectangular pulses of the reference model, and can move the onset
+  ahead of the weaker burst.
 
 Joint least squares
 ~~~~~~~~~~~~~~~~~~~
