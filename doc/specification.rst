@@ -380,7 +380,7 @@ the lanes' second pattern registers during the last round of the first
 search, when the loader is otherwise idle. The lanes update their peaks only
 at positions lo to hi, which are known in time because the onset is found
 when sample t+7 enters the line and position lo completes with sample lo+63,
-at least 48 samples later.
+at least 40 samples later.
 
 When position lo completes, the line and the tracker's state after sample
 lo+63 are saved in the same cycle. Each later round restores both and reads
