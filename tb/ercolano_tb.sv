@@ -26,7 +26,7 @@ module ercolano_tb;
   localparam int  READY_AFTER_RESET = 4;      // clk cycles after rst_n rises
   localparam int  RESET_READ_STEPS  = 50;     // 3 ns steps of rst_n across a library read
   localparam int  RESET_WRITE_STEPS = 214;    // 3 ns steps of rst_n from 160 ns before a library write's setup edge
-  localparam int  TIMED_FIRST_BEAT  = 3203;   // clk cycles from sample 0 to the first beat of the timed slot
+  localparam int  TIMED_FIRST_BEAT  = 3915;   // clk cycles from sample 0 to the first beat of the timed slot
   localparam int  ANGLE_DONE_CYCLES [2] = '{2502, 2536};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
   localparam int  PROGRESS_LIMIT    = 25000;  // clk cycles
   localparam int  STATUS_WAIT       = 60000;  // clk cycles
@@ -585,8 +585,8 @@ module ercolano_tb;
   // Each case slot gets a late cut slot and two of the others, so each case slot also checks a start
   // after an abort.
   // None of these cycles shows at the ports, so the last case slot is taken at one sample a cycle as
-  // well and timed instead. Its LS ends at 2,538, after its fill, so its passes start from the LS end
-  // (2,541) and its first beat leaves 3,203 cycles after its sample 0, or 3,204 on an odd cycle. With
+  // well and timed instead. Its LS ends at 3,250, after its fill, so its passes start from the LS end
+  // (3,253) and its first beat leaves 3,915 cycles after its sample 0, or 3,916 on an odd cycle. With
   // 12 candidates the search runs two rounds of 256 reads fewer and its LS ends 512 cycles earlier.
   // The run fails when that first beat moves, and when smp_ready falls inside a cut slot, rather than
   // let the cuts drift.
