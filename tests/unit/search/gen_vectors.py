@@ -33,7 +33,7 @@ def burst(start, pattern, gain, phase, symbols=128):
 
 def settings(nom=96, cand_base=0, cand_count=16, thr_rel=16, thr_abs=64):
     return {'nom': nom, 'cand_base': cand_base, 'cand_count': cand_count,
-            'thr_rel': thr_rel, 'thr_abs': thr_abs}
+            'thr_rel': thr_rel, 'thr_abs': thr_abs, 'burst_len': 1024}
 
 
 # SLOTS
@@ -113,7 +113,7 @@ def slots():
 # swap_bursts), as in process_slot.
 
 def solve(samples, library, config):
-    search = model.search(samples, library, config)
+    search = model.find_bursts(samples, library, config)
     if search['second'] is None:
         return search, None, None, False
     _, t_a, k_a = search['first']

@@ -55,6 +55,7 @@ module search_bench;
     .cand_count    (cand_count),
     .thr_rel       (thr_rel),
     .thr_abs       (thr_abs),
+    .burst_length  (11'd1024),
     .busy          (busy),
     .done          (done),
     .found         (found),
