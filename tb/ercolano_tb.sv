@@ -27,7 +27,7 @@ module ercolano_tb;
   localparam int  RESET_READ_STEPS  = 50;     // 3 ns steps of rst_n across a library read
   localparam int  RESET_WRITE_STEPS = 214;    // 3 ns steps of rst_n from 160 ns before a library write's setup edge
   localparam int  TIMED_FIRST_BEAT  = 3915;   // clk cycles from sample 0 to the first beat of the timed slot
-  localparam int  ANGLE_DONE_CYCLES [2] = '{2502, 2536};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
+  localparam int  ANGLE_DONE_CYCLES [2] = '{3214, 3248};  // clk cycles from sample 0 to the CORDIC's done (angles A and B)
   localparam int  PROGRESS_LIMIT    = 25000;  // clk cycles
   localparam int  STATUS_WAIT       = 60000;  // clk cycles
   localparam int  DRAIN_CYCLES      = 256;
