@@ -231,11 +231,12 @@ module search_ctrl #(
   wire       stream_last = stream_active && (stream_index == stream_end);
 
   // A short round may start its reads while its last pattern is still loading. Its
-  // restored line meets the lanes eight cycles after the start, and a load issued six
-  // cycles before the start has arrived by then at the library's usual latency. If the
-  // patterns have still not switched in one cycle before the line would be restored,
-  // the round is dropped and read again once they have.
-  wire       load_nearly = load_phase && load_lane_last && load_live && (load_age >= 4'd5) && !load_late;
+  // restored line meets the lanes eight cycles after the start, and a load issued five
+  // cycles before the start has arrived two cycles before that, since the library
+  // answers 11 cycles after the issue. If the patterns have still not switched in one
+  // cycle before the line would be restored, the round is dropped and read again once
+  // they have.
+  wire       load_nearly = load_phase && load_lane_last && load_live && (load_age >= 4'd4) && !load_late;
   wire       short_next = residual && (stream_base != 5'd0);
   wire [4:0] stream_round = stream_base - ROUND_STEP;
   wire       stream_drop = stream_active && stream_short && (stream_index == 9'd5) && (load_base == stream_round) && !swap;
