@@ -152,8 +152,9 @@ def search(samples, library_bytes, config):
 
 # SECOND SEARCH
 
-GAIN_STEP_SHIFT = 5                            # decision-directed step of 1/32
+GAIN_STEP_SHIFT = 4                            # decision-directed step of 1/16
 GAIN_STEP_DELAY = 3                            # step of symbol n enters the gain of symbol n+3
+ACCUMULATOR_LIMIT = 1 << 17                    # G is 18 bits, Q.4 of the gain
 SLICER_BITS = 5
 ONSET_LENGTH = 8
 ONSET_LEVEL = 8
@@ -161,6 +162,7 @@ RANGE_BEFORE = 16
 RANGE_AFTER = 32
 KEEP_STRONG = (1, 2)                           # 2 F2.mag >= P1.mag
 KEEP_FLAT = (5, 16)                            # 16 (R2.mag - R3.mag) < 5 R2.mag
+KEEP_CLOSE = (3, 4)                            # 4 F2.mag >= 3 P1.mag
 
 
 def read_span(config):
@@ -179,7 +181,8 @@ def half_gains(samples, start, symbols):
             yi = r8(samples[t][1])
             c_re += a * yr + b * yi
             c_im += a * yi - b * yr
-        gains.append(((c_re + 1) >> 1, (c_im + 1) >> 1))
+        # All 16 products at -256 give 2,048, one past the 12-bit range
+        gains.append((min((c_re + 1) >> 1, 2047), min((c_im + 1) >> 1, 2047)))
     return gains
 
 
@@ -199,6 +202,10 @@ def rebuild_residual(samples, config, first, library_bytes):
     symbols = pattern(library_bytes, first[2])
     g0, g1 = half_gains(samples, start, symbols)
     slope = (g1[0] - g0[0], g1[1] - g0[1])
+
+    # The preamble is always sent whole, even when BURST_LEN is shorter
+    length = max(config['burst_len'], PREAMBLE_SYMBOLS)
+    accumulator = None
     gains = []
     steps = []
     decisions = []
@@ -207,18 +214,20 @@ def rebuild_residual(samples, config, first, library_bytes):
     for s in read_span(config):
         x = samples[s]
         k = s - start
-        if k < 0 or (k >> 1) >= config['burst_len']:
+        if k < 0 or (k >> 1) >= length:
             w[s] = x
             continue
         n = k >> 1
         if k & 1 == 0:
             if n < PREAMBLE_SYMBOLS:
-                interpolated = (16 * g0[0] + (n - 8) * slope[0], 16 * g0[1] + (n - 8) * slope[1])
-                gain = (clamp(interpolated[0] >> 4, -2048, 2047), clamp(interpolated[1] >> 4, -2048, 2047))
+                accumulator = (16 * g0[0] + (n - 8) * slope[0], 16 * g0[1] + (n - 8) * slope[1])
                 d = symbols[n]
             else:
                 late = steps[n - GAIN_STEP_DELAY]
-                gain = (clamp(gains[n - 1][0] + late[0], -2048, 2047), clamp(gains[n - 1][1] + late[1], -2048, 2047))
+                accumulator = tuple(clamp(accumulator[index] + slope[index] + 16 * late[index],
+                                          -ACCUMULATOR_LIMIT, ACCUMULATOR_LIMIT - 1) for index in range(2))
+            gain = (clamp(accumulator[0] >> 4, -2048, 2047), clamp(accumulator[1] >> 4, -2048, 2047))
+            if n >= PREAMBLE_SYMBOLS:
                 c = slicer_gain(gain)
                 y = (r8(x[0]), r8(x[1]))
                 z = (c[0] * y[0] + c[1] * y[1], c[0] * y[1] - c[1] * y[0])
@@ -276,7 +285,7 @@ def residual_entries(v, library_bytes, config, positions):
     return entries
 
 
-def choose_second(first, f2, r2, r3):
+def choose_second(first, f2, r2, r3, confirmation, threshold):
     if f2 is None:
         return r2
     strong = KEEP_STRONG[1] * f2[0] >= KEEP_STRONG[0] * first[0]
@@ -286,14 +295,21 @@ def choose_second(first, f2, r2, r3):
         flat = False
     else:
         flat = KEEP_FLAT[1] * (r2[0] - r3[0]) < KEEP_FLAT[0] * r2[0]
+
+    # Another candidate's image of P1 leaves almost nothing at F2 once P1 is
+    # removed. A failed rebuild near equal powers can remove the weaker
+    # preamble too, so an F2 within 3/4 of P1 needs no confirmation.
+    confirmed = 2 * confirmation > threshold or KEEP_CLOSE[1] * f2[0] >= KEEP_CLOSE[0] * first[0]
     agree = r2 is not None and near(r2, f2)
-    return f2 if (strong and flat) or agree else r2
+    return f2 if (strong and flat and confirmed) or agree else r2
 
 
 def second_search(samples, library_bytes, config, found):
     first = found['first']
+    f2 = found['second']
     residual = rebuild_residual(samples, config, first, library_bytes)
     floor, threshold = residual_threshold(residual['v'], config)
+    confirmation = None if f2 is None else correlate_rounded(residual['v'], pattern(library_bytes, f2[2]), f2[1])
     t = onset(residual['v'], config)
     positions = round_positions(t, config)
     entries = []
@@ -302,7 +318,8 @@ def second_search(samples, library_bytes, config, found):
         entries = residual_entries(residual['v'], library_bytes, config, positions)
         kept = [e for e in entries if e is not None and not near(first, e)]
         r2, r3 = peak_pair(kept, threshold)
-    residual.update(floor=floor, threshold=threshold, onset=t, positions=positions, entries=entries, r2=r2, r3=r3)
+    residual.update(floor=floor, threshold=threshold, confirmation=confirmation, onset=t, positions=positions,
+                    entries=entries, r2=r2, r3=r3)
     return residual
 
 
@@ -316,7 +333,8 @@ def find_bursts(samples, library_bytes, config):
         return found
     residual = second_search(samples, library_bytes, config, found)
     found['residual'] = residual
-    found['second'] = choose_second(found['first'], found['first_second'], residual['r2'], residual['r3'])
+    found['second'] = choose_second(found['first'], found['first_second'], residual['r2'], residual['r3'],
+                                    residual['confirmation'], residual['threshold'])
     return found
 
 

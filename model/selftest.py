@@ -151,6 +151,31 @@ changed = [n for n in range(32, len(residual['gains'])) if residual['gains'][n] 
 check('second search, gain step three symbols late', changed[:1] == [43],
       'first changed gain at symbol %s, %s' % (changed[:1], residual['gains'][43]))
 
+# A gain ramp of (8, -6) a symbol, which a step alone would trail by about 200
+for t in range(40, 40 + 512):
+    n = (t - 40) >> 1
+    d = model.qpsk(codes[n])
+    samples[t] = model.cmul((400 + 8 * n, 100 - 6 * n), d)
+residual = model.rebuild_residual(samples, config, (0, 40, 11), library)
+worst = max(max(abs(a), abs(b)) for s in span for a, b in (residual['w'][s],))
+check('second search, preamble slope carried into the data', worst <= 32 and model.onset(residual['v'], config) is None,
+      'half gains %s, largest residual component %d (limit 32)' % (residual['half_gains'], worst))
+
+# A 16-symbol BURST_LEN still has its whole preamble taken off
+short = dict(config, burst_len=16)
+samples = [(0, 0)] * model.SLOT_SAMPLES
+for t in range(40, 40 + 64):
+    samples[t] = tuple(16 * v for v in model.cmul((40, 10), pattern_a[(t - 40) >> 1]))
+residual = model.rebuild_residual(samples, short, (0, 40, 11), library)
+left = [s for s in range(40, 104) if residual['w'][s] != (0, 0)]
+check('second search, preamble rebuilt whole below 32 symbols', not left, 'residual left at %d samples' % len(left))
+
+# Every product at -256 would give a half gain of 2,048
+ones = [0xFF] * model.LIBRARY_BYTES
+floor_samples = [(-2048, -2048)] * model.SLOT_SAMPLES
+clipped = model.half_gains(floor_samples, 40, model.pattern(ones, 0))
+check('second search, half gain held to 12 bits', clipped == [(2047, 0), (2047, 0)], str(clipped))
+
 sliced = [model.slicer_gain(g) for g in ((1000, -37), (15, 3), (16, 0), (0, 0), (-2048, 2047))]
 check('second search, slicer on five bits of the gain', sliced == [(15, -1), (15, 3), (8, 0), (0, 0), (-8, 7)],
       str(sliced))
@@ -171,17 +196,22 @@ check('second search, positions around the onset',
       edges == [(104, 136), (104, 142), (184, 232), (264, 296), (296, 296), None, None], str(edges))
 
 p1 = (400, 100, 1)
-choices = [model.choose_second(p1, f2, r2, r3) for f2, r2, r3 in (
-    (None, (150, 60, 2), None),
-    ((200, 50, 3), None, None),
-    ((199, 50, 3), None, None),
-    ((200, 50, 3), (150, 60, 2), None),
-    ((200, 50, 3), (150, 60, 2), (104, 70, 4)),
-    ((200, 50, 3), (150, 60, 2), (103, 70, 4)),
-    ((120, 50, 3), (150, 52, 3), (140, 70, 4)),
-    ((120, 50, 3), (150, 54, 3), (140, 70, 4)))]
-check('second search, choice of P2', choices == [(150, 60, 2), (200, 50, 3), None, (150, 60, 2), (200, 50, 3),
-                                                 (150, 60, 2), (120, 50, 3), (150, 54, 3)], str(choices))
+choices = [model.choose_second(p1, f2, r2, r3, confirmation, 64) for f2, r2, r3, confirmation in (
+    (None, (150, 60, 2), None, None),
+    ((200, 50, 3), None, None, 33),
+    ((200, 50, 3), None, None, 32),
+    ((199, 50, 3), None, None, 33),
+    ((200, 50, 3), (150, 60, 2), None, 100),
+    ((200, 50, 3), (150, 60, 2), (104, 70, 4), 100),
+    ((200, 50, 3), (150, 60, 2), (104, 70, 4), 0),
+    ((200, 50, 3), (150, 60, 2), (103, 70, 4), 100),
+    ((120, 50, 3), (150, 52, 3), (140, 70, 4), 0),
+    ((120, 50, 3), (150, 54, 3), (140, 70, 4), 100),
+    ((300, 50, 3), (150, 60, 2), (104, 70, 4), 0),
+    ((299, 50, 3), (150, 60, 2), (104, 70, 4), 0))]
+check('second search, choice of P2', choices == [(150, 60, 2), (200, 50, 3), None, None, (150, 60, 2), (200, 50, 3),
+                                                 (150, 60, 2), (150, 60, 2), (120, 50, 3), (150, 54, 3),
+                                                 (300, 50, 3), (150, 60, 2)], str(choices))
 
 # The fault's input: the weaker burst 12 dB down, lost by the first search
 config = dict(model.DEFAULT_CONFIG, burst_len=928)
