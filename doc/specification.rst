@@ -255,32 +255,35 @@ samples and h = 0, 1:
 .. code-block:: text
 
    ca_h = sum over m = 16h..16h+15 of conj(p[m]) * y(tP + 2m)
-   g_h  = ((ca_h_re + 1) >> 1, (ca_h_im + 1) >> 1)
+   g_h  = (min((ca_h_re + 1) >> 1, 2047), min((ca_h_im + 1) >> 1, 2047))
 
 g_h is the least-squares gain of one half (Raa = 32), in the Q.4 units of
-section Joint least squares, and always fits 12 bits. The gain of preamble
-symbol n interpolates the two halves, whose centres are symbols 8 and 24,
-and extends them to both ends. Per component,
+section Joint least squares. The only value past 12 bits is 2,048, when every
+product is -256 (both components at -128 after r8 and the pattern at -1-j),
+so only the upper bound is needed. The gain of preamble symbol n interpolates
+the two halves, whose centres are symbols 8 and 24, and extends them to both
+ends. Per component,
 
 .. code-block:: text
 
    G(n) = 16 g0 + (n - 8) (g1 - g0)            n = 0..31   (18 bits)
    g(n) = clamp(G(n) >> 4, -2048, 2047)
 
-so G(0) = 16 g0 - 8 (g1 - g0), and each later symbol adds g1 - g0. One gain
-over the whole preamble holds the phase of its middle. Under a carrier
-offset of 1/1,000 to 1/500 cycle a symbol it leaves half an r4 step of P1 at
-P1's start, where the onset below would then fire.
+so G(0) = 16 g0 - 8 (g1 - g0), and each later symbol adds the slope
+g1 - g0. One gain over the whole preamble holds the phase of its middle.
+Under a carrier offset of 1/1,000 to 1/500 cycle a symbol it leaves half an
+r4 step of P1 at P1's start, where the onset below would then fire.
 
 Rebuild and residual
 ^^^^^^^^^^^^^^^^^^^^
 
 The residual w is formed for s = NOM-96 to NOM+159 in increasing order,
-with x the 12-bit sample and k = s - tP:
+with x the 12-bit sample, k = s - tP and NR = max(BURST_LEN, 32) the
+symbols rebuilt:
 
 .. code-block:: text
 
-   if k < 0 or (k >> 1) >= BURST_LEN:
+   if k < 0 or (k >> 1) >= NR:
        w(s) = x(s)
    else:
        n    = k >> 1
@@ -288,9 +291,11 @@ with x the 12-bit sample and k = s - tP:
        w(s) = clamp(x(s) - r(n), -2048, 2047)                 per component
    v(s) = r4(w(s))                                            per component
 
-Both samples of symbol n take the same r(n). The decisions are the
-preamble, d(n) = p[n] for n < 32, and from symbol 32 on they are sliced from
-the even sample with the top five bits of the gain:
+Every burst is sent with its whole 32-symbol preamble, which the LS and the
+lanes read even when BURST_LEN is shorter, so the rebuild covers it too. Both
+samples of symbol n take the same r(n). The decisions are the preamble,
+d(n) = p[n] for n < 32, and from symbol 32 on they are sliced from the even
+sample with the top five bits of the gain:
 
 .. code-block:: text
 
@@ -301,21 +306,28 @@ the even sample with the top five bits of the gain:
    z  = (c_re y_re + c_im y_im, c_re y_im - c_im y_re)
    d(n) = (z_re < 0 ? -1 : 1, z_im < 0 ? -1 : 1)
 
-From symbol 32 on the gain follows the data by a decision-directed step,
-with e(n) = x(tP + 2n) - r(n) the error of the even sample (not clamped):
+From symbol 32 on, G keeps adding the preamble's slope and a
+decision-directed step, with e(n) = x(tP + 2n) - r(n) the error of the even
+sample (not clamped):
 
 .. code-block:: text
 
-   u(n) = ((e_re(n) d_re(n) + e_im(n) d_im(n)) >> 5,
-           (e_im(n) d_re(n) - e_re(n) d_im(n)) >> 5)
-   g(n) = clamp(g(n-1) + u(n-3), -2048, 2047)      per component, n >= 32
+   u(n) = ((e_re(n) d_re(n) + e_im(n) d_im(n)) >> 4,
+           (e_im(n) d_re(n) - e_re(n) d_im(n)) >> 4)
+   G(n) = clamp(G(n-1) + (g1 - g0) + 16 u(n-3), -2^17, 2^17 - 1)     n >= 32
+   g(n) = clamp(G(n) >> 4, -2048, 2047)
 
-The step of symbol n is added after symbol n+2 has been decided, and it
-first changes the gain of symbol n+3. The path from the slicer through the
-error and the step is too long for one 12.0 ns cycle, and this delay lets it
-be pipelined over four. The steps of preamble symbols 29 to 31 enter g(32)
-to g(34). The
-rebuild ends at BURST_LEN symbols and at NOM+159, whichever comes first.
+The slope follows a carrier ramp (at 1/500 cycle a symbol the gain turns by
+0.72 degrees a symbol), so the step only has to remove what the straight
+line misses. A step alone, of 1/32, trails such a ramp by more than an r4
+step at 800 to 1,760 a component, so the onset fires on P1's residue
+before the weaker burst starts. The step of 1/16 is the larger of the two
+that we measured (section Known limits), and 1/8 lost more pairs at 6 dB to
+the weaker burst's own jitter on the gain. The step of symbol n is added after symbol n+2 has been decided, and
+it first changes G(n+3). The path from the slicer through the error and the
+step is too long for one 12.0 ns cycle, and this delay lets it be pipelined
+over four. The steps of preamble symbols 29 to 31 enter G(32) to G(34). The
+rebuild ends at NR symbols and at NOM+159, whichever comes first.
 
 The residual's own floor and threshold follow the rule of section Peak
 pairing, because the first threshold was set by the stronger burst's power:
@@ -354,41 +366,74 @@ test, with one neighbour at lo and at hi and none when lo = hi, and the
 two-peak rule of section Correlation give b1 and b2. These entries are
 offered in candidate order, b1 before b2. An empty entry, an entry with
 m <= thr2 and an entry near P1 (same pattern and ``|t - P1.t| <= D``) are
-dropped. The rest pass through the pairing rule of section Peak pairing,
-whose best and second entries are R2 and R3.
+dropped. The rest pass through the pairing rule of section Peak pairing, in
+which R2 takes the place of P1 and R3 that of P2. Both start empty, and P1
+and F2 take no part.
+
+When F2 is not empty, its own pattern is also correlated with v at F2.t
+alone during the residual pass, which gives its confirmation C (the mag of
+section Correlation, 0 to 1,024).
 
 F2 is kept as P2 when F2 is not empty and either of these holds:
 
-* 2 F2.mag >= P1.mag, and R2 is empty or R3 is not empty with
-  16 (R2.mag - R3.mag) < 5 R2.mag.
-* R2 is not empty, R2.k = F2.k and ``|R2.t - F2.t| <= D``.
+* Rule 1: (2 F2.mag >= P1.mag) and (2 C > thr2 or 4 F2.mag >= 3 P1.mag)
+  and (R2 is empty or (R3 is not empty and
+  16 (R2.mag - R3.mag) < 5 R2.mag)).
+* Rule 2: R2 is not empty and R2.k = F2.k and ``|R2.t - F2.t| <= D``.
 
-Otherwise P2 is R2, which may be empty. The first rule keeps F2 when the
-bursts are near equal in power, because the decision-directed rebuild of P1
-then fails and the residual has no clear peak. The second keeps F2 when both
-searches found one burst but the residual's peak moved by a sample, which
-happens when the samples clip. The LS then reads the original samples, as in
-section Joint least squares.
+Otherwise P2 is R2, which may be empty. Rule 1 keeps F2 when the bursts are
+near equal in power, because the decision-directed rebuild of P1 then fails
+and the residual has no clear peak. An F2 that is another candidate's image
+of P1 scores up to about two thirds of P1.mag, but once P1 is taken off it
+leaves C near zero, so it needs its confirmation. Near equal powers the
+failed rebuild can take the weaker preamble off as well, so an F2 within
+3/4 of P1.mag is kept without it. Rule 2 keeps F2 when both searches found
+one burst but the residual's peak moved by a sample, which happens when the
+samples clip. The LS then reads the original samples, as in section Joint
+least squares.
 
 Second search schedule
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The second search reads port 1 of the buffer that the first search read, and
-the correlator lanes run the residual rounds. Round 1 (candidates 0 to
-CORR_LANES-1) runs during the residual pass itself. Its patterns load into
-the lanes' second pattern registers during the last round of the first
-search, when the loader is otherwise idle. The lanes update their peaks only
-at positions lo to hi, which are known in time because the onset is found
-when sample t+7 enters the line and position lo completes with sample lo+63,
-at least 40 samples later.
+the correlator lanes run the residual rounds. Each lane has a load register,
+which the pattern loader writes, and an active register, which its taps read.
+A round starts by copying every lane's load register to its active register,
+and it starts only when the loads of all its patterns have completed in the
+current slot. A ready flag per lane, set when its load completes, is cleared
+at every slot start, at an abort and at every round start, so a pattern
+loaded for a slot that was cut short never reaches the next slot's rounds.
+
+Round 1 of the residual (candidates 0 to CORR_LANES-1) runs during the
+residual pass itself. Its patterns load during the last round of the first
+search, when the load registers are otherwise idle. The lanes update their
+peaks only at positions lo to hi, which are known in time because the onset
+is found when sample t+7 enters the line and position lo completes with
+sample lo+63, at least 40 samples later.
 
 When position lo completes, the line and the tracker's state after sample
-lo+63 are saved in the same cycle. Each later round restores both and reads
-only samples lo+64 to hi+63, so every round sees exactly the v of the
-residual pass. A skew of one sample between the copy and the tracker's state
-would shift every later round. The next round's patterns load, 12 cycles
-each, while a round reads. The entries of round 1 are offered after the
-residual pass's last floor term, when thr2 is known.
+lo+63 are saved in the same cycle. The state is every value from which the
+tracker forms v for sample lo+64 on:
+
+* G, both components.
+* The steps u of the last three decided symbols, not yet added to G.
+* r(n) of the current symbol, which an odd sample lo+64 reuses.
+* The position of sample lo+63, which gives the symbol count, the sample's
+  parity and whether the rebuild has started or ended.
+
+The slope g1 - g0 and P1's pattern do not change after the gain pass and
+are not saved. Each later round restores the line and the state, drops the
+samples in flight in the read and tracker pipelines, and reads only samples
+lo+64 to hi+63, so every round sees exactly the v of the residual pass. A
+skew of one sample between the copy and the state would shift every later
+round. The next round's patterns load, 12 cycles each, while a round reads.
+The entries of round 1 are offered after the residual pass's last floor
+term, when thr2 is known.
+
+F2's pattern loads into the LS estimator's second pattern register right
+after P1's, while the gain pass reads its samples. One accumulator pair
+forms C from it on v as the residual pass streams samples F2.t to F2.t+63,
+so C is ready when the pass ends.
 
 With R = ceil(CAND_COUNT / CORR_LANES) and P = hi - lo + 1 positions, the
 steps take at most:
@@ -401,7 +446,8 @@ steps take at most:
      - cycles, at most
    * - gain pass, from the end of the first pairing to the residual pass's
        first read
-     - P1's pattern load into the LS estimator, then tP + 2m, m = 0..31
+     - P1's pattern load into the LS estimator, then tP + 2m, m = 0..31,
+       with F2's pattern load
      - 55
    * - residual pass with round 1, to the end of round 1's entries
      - NOM-96 to NOM+159, one a cycle
@@ -418,8 +464,8 @@ and 4 lanes. With no onset, or lo > hi, rounds 2 to R do not run. The final
 LS keeps P1's pattern from the gain pass and loads only P2's.
 
 A slot cut short during the second search abandons it at once, as during the
-first search. If the choice leaves P2 empty, the slot is aborted when the
-choice ends.
+first search. The choice belongs to the search, so if it leaves P2 empty the
+slot is aborted when the choice ends, and SLOTS_ABORTED counts it then.
 
 Known limits
 ^^^^^^^^^^^^
