@@ -151,7 +151,7 @@ in the order in which they arrived. Short and aborted slots send none.
 
 A slot's first beat can leave only after its 2,048th sample has been taken,
 its search and LS have ended and the previous slot's passes have ended. At
-the nominal rate and NOM = 700 the search and LS of two lanes end up to 785
+the nominal rate and NOM = 700 the search and LS of two lanes end up to 699
 cycles after that sample (none at NOM = 96), so its beats leave that much
 later than the fill alone would allow.
 
@@ -277,15 +277,16 @@ Ordering
   and its completion. The counters step as follows, counted in ``clk`` cycles:
 
   * SLOTS_SHORT 1 cycle after the sample with the new tag is taken.
-  * SLOTS_ABORTED 1 cycle after the search (the first search when it finds
-    no burst, otherwise the second) or the LS ends, but not earlier than 2
-    cycles after the slot's 2,048th sample is taken. A slot's search waits for
-    the previous slot's search and LS. At one sample a cycle, aborted slots
-    free their buffers early and ingress runs ahead of the searches, so that
-    wait can reach one search and LS less the 2,048 cycles of a fill. With
-    the specification's limits on the search steps (3,161 cycles for a
-    search and LS at two lanes, fewer at three and four) it steps at most
-    4,274 cycles after that sample.
+  * SLOTS_ABORTED 1 cycle after the search or the LS ends, but not earlier
+    than 2 cycles after the slot's 2,048th sample is taken. The search
+    includes the choice of P2, so a slot with a P1 and no P2 steps it 1 cycle
+    after the choice ends, and a slot without P1 1 cycle after the first
+    search ends. A slot's search waits for the previous slot's search and LS.
+    At one sample a cycle, aborted slots free their buffers early and ingress
+    runs ahead of the searches, so that wait can reach one search and LS
+    less the 2,048 cycles of a fill. With the search, second search and LS
+    counts of the specification (3,075 cycles at two lanes, fewer at three
+    and four), SLOTS_ABORTED steps at most 4,103 cycles after that sample.
   * SLOTS_DONE when the last pass ends, at most 2 cycles after the slot's last
     beat is taken. While ``sb_ready`` holds the last beats back, it can step
     before that beat is taken.

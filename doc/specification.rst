@@ -58,35 +58,41 @@ slot n.
      - samples NOM-96 to NOM+159
      - NOM+160 samples after the slot starts
    * - search
-     - ceil(CAND_COUNT / CORR_LANES) rounds of 256 reads plus about 15, port 1
-     - 8 x 270 = 2,160 (1,620 at 3 lanes)
+     - ceil(CAND_COUNT / CORR_LANES) rounds of 256 reads, port 1
+     - 8 x 256 + 40 = 2,088
    * - second search
      - 32 + 256 + 7 x 48 reads at most, port 1 (section Second search)
-     - at most 793 (661 at 3 lanes)
+     - at most 793
    * - joint LS
      - 64 sample reads, port 1
-     - about 200
+     - 194 from the end of the correlation, with both pattern loads
    * - passes, both lanes in lockstep
      - one sample a cycle a lane, port 1
-     - PASSES x (BURST_LEN + about 40), 3,200 at 3 x 1,024
+     - 3,224 from one slot's pass start to the next at 3 x 1,024
 
-The passes of a slot start when the slot has filled, its search and LS have
-finished, and the lanes are free. With samples offered on every cycle the
-passes bind, at about 3,200 cycles a slot, and ingress stalls (``smp_ready``
-low) until the buffer that it must fill next is free. The limit on the
-interval between the last beats of consecutive slots is 4,096 cycles
-(``slot_cycles``).
+The search, LS and pass counts are those of the RTL at two lanes, taken
+from its testbench (the timed slot and the workload run), and the second
+search's are its upper bounds. At three and four lanes we take the same 40
+cycles of search overhead, which the testbench does not measure. Pass 1 starts 3 cycles after the LS ends,
+when the slot has filled and the lanes are free. At 3 x 1,024 the passes
+take 152 cycles more than the symbols themselves, and we have measured
+that overhead at this size only.
 
-At the nominal rate and NOM = 700 the search and LS of two lanes end up to
-785 cycles after the fill, so the passes start from the LS end. They still
-end 119 cycles before ingress needs the buffer again, so ingress never waits
-at the nominal rate with 2 to 4 lanes. ``model/schedule.py`` checks exactly
-this (no ingress wait at one sample every two cycles, and no interval over
-4,096 cycles) at NOM 96 and 700 and at one sample every one and two cycles.
-
-A slot starts at the first sample after reset or after the previous slot's
-2,048th sample. Sample s of a slot is written to macro s mod 4 of the fill
-buffer at word s div 4, as {8'b0, Q, I}.
+The limit on the interval between the last beats of consecutive slots is
+4,096 cycles (``slot_cycles``). At the nominal rate every interval is 4,096,
+and at NOM = 700 the search and LS of two lanes end 699 cycles after the
+fill, so pass 1 starts from the LS end. Ingress still never waits at the
+nominal rate with 2 to 4 lanes. With samples offered on every cycle ingress
+stalls (``smp_ready`` low) until the buffer that it must fill next is free,
+and the binding step depends on the lanes. At four lanes the passes bind
+and every interval is 3,224. At two lanes the 3,075 cycles of search and LS
+from the window's landing bind every other slot, so at NOM = 700 the
+intervals alternate between 3,224 and 3,938, which leaves 158 cycles of the
+4,096 (3,224 and 3,334 at NOM = 96, 3,224 and 3,294 at three lanes and
+NOM = 700). ``model/schedule.py`` checks these
+intervals, the absence of an ingress wait at one sample every two cycles,
+and the 699 cycles, at 2 to 4 lanes, NOM 96 and 700, and one sample every
+one and two cycles.
 
 Positions and slot outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,14 +5,19 @@ import sys
 
 SLOT_SAMPLES = 2048
 SLOT_LIMIT = 4096                      # cycles between last beats
-ROUND_READS = 256
-ROUND_OVERHEAD = 15
-LS_CYCLES = 200
-PASS_OVERHEAD = 40
 CANDIDATES = 16
 BURST_LEN = 1024
 PASSES = 3
 SLOTS = 8
+
+# FIRST SEARCH AND LS
+# Counted on the RTL bench at two lanes: 2,088 cycles from the window's landing
+# to the end of the correlation with 16 candidates, 512 fewer with 12.
+ROUND_READS = 256
+SEARCH_OVERHEAD = 40
+LS_CYCLES = 194                        # end of the correlation to the LS end, both pattern loads
+PASS_START = 3                         # LS end to the start of pass 1
+SLOT_PASSES = 3224                     # pass starts of consecutive slots at 3 x 1,024 (workload run)
 
 # SECOND SEARCH
 GAIN_PASS = 55
@@ -22,13 +27,17 @@ ROUND_OVERHEAD_SHORT = 17              # on top of the positions of a restored r
 PATTERN_LOAD = 12
 CHOICE = 2
 
+# INTERFACE FIGURES
+ABORT_STEP_LIMIT = 4103                # SLOTS_ABORTED after the slot's 2,048th sample
+FIRST_BEAT_DELAY = 699                 # LS end after the fill at the nominal rate, NOM 700, two lanes
+
 
 def rounds(lanes):
     return math.ceil(CANDIDATES / lanes)
 
 
 def first_search(lanes):
-    return rounds(lanes) * (ROUND_READS + ROUND_OVERHEAD)
+    return rounds(lanes) * ROUND_READS + SEARCH_OVERHEAD
 
 
 def second_search(lanes, positions=ROUND_POSITIONS):
@@ -42,12 +51,11 @@ def run(nom, lanes, cycles_per_sample, outcomes):
     fill_end = [0] * count
     ls_end = [0] * count
     release = [0] * count
-    passes_end = 0
-    pass_cycles = PASSES * (BURST_LEN + PASS_OVERHEAD)
+    pass_start = None
     search = first_search(lanes) + second_search(lanes)
     waits = 0
     late = 0
-    last_beats = []
+    starts = []
 
     for n in range(count):
         ready = fill_end[n - 1] if n else 0
@@ -61,32 +69,40 @@ def run(nom, lanes, cycles_per_sample, outcomes):
         if outcomes[n] == 'aborted':
             release[n] = ls_end[n]
             continue
-        passes_end = max(fill_end[n], ls_end[n], passes_end) + pass_cycles
-        release[n] = passes_end
-        last_beats.append(passes_end)
 
-    interval = max([b - a for a, b in zip(last_beats[1:], last_beats[2:])] or [0])
-    return search, interval, waits, late
+        # The pass machine takes the next slot one full period after it took this one
+        earliest = max(fill_end[n], ls_end[n] + PASS_START)
+        pass_start = earliest if pass_start is None else max(earliest, pass_start + SLOT_PASSES)
+        release[n] = pass_start + SLOT_PASSES
+        starts.append(pass_start)
+
+    # The last beat comes a fixed time after the pass start, so the starts give its intervals
+    intervals = [b - a for a, b in zip(starts[1:], starts[2:])]
+    return search, intervals, waits, late
 
 
 def main():
     failures = []
-    print('%5s %5s %6s %7s %9s %7s %6s' % ('NOM', 'lanes', 'rate', 'search', 'interval', 'wait', 'late'))
+    print('%5s %5s %6s %7s %9s %9s %7s %6s' % ('NOM', 'lanes', 'rate', 'search', 'shortest', 'longest', 'wait',
+                                                 'late'))
     for cycles_per_sample in (2, 1):
         for nom in (96, 700):
             for lanes in (2, 3, 4):
-                search, interval, waits, late = run(nom, lanes, cycles_per_sample, ['done'] * SLOTS)
-                print('%5d %5d %6s %7d %9d %7d %6d' % (nom, lanes, '1/%d' % cycles_per_sample, search, interval,
-                                                        waits, late))
-                if interval > SLOT_LIMIT:
+                search, intervals, waits, late = run(nom, lanes, cycles_per_sample, ['done'] * SLOTS)
+                print('%5d %5d %6s %7d %9d %9d %7d %6d' % (nom, lanes, '1/%d' % cycles_per_sample, search,
+                                                            min(intervals), max(intervals), waits, late))
+                if max(intervals) > SLOT_LIMIT:
                     failures.append('slot interval %d > %d at NOM %d, %d lanes, 1/%d'
-                                    % (interval, SLOT_LIMIT, nom, lanes, cycles_per_sample))
+                                    % (max(intervals), SLOT_LIMIT, nom, lanes, cycles_per_sample))
                 if cycles_per_sample == 2 and waits:
                     failures.append('ingress waits %d cycles at the nominal rate, NOM %d, %d lanes'
                                     % (waits, nom, lanes))
+                if (nom, lanes, cycles_per_sample) == (700, 2, 2) and late != FIRST_BEAT_DELAY:
+                    failures.append('LS ends %d cycles after the fill at NOM 700, 2 lanes, 1/2, not %d'
+                                    % (late, FIRST_BEAT_DELAY))
 
     # Latest end of a slot's search and LS after its 2,048th sample, over every mix of done
-    # and aborted slots, which bounds the step of SLOTS_ABORTED
+    # and aborted slots. SLOTS_ABORTED steps one cycle after it.
     worst = None
     for cycles_per_sample in (2, 1):
         for nom in (96, 700):
@@ -97,6 +113,9 @@ def main():
                         worst = (late, nom, lanes, cycles_per_sample, ''.join(m[0] for m in mix))
     print('latest search and LS end: %d cycles after the 2,048th sample (NOM %d, %d lanes, 1/%d, slots %s)'
           % worst)
+    if worst[0] + 1 > ABORT_STEP_LIMIT:
+        failures.append('SLOTS_ABORTED can step %d cycles after the last sample, over %d'
+                        % (worst[0] + 1, ABORT_STEP_LIMIT))
 
     for failure in failures:
         print('FAIL ' + failure)
