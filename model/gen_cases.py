@@ -87,6 +87,15 @@ def last_entry_pairs(bursts, slot):
     return first is not None and second is None and found['residual']['r2'] is None
 
 
+def image_dropped(bursts, slot):
+    # F2 is another candidate's image of the lone burst, strong enough for rule 1 but for its confirmation
+    if slot['outcome'] != 'aborted':
+        return False
+    found = slot['search']
+    f2 = found['first_second']
+    return f2 is not None and 2 * f2[0] >= found['first'][0] and found['residual']['r2'] is None
+
+
 def shoulder(config):
     """Both starts exact, and B's peak lost if every value entered the two-peak rule."""
     def accept(bursts, slot, samples, library_bytes):
@@ -272,6 +281,23 @@ def case_outcomes():
             {'tag': tag + 1, 'bursts': [], 'samples_of': tag, 'config': base, 'threshold': 'miss'},
         ]
 
+    # Second search. 0x75 has a 16-symbol BURST_LEN and whole 32-symbol preambles, so the
+    # rebuild must take the stronger preamble off whole. In 0x76 the rebuild must follow a
+    # carrier ramp of 1/500 cycle a symbol by the preamble's slope to find a burst 12 dB down
+    # that starts late. 0x77 is a lone burst at 1,760 a component whose image on another
+    # candidate is F2 and fails its confirmation. 0x78 repeats 0x76 at 1,760, where the
+    # stronger burst's samples clip and the weaker burst is lost.
+    weak12 = 10 ** (-12 / 20)
+    slots += [
+        {'tag': 0x75, 'bursts': [burst(20, 5, 1.5, 0.3, 32), burst(150, 9, 1.5 * weak12, 2.0, 32)],
+         'accept': paired_exactly, 'config': settings(burst_len=16, passes=1)},
+        {'tag': 0x76, 'bursts': [burst(0, 3, 1.5, 3.0, 256, 0.002), burst(170, 12, 1.5 * weak12, 1.1, 256)],
+         'accept': paired_exactly, 'config': settings(burst_len=256, passes=1)},
+        {'tag': 0x77, 'bursts': [burst(40, 11, 2.2, 0.7, 256, 0.002)], 'accept': image_dropped},
+        {'tag': 0x78, 'bursts': [burst(0, 3, 2.2, 3.0, 256, 0.002), burst(170, 12, 2.2 * weak12, 1.1, 256)],
+         'accept': aborted},
+    ]
+
     # Pair completed by the last entry
     # The last entry offered is b2 of the last candidate, so both bursts sit on that pattern, and
     # THR_ABS keeps every other entry out. The pairing result must be read after that entry lands.
@@ -413,7 +439,7 @@ def planned_outcome(plan):
         return 'short'
     if plan.get('threshold') == 'miss':
         return 'aborted'
-    return 'aborted' if plan.get('accept') is aborted else 'done'
+    return 'aborted' if plan.get('accept') in (aborted, image_dropped) else 'done'
 
 
 # A threshold slot sets THR_ABS so that its deciding peak passes by one unit ('pass') or
