@@ -19,6 +19,7 @@
     "rtl/corr_lane.v",
     "rtl/peak_pair.v",
     "rtl/onset_range.v",
+    "rtl/residual_confirm.v",
     "rtl/serial_divider.v",
     "rtl/cordic_angle.v",
     "rtl/ls_solver.v",

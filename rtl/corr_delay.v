@@ -10,7 +10,8 @@ module corr_delay (
   input  wire         copy_restore,
   output wire [159:0] tap_real,        // I of symbol m in bits [5m+4:5m]
   output wire [159:0] tap_imaginary,   // Q of symbol m
-  output reg  [4:0]   floor_term       // |I| + |Q| of the newest sample
+  output reg  [4:0]   floor_term,      // |I| + |Q| of the newest sample
+  output wire [7:0]   head_sample      // {Q, I} of the newest sample
 );
 
   // Symbol m of position t is the sum of the r4 samples t + 2m and t + 2m + 1.
@@ -86,6 +87,8 @@ module corr_delay (
       saved_previous_q <= previous_q;
     end
   end
+
+  assign head_sample = {previous_q, previous_i};
 
   genvar m;
   generate

@@ -30,10 +30,11 @@ module ls_solver (
   output wire [11:0] angle_a,
   output wire [11:0] angle_b,
   output wire [63:0] pattern_symbols_a,
-  output wire [12:0] half_gain_0_re,     // g_0 and g_1 of the gain pass
-  output wire [12:0] half_gain_0_im,
-  output wire [12:0] half_gain_1_re,
-  output wire [12:0] half_gain_1_im
+  output wire [63:0] pattern_symbols_b,
+  output wire [11:0] half_gain_0_re,     // g_0 and g_1 of the gain pass
+  output wire [11:0] half_gain_0_im,
+  output wire [11:0] half_gain_1_re,
+  output wire [11:0] half_gain_1_im
 );
 
   localparam [2:0] IDLE  = 3'd0;
@@ -568,13 +569,20 @@ module ls_solver (
 
   // GAIN PASS RESULTS
   // Each half has Raa = 32, so its gain in Q.4 is (ca + 1) >> 1. A half sums 16
-  // terms of at most 256, so the gain reaches 2048 and keeps a thirteenth bit.
+  // terms of -256 to 256, so the gain reaches 2048 only when every term is 256, and
+  // that one value is held to 2047.
+
+  wire [12:0] half_0_re = ca_re[13:1] + {12'd0, ca_re[0]};
+  wire [12:0] half_0_im = ca_im[13:1] + {12'd0, ca_im[0]};
+  wire [12:0] half_1_re = cb_re[13:1] + {12'd0, cb_re[0]};
+  wire [12:0] half_1_im = cb_im[13:1] + {12'd0, cb_im[0]};
 
   assign pattern_symbols_a = symbols_a;
-  assign half_gain_0_re = ca_re[13:1] + {12'd0, ca_re[0]};
-  assign half_gain_0_im = ca_im[13:1] + {12'd0, ca_im[0]};
-  assign half_gain_1_re = cb_re[13:1] + {12'd0, cb_re[0]};
-  assign half_gain_1_im = cb_im[13:1] + {12'd0, cb_im[0]};
+  assign pattern_symbols_b = symbols_b;
+  assign half_gain_0_re = (half_0_re[12:11] == 2'b01) ? 12'h7ff : half_0_re[11:0];
+  assign half_gain_0_im = (half_0_im[12:11] == 2'b01) ? 12'h7ff : half_0_im[11:0];
+  assign half_gain_1_re = (half_1_re[12:11] == 2'b01) ? 12'h7ff : half_1_re[11:0];
+  assign half_gain_1_im = (half_1_im[12:11] == 2'b01) ? 12'h7ff : half_1_im[11:0];
 
   serial_divider u_divider (
     .clk         (solver_clk),

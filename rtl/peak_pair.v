@@ -12,7 +12,11 @@ module peak_pair (
   input  wire [10:0] entry_magnitude,
   input  wire [7:0]  entry_offset,     // position - (NOM - 96)
   input  wire [6:0]  entry_pattern,
+  input  wire [11:0] confirmation,     // C of F2 on the residual
   output wire        first_found,      // P1 of the first stage
+  output wire        f2_found,
+  output wire [7:0]  f2_held_offset,   // F2.t - (NOM - 96)
+  output wire [6:0]  f2_held_pattern,
   output wire        pair_found,       // P1 and the chosen P2
   output wire [7:0]  offset_a,
   output wire [6:0]  pattern_a,
@@ -162,12 +166,15 @@ module peak_pair (
   end
 
   // CHOICE OF P2
-  // F2 stays when it is strong against P1 and the residual shows no distinct peak, or
-  // when R2 is F2 moved by a sample or two. pair_found follows the pair registers at
-  // once, but P2's position and pattern come from a register of the choice, so the
-  // LS load that reads them must come a cycle later.
+  // F2 stays when it is strong against P1, is confirmed on the residual or within 3/4
+  // of P1, and the residual shows no distinct peak, or when R2 is F2 moved by a sample
+  // or two. pair_found follows the pair registers at once, but P2's position and
+  // pattern come from a register of the choice, so the LS load that reads them must
+  // come a cycle later.
 
   wire        f2_strong = {f2_magnitude, 1'b0} >= {1'b0, p1_magnitude};
+  wire        f2_close = {f2_magnitude, 2'b00} >= ({2'b00, p1_magnitude} + {1'b0, p1_magnitude, 1'b0});
+  wire        f2_confirmed = ({confirmation, 1'b0} > {1'b0, threshold}) || f2_close;
   wire [10:0] residual_gap = first_magnitude - second_magnitude;
   wire [14:0] gap_scaled = {residual_gap, 4'd0};
   wire [14:0] r2_scaled = {2'd0, first_magnitude, 2'd0} + {4'd0, first_magnitude};
@@ -175,13 +182,16 @@ module peak_pair (
   wire [8:0]  agree_distance = {1'b0, first_offset} - {1'b0, f2_offset};
   wire        agree = first_valid && (first_pattern == f2_pattern)
                       && ($signed(agree_distance) <= SUPPRESSION) && ($signed(agree_distance) >= -SUPPRESSION);
-  wire        keep_choice = f2_valid && ((f2_strong && residual_flat) || agree);
+  wire        keep_choice = f2_valid && ((f2_strong && f2_confirmed && residual_flat) || agree);
   reg         keep_f2;
 
   always @(posedge clk)
     keep_f2 <= keep_choice;
 
   assign first_found = first_valid;
+  assign f2_found = f2_valid;
+  assign f2_held_offset = f2_offset;
+  assign f2_held_pattern = f2_pattern;
   assign pair_found = p1_valid && (keep_choice || first_valid);
   assign offset_a = p1_offset;
   assign pattern_a = p1_pattern;

@@ -4,10 +4,10 @@ module residual_tracker (
   input  wire        test_mode,
   input  wire        clock_enable,
   input  wire        gain_load,        // start of the residual pass
-  input  wire [12:0] half_gain_0_re,   // g_0, the first preamble half
-  input  wire [12:0] half_gain_0_im,
-  input  wire [12:0] half_gain_1_re,   // g_1, the second preamble half
-  input  wire [12:0] half_gain_1_im,
+  input  wire [11:0] half_gain_0_re,   // g_0, the first preamble half
+  input  wire [11:0] half_gain_0_im,
+  input  wire [11:0] half_gain_1_re,   // g_1, the second preamble half
+  input  wire [11:0] half_gain_1_im,
   input  wire [7:0]  burst_offset,     // tP - (NOM - 96)
   input  wire [10:0] burst_length,
   input  wire [63:0] symbols,          // P1's pattern, symbol m in bits [2m+1:2m]
@@ -18,7 +18,7 @@ module residual_tracker (
   output reg  [7:0]  residual          // {Q, I}, r4, three cycles after read_data
 );
 
-  localparam GAIN_SHIFT = 5;
+  localparam GAIN_SHIFT = 4;
 
   wire tracker_clk;
 
@@ -37,7 +37,7 @@ module residual_tracker (
   reg         burst1;
   reg         first1;               // first sample of a symbol
   reg         decide1;              // first sample of a data symbol
-  reg         interpolate1;         // first sample of preamble symbols 0 to 30
+  reg         preamble1;            // first sample of preamble symbols 0 to 30
   reg  [1:0]  code1;
   reg  [23:0] sample1;
   reg  [7:0]  y_re1;
@@ -46,8 +46,8 @@ module residual_tracker (
   reg  [4:0]  coarse_i;
   reg  [11:0] gain_r;
   reg  [11:0] gain_i;
-  reg  [17:0] preamble_r;           // G(n)
-  reg  [17:0] preamble_i;
+  reg  [17:0] ramp_r;               // G(n)
+  reg  [17:0] ramp_i;
   reg  [12:0] gain_sum;             // g_re + g_im
   reg  [12:0] gain_difference;      // g_re - g_im
   reg         burst2;
@@ -58,14 +58,14 @@ module residual_tracker (
   reg  [13:0] error_re;
   reg  [13:0] error_im;
   reg  [1:0]  error_code;
-  reg  [9:0]  step_re;              // u of two symbols back
-  reg  [9:0]  step_im;
+  reg  [10:0] step_re;              // u of two symbols back
+  reg  [10:0] step_im;
 
-  localparam STATE_BITS = 9 + 4 + 2 + 24 + 16 + 10 + 24 + 36 + 26 + 2 + 2 + 24 + 1 + 28 + 2 + 20;
+  localparam STATE_BITS = 9 + 4 + 2 + 24 + 16 + 10 + 24 + 36 + 26 + 2 + 2 + 24 + 1 + 28 + 2 + 22;
 
   wire [STATE_BITS-1:0] state_now = {
-    position, burst1, first1, decide1, interpolate1, code1, sample1, y_re1, y_im1,
-    coarse_r, coarse_i, gain_r, gain_i, preamble_r, preamble_i, gain_sum, gain_difference,
+    position, burst1, first1, decide1, preamble1, code1, sample1, y_re1, y_im1,
+    coarse_r, coarse_i, gain_r, gain_i, ramp_r, ramp_i, gain_sum, gain_difference,
     burst2, first2, code2, sample2, error_valid, error_re, error_im, error_code, step_re, step_im
   };
 
@@ -77,14 +77,15 @@ module residual_tracker (
   end
 
   // SAMPLE INDEX
-  // The pass never reaches k = 256, so only symbols below 128 are told apart.
+  // The pass never reaches k = 256, so only symbols below 128 are told apart. The
+  // preamble is rebuilt even when BURST_LEN is shorter.
 
   wire       before_burst = position[8];
   wire [6:0] symbol_index = position[7:1];
-  wire       within_length = (burst_length[10:7] != 4'd0) || (symbol_index < burst_length[6:0]);
+  wire       known = (symbol_index[6:5] == 2'd0);
+  wire       within_length = known || (burst_length[10:7] != 4'd0) || (symbol_index < burst_length[6:0]);
   wire       in_burst = sample_valid && !before_burst && within_length;
   wire       symbol_start = in_burst && !position[0];
-  wire       known = (symbol_index[6:5] == 2'd0);
   wire [1:0] known_code = symbols[{symbol_index[4:0], 1'b0} +: 2];
 
   // STAGE 1: R8 OF THE SAMPLE
@@ -92,46 +93,42 @@ module residual_tracker (
   wire [8:0] imaginary_rounded = {read_data[23], read_data[23:16]} + {8'd0, read_data[15]};
 
   // GAIN
-  // The gain of preamble symbol n steps along G(n) = 16 g_0 + (n - 8) (g_1 - g_0). From
-  // symbol 32 on it takes the step u(n-3), which was registered two symbols ago. Both
-  // change with the first sample of a symbol in stage 1, so the slicer of the next
-  // symbol reads the new gain through the coarse gain, and the sum and difference
-  // that rebuild it load in the same cycle as the next symbol's first sample.
+  // G starts at 16 g_0 - 8 (g_1 - g_0) and adds the slope g_1 - g_0 with every symbol.
+  // From symbol 32 on it also adds 16 u(n-3), the step that was registered two symbols
+  // ago. G and the gain change with the first sample of a symbol in stage 1, so the
+  // slicer of the next symbol reads the new gain through the coarse gain, and the sum
+  // and difference that rebuild it load in the same cycle as that symbol's first sample.
 
-  reg  [13:0] delta_r;              // g_1 - g_0
-  reg  [13:0] delta_i;
-  reg  [12:0] start_r;              // g_0
-  reg  [12:0] start_i;
+  reg  [12:0] slope_r;              // g_1 - g_0
+  reg  [12:0] slope_i;
+  reg  [11:0] start_r;              // g_0
+  reg  [11:0] start_i;
   reg         gain_start;
 
-  wire [17:0] preamble_start_r = {{1{start_r[12]}}, start_r, 4'd0} - {{1{delta_r[13]}}, delta_r, 3'd0};
-  wire [17:0] preamble_start_i = {{1{start_i[12]}}, start_i, 4'd0} - {{1{delta_i[13]}}, delta_i, 3'd0};
-  wire [17:0] preamble_next_r = preamble_r + {{4{delta_r[13]}}, delta_r};
-  wire [17:0] preamble_next_i = preamble_i + {{4{delta_i[13]}}, delta_i};
-  wire [17:0] preamble_gain_r = gain_start ? preamble_start_r : preamble_next_r;
-  wire [17:0] preamble_gain_i = gain_start ? preamble_start_i : preamble_next_i;
-  wire [13:0] preamble_top_r = preamble_gain_r[17:4];
-  wire [13:0] preamble_top_i = preamble_gain_i[17:4];
-  wire [11:0] preamble_clamped_r = (!preamble_top_r[13] && (preamble_top_r[12:11] != 2'b00)) ? 12'h7ff
-                                 : (preamble_top_r[13] && (preamble_top_r[12:11] != 2'b11)) ? 12'h800 : preamble_top_r[11:0];
-  wire [11:0] preamble_clamped_i = (!preamble_top_i[13] && (preamble_top_i[12:11] != 2'b00)) ? 12'h7ff
-                                 : (preamble_top_i[13] && (preamble_top_i[12:11] != 2'b11)) ? 12'h800 : preamble_top_i[11:0];
-
-  wire [12:0] tracked_r = {gain_r[11], gain_r} + {{3{step_re[9]}}, step_re};
-  wire [12:0] tracked_i = {gain_i[11], gain_i} + {{3{step_im[9]}}, step_im};
-  wire [11:0] tracked_clamped_r = (tracked_r[12:11] == 2'b01) ? 12'h7ff : ((tracked_r[12:11] == 2'b10) ? 12'h800 : tracked_r[11:0]);
-  wire [11:0] tracked_clamped_i = (tracked_i[12:11] == 2'b01) ? 12'h7ff : ((tracked_i[12:11] == 2'b10) ? 12'h800 : tracked_i[11:0]);
-
-  wire [13:0] start_delta_r = {half_gain_1_re[12], half_gain_1_re} - {half_gain_0_re[12], half_gain_0_re};
-  wire [13:0] start_delta_i = {half_gain_1_im[12], half_gain_1_im} - {half_gain_0_im[12], half_gain_0_im};
+  wire [17:0] ramp_start_r = {{2{start_r[11]}}, start_r, 4'd0} - {{2{slope_r[12]}}, slope_r, 3'd0};
+  wire [17:0] ramp_start_i = {{2{start_i[11]}}, start_i, 4'd0} - {{2{slope_i[12]}}, slope_i, 3'd0};
+  wire [18:0] ramp_step_r = preamble1 ? 19'd0 : {{4{step_re[10]}}, step_re, 4'd0};
+  wire [18:0] ramp_step_i = preamble1 ? 19'd0 : {{4{step_im[10]}}, step_im, 4'd0};
+  wire [18:0] ramp_sum_r = {ramp_r[17], ramp_r} + {{6{slope_r[12]}}, slope_r} + ramp_step_r;
+  wire [18:0] ramp_sum_i = {ramp_i[17], ramp_i} + {{6{slope_i[12]}}, slope_i} + ramp_step_i;
+  wire [17:0] ramp_held_r = (ramp_sum_r[18:17] == 2'b01) ? 18'h1ffff : ((ramp_sum_r[18:17] == 2'b10) ? 18'h20000 : ramp_sum_r[17:0]);
+  wire [17:0] ramp_held_i = (ramp_sum_i[18:17] == 2'b01) ? 18'h1ffff : ((ramp_sum_i[18:17] == 2'b10) ? 18'h20000 : ramp_sum_i[17:0]);
+  wire [17:0] ramp_next_r = gain_start ? ramp_start_r : ramp_held_r;
+  wire [17:0] ramp_next_i = gain_start ? ramp_start_i : ramp_held_i;
+  wire [13:0] ramp_top_r = ramp_next_r[17:4];
+  wire [13:0] ramp_top_i = ramp_next_i[17:4];
+  wire [11:0] gain_next_r = (!ramp_top_r[13] && (ramp_top_r[12:11] != 2'b00)) ? 12'h7ff
+                          : (ramp_top_r[13] && (ramp_top_r[12:11] != 2'b11)) ? 12'h800 : ramp_top_r[11:0];
+  wire [11:0] gain_next_i = (!ramp_top_i[13] && (ramp_top_i[12:11] != 2'b00)) ? 12'h7ff
+                          : (ramp_top_i[13] && (ramp_top_i[12:11] != 2'b11)) ? 12'h800 : ramp_top_i[11:0];
 
   always @(posedge tracker_clk) begin
     gain_start <= gain_load;
     if (gain_load) begin
       start_r <= half_gain_0_re;
       start_i <= half_gain_0_im;
-      delta_r <= start_delta_r;
-      delta_i <= start_delta_i;
+      slope_r <= {half_gain_1_re[11], half_gain_1_re} - {half_gain_0_re[11], half_gain_0_re};
+      slope_i <= {half_gain_1_im[11], half_gain_1_im} - {half_gain_0_im[11], half_gain_0_im};
     end
   end
 
@@ -184,8 +181,8 @@ module residual_tracker (
   wire [3:0]  residual_im = ($signed(top_im) > 6'sd7) ? 4'd7 : (($signed(top_im) < -6'sd8) ? 4'd8 : top_im[3:0]);
 
   // GAIN STEP
-  // u of symbol n is registered in the cycle after its error, and the gain takes it
-  // with the first sample of symbol n + 2, so that it first changes g(n + 3).
+  // u of symbol n is registered in the cycle after its error, and G takes it with the
+  // first sample of symbol n + 2, so that it first changes G(n + 3).
 
   wire [14:0] error_re_wide = {error_re[13], error_re};
   wire [14:0] error_im_wide = {error_im[13], error_im};
@@ -200,8 +197,8 @@ module residual_tracker (
   // REGISTERS
   always @(posedge tracker_clk) begin
     if (state_restore) begin
-      {position, burst1, first1, decide1, interpolate1, code1, sample1, y_re1, y_im1,
-       coarse_r, coarse_i, gain_r, gain_i, preamble_r, preamble_i, gain_sum, gain_difference,
+      {position, burst1, first1, decide1, preamble1, code1, sample1, y_re1, y_im1,
+       coarse_r, coarse_i, gain_r, gain_i, ramp_r, ramp_i, gain_sum, gain_difference,
        burst2, first2, code2, sample2, error_valid, error_re, error_im, error_code, step_re, step_im} <= state_saved;
     end else begin
       // sample index
@@ -214,7 +211,7 @@ module residual_tracker (
       burst1 <= in_burst;
       first1 <= symbol_start;
       decide1 <= symbol_start && !known;
-      interpolate1 <= symbol_start && (symbol_index < 7'd31);
+      preamble1 <= symbol_start && (symbol_index < 7'd31);
       code1 <= known_code;
       sample1 <= read_data;
       y_re1 <= (real_rounded[8:7] == 2'b01) ? 8'd127 : real_rounded[7:0];
@@ -223,14 +220,11 @@ module residual_tracker (
       // gain
       coarse_r <= gain_r_wide[coarse_shift +: 5];
       coarse_i <= gain_i_wide[coarse_shift +: 5];
-      if (gain_start || (first1 && interpolate1)) begin
-        preamble_r <= preamble_gain_r;
-        preamble_i <= preamble_gain_i;
-        gain_r <= preamble_clamped_r;
-        gain_i <= preamble_clamped_i;
-      end else if (first1) begin
-        gain_r <= tracked_clamped_r;
-        gain_i <= tracked_clamped_i;
+      if (gain_start || first1) begin
+        ramp_r <= ramp_next_r;
+        ramp_i <= ramp_next_i;
+        gain_r <= gain_next_r;
+        gain_i <= gain_next_i;
       end
       if (!burst1 || first1) begin
         gain_sum <= {gain_r[11], gain_r} + {gain_i[11], gain_i};

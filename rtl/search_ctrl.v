@@ -64,6 +64,8 @@ module search_ctrl #(
   output reg  [7:0]               entry_offset,
   output reg  [6:0]               entry_pattern,
   input  wire                     first_found,
+  input  wire                     f2_found,
+  input  wire [6:0]               f2_pattern,
   input  wire                     pair_found,
   input  wire [7:0]               pair_offset_a,
   input  wire [7:0]               pair_offset_b,
@@ -130,7 +132,10 @@ module search_ctrl #(
   wire       residual = (state == RESIDUAL);
   reg  [5:0] gain_timer;
   reg        gain_running;             // the LS runs the gain pass
-  wire       residual_launch = (state == LS_RUN) && !joint && gain_running && (gain_timer == GAIN_READS_END) && !abort;
+  reg        gain_flow;                // the gain pass has started in this search
+  reg        f2_loading;               // F2's pattern is still to reach the LS
+  wire       residual_launch = (state == LS_RUN) && !joint && gain_flow && (gain_timer >= GAIN_READS_END)
+                               && !f2_loading && !abort;
 
   assign busy = (state != IDLE);
 
@@ -147,7 +152,8 @@ module search_ctrl #(
   wire       load_free = !load_request;
   wire       load_arrived = load_done && load_live;
   wire [4:0] load_candidate = load_base + {3'd0, load_lane};
-  wire       ls_loading = (state == LS_LOAD_A) || (state == LS_LOAD_B);
+  wire       f2_load = (state == LS_RUN) && !joint && f2_loading;
+  wire       ls_loading = (state == LS_LOAD_A) || (state == LS_LOAD_B) || f2_load;
   wire       lane_load_issue = busy && !ls_loading && load_phase && load_free;
   wire       ls_load_issue = ls_loading && load_free && !load_live;
   wire       load_issue = (lane_load_issue || ls_load_issue) && !abort;
@@ -176,6 +182,9 @@ module search_ctrl #(
         load_target <= TARGET_LS_A;
       end else if (state == LS_LOAD_B) begin
         load_pattern <= pair_pattern_b;
+        load_target <= TARGET_LS_B;
+      end else if (f2_load) begin
+        load_pattern <= f2_pattern;
         load_target <= TARGET_LS_B;
       end else begin
         load_pattern <= cand_base + {2'd0, load_candidate};
@@ -519,6 +528,8 @@ module search_ctrl #(
       choose_pipe <= 2'b00;
       gain_timer <= 6'd0;
       gain_running <= 1'b0;
+      gain_flow <= 1'b0;
+      f2_loading <= 1'b0;
       ls_start <= 1'b0;
       ls_gain_start <= 1'b0;
       residual_select <= 1'b0;
@@ -532,14 +543,22 @@ module search_ctrl #(
       choose_pipe <= {choose_pipe[0], residual && rounds_done && !abort && !launch};
       if (ls_gain_start)
         gain_timer <= 6'd0;
-      else if (gain_running)
+      else if (gain_flow && (gain_timer != 6'd63))
         gain_timer <= gain_timer + 6'd1;
       if (ls_gain_start)
         gain_running <= 1'b1;
       else if (ls_done || abort || launch)
         gain_running <= 1'b0;
-      if (gain_running && (gain_timer == GAIN_SUMS_END) && !abort && !launch)
+      if (ls_gain_start)
+        gain_flow <= 1'b1;
+      else if (abort || launch || (state == IDLE))
+        gain_flow <= 1'b0;
+      if (gain_flow && (gain_timer == GAIN_SUMS_END) && !abort && !launch)
         tracker_gain_load <= 1'b1;
+      if ((state == LS_LOAD_A) && ls_symbols_load_a && !abort && !launch)
+        f2_loading <= f2_found;
+      else if (ls_symbols_load_b || abort || launch)
+        f2_loading <= 1'b0;
       if (launch) begin
         state <= SEARCH;
         joint <= 1'b0;
@@ -629,7 +648,7 @@ module search_ctrl #(
       ls_clock_enable <= 1'b1;
     end else begin
       line_clock_enable <= launch || ((searching || residual || residual_launch) && !abort);
-      tracker_clock_enable <= !launch && !abort && (residual_launch || (residual && !choice_ready));
+      tracker_clock_enable <= !launch && !abort && ((gain_flow && (state == LS_RUN)) || (residual && !choice_ready));
       ls_clock_enable <= !launch && !abort && ((pair_hold) || (residual && choice_ready && pair_found) || ls_next);
     end
   end

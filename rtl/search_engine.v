@@ -92,10 +92,16 @@ module search_engine #(
   wire [7:0]           range_first;
   wire [7:0]           range_last;
   wire [63:0]          pattern_symbols_a;
-  wire [12:0]          half_gain_0_re;
-  wire [12:0]          half_gain_0_im;
-  wire [12:0]          half_gain_1_re;
-  wire [12:0]          half_gain_1_im;
+  wire [63:0]          pattern_symbols_b;
+  wire [11:0]          half_gain_0_re;
+  wire [11:0]          half_gain_0_im;
+  wire [11:0]          half_gain_1_re;
+  wire [11:0]          half_gain_1_im;
+  wire                 f2_found;
+  wire [7:0]           f2_offset;
+  wire [6:0]           f2_pattern;
+  wire [7:0]           head_sample;
+  wire [11:0]          confirmation;
 
   search_ctrl #(
     .CORR_LANES (LANES)
@@ -150,6 +156,8 @@ module search_engine #(
     .entry_offset          (entry_offset),
     .entry_pattern         (entry_pattern),
     .first_found           (first_found),
+    .f2_found              (f2_found),
+    .f2_pattern            (f2_pattern),
     .pair_found            (pair_found),
     .pair_offset_a         (pair_offset_a),
     .pair_offset_b         (pair_offset_b),
@@ -209,7 +217,8 @@ module search_engine #(
     .copy_restore    (copy_restore),
     .tap_real        (tap_real),
     .tap_imaginary   (tap_imaginary),
-    .floor_term      (floor_term)
+    .floor_term      (floor_term),
+    .head_sample     (head_sample)
   );
 
   onset_range u_onset_range (
@@ -222,6 +231,17 @@ module search_engine #(
     .found          (onset_found),
     .first_position (range_first),
     .last_position  (range_last)
+  );
+
+  residual_confirm u_residual_confirm (
+    .clk           (clk),
+    .clear         (onset_clear),
+    .sample_valid  (floor_valid && residual_select),
+    .sample        (head_sample),
+    .sample_offset (onset_term_offset),
+    .start_offset  (f2_offset),
+    .symbols       (pattern_symbols_b),
+    .confirmation  (confirmation)
   );
 
   genvar l;
@@ -265,7 +285,11 @@ module search_engine #(
     .entry_magnitude (entry_magnitude),
     .entry_offset    (entry_offset),
     .entry_pattern   (entry_pattern),
+    .confirmation    (confirmation),
     .first_found     (first_found),
+    .f2_found        (f2_found),
+    .f2_held_offset  (f2_offset),
+    .f2_held_pattern (f2_pattern),
     .pair_found      (pair_found),
     .offset_a        (pair_offset_a),
     .pattern_a       (pair_pattern_a),
@@ -305,6 +329,7 @@ module search_engine #(
     .angle_a           (angle_a),
     .angle_b           (angle_b),
     .pattern_symbols_a (pattern_symbols_a),
+    .pattern_symbols_b (pattern_symbols_b),
     .half_gain_0_re    (half_gain_0_re),
     .half_gain_0_im    (half_gain_0_im),
     .half_gain_1_re    (half_gain_1_re),

@@ -8,7 +8,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..', '..'))
 
 SEARCH_SOURCES = ['search_engine.v', 'search_ctrl.v', 'residual_tracker.v', 'corr_delay.v', 'corr_lane.v',
-                  'onset_range.v', 'peak_pair.v', 'ls_solver.v', 'serial_divider.v', 'cordic_angle.v', 'clock_gate.v']
+                  'onset_range.v', 'residual_confirm.v', 'peak_pair.v', 'ls_solver.v', 'serial_divider.v',
+                  'cordic_angle.v', 'clock_gate.v']
 ARITHMETIC_SOURCES = ['serial_divider.v', 'cordic_angle.v']
 
 # (lanes, load latency): the usual library latency at every size, and a slow
