@@ -106,9 +106,9 @@ module search_ctrl #(
   localparam [2:0] LAST_ENTRY = ENTRY_COUNT[2:0] - 3'd1;
   localparam [4:0] ROUND_STEP = LANE_COUNT[4:0];
 
-  // A residual round starts its reads 2 CORR_LANES + 5 cycles before the previous
-  // round's entries end, so that its restored line meets the lanes two cycles after
-  // their pattern switch.
+  // A residual round starts its reads five cycles before the previous round's entries
+  // end, so that its restored line meets the lanes two cycles after their pattern
+  // switch. These are the stream indices at which the next round may start.
   localparam [8:0] OFFLOAD_LEAD = 9'd2 * LANE_COUNT[8:0];
   localparam [8:0] PASS_LAST = 9'd261 + OFFLOAD_LEAD;
   localparam [8:0] ROUND_LAST = 9'd5 + OFFLOAD_LEAD;
