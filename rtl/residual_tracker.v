@@ -44,8 +44,6 @@ module residual_tracker (
   reg  [7:0]  y_im1;
   reg  [4:0]  coarse_r;
   reg  [4:0]  coarse_i;
-  reg  [11:0] gain_r;
-  reg  [11:0] gain_i;
   reg  [17:0] ramp_r;               // G(n)
   reg  [17:0] ramp_i;
   reg  [12:0] gain_sum;             // g_re + g_im
@@ -61,11 +59,11 @@ module residual_tracker (
   reg  [10:0] step_re;              // u of two symbols back
   reg  [10:0] step_im;
 
-  localparam STATE_BITS = 9 + 4 + 2 + 24 + 16 + 10 + 24 + 36 + 26 + 2 + 2 + 24 + 1 + 28 + 2 + 22;
+  localparam STATE_BITS = 9 + 4 + 2 + 24 + 16 + 10 + 36 + 26 + 2 + 2 + 24 + 1 + 28 + 2 + 22;
 
   wire [STATE_BITS-1:0] state_now = {
     position, burst1, first1, decide1, preamble1, code1, sample1, y_re1, y_im1,
-    coarse_r, coarse_i, gain_r, gain_i, ramp_r, ramp_i, gain_sum, gain_difference,
+    coarse_r, coarse_i, ramp_r, ramp_i, gain_sum, gain_difference,
     burst2, first2, code2, sample2, error_valid, error_re, error_im, error_code, step_re, step_im
   };
 
@@ -95,9 +93,10 @@ module residual_tracker (
   // GAIN
   // G starts at 16 g_0 - 8 (g_1 - g_0) and adds the slope g_1 - g_0 with every symbol.
   // From symbol 32 on it also adds 16 u(n-3), the step that was registered two symbols
-  // ago. G and the gain change with the first sample of a symbol in stage 1, so the
-  // slicer of the next symbol reads the new gain through the coarse gain, and the sum
-  // and difference that rebuild it load in the same cycle as that symbol's first sample.
+  // ago. The gain is G >> 4 held to 12 bits. G changes with the first sample of a
+  // symbol in stage 1, so the slicer of the next symbol reads the new gain through the
+  // coarse gain, and the sum and difference that rebuild it load in the same cycle as
+  // that symbol's first sample.
 
   reg  [12:0] slope_r;              // g_1 - g_0
   reg  [12:0] slope_i;
@@ -115,12 +114,12 @@ module residual_tracker (
   wire [17:0] ramp_held_i = (ramp_sum_i[18:17] == 2'b01) ? 18'h1ffff : ((ramp_sum_i[18:17] == 2'b10) ? 18'h20000 : ramp_sum_i[17:0]);
   wire [17:0] ramp_next_r = gain_start ? ramp_start_r : ramp_held_r;
   wire [17:0] ramp_next_i = gain_start ? ramp_start_i : ramp_held_i;
-  wire [13:0] ramp_top_r = ramp_next_r[17:4];
-  wire [13:0] ramp_top_i = ramp_next_i[17:4];
-  wire [11:0] gain_next_r = (!ramp_top_r[13] && (ramp_top_r[12:11] != 2'b00)) ? 12'h7ff
-                          : (ramp_top_r[13] && (ramp_top_r[12:11] != 2'b11)) ? 12'h800 : ramp_top_r[11:0];
-  wire [11:0] gain_next_i = (!ramp_top_i[13] && (ramp_top_i[12:11] != 2'b00)) ? 12'h7ff
-                          : (ramp_top_i[13] && (ramp_top_i[12:11] != 2'b11)) ? 12'h800 : ramp_top_i[11:0];
+  wire [13:0] ramp_top_r = ramp_r[17:4];
+  wire [13:0] ramp_top_i = ramp_i[17:4];
+  wire [11:0] gain_r = (!ramp_top_r[13] && (ramp_top_r[12:11] != 2'b00)) ? 12'h7ff
+                     : (ramp_top_r[13] && (ramp_top_r[12:11] != 2'b11)) ? 12'h800 : ramp_top_r[11:0];
+  wire [11:0] gain_i = (!ramp_top_i[13] && (ramp_top_i[12:11] != 2'b00)) ? 12'h7ff
+                     : (ramp_top_i[13] && (ramp_top_i[12:11] != 2'b11)) ? 12'h800 : ramp_top_i[11:0];
 
   always @(posedge tracker_clk) begin
     gain_start <= gain_load;
@@ -198,7 +197,7 @@ module residual_tracker (
   always @(posedge tracker_clk) begin
     if (state_restore) begin
       {position, burst1, first1, decide1, preamble1, code1, sample1, y_re1, y_im1,
-       coarse_r, coarse_i, gain_r, gain_i, ramp_r, ramp_i, gain_sum, gain_difference,
+       coarse_r, coarse_i, ramp_r, ramp_i, gain_sum, gain_difference,
        burst2, first2, code2, sample2, error_valid, error_re, error_im, error_code, step_re, step_im} <= state_saved;
     end else begin
       // sample index
@@ -223,8 +222,6 @@ module residual_tracker (
       if (gain_start || first1) begin
         ramp_r <= ramp_next_r;
         ramp_i <= ramp_next_i;
-        gain_r <= gain_next_r;
-        gain_i <= gain_next_i;
       end
       if (!burst1 || first1) begin
         gain_sum <= {gain_r[11], gain_r} + {gain_i[11], gain_i};
