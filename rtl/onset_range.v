@@ -41,16 +41,10 @@ module onset_range (
     if (!rst_n) begin
       found <= 1'b0;
       decided <= 1'b0;
-      total <= 7'd0;
-      history <= {4*ONSET_LENGTH{1'b0}};
     end else if (clear) begin
       found <= 1'b0;
       decided <= 1'b0;
-      total <= 7'd0;
-      history <= {4*ONSET_LENGTH{1'b0}};
     end else if (term_valid && !decided) begin
-      history <= {history[4*ONSET_LENGTH-5:0], term_clamped};
-      total <= total_next;
       if (hit) begin
         decided <= 1'b1;
         found <= (low <= high);
@@ -61,6 +55,13 @@ module onset_range (
   end
 
   always @(posedge clk) begin
+    if (clear) begin
+      total <= 7'd0;
+      history <= {4*ONSET_LENGTH{1'b0}};
+    end else if (term_valid && !decided) begin
+      history <= {history[4*ONSET_LENGTH-5:0], term_clamped};
+      total <= total_next;
+    end
     if (hit && !decided) begin
       first_position <= low;
       last_position <= high;
