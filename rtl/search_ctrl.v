@@ -648,7 +648,7 @@ module search_ctrl #(
       ls_clock_enable <= 1'b1;
     end else begin
       line_clock_enable <= launch || ((searching || residual || residual_launch) && !abort);
-      tracker_clock_enable <= !launch && !abort && ((gain_flow && (state == LS_RUN)) || (residual && !choice_ready));
+      tracker_clock_enable <= !launch && !abort && ((gain_flow && !joint && (state == LS_RUN)) || (residual && !choice_ready));
       ls_clock_enable <= !launch && !abort && ((pair_hold) || (residual && choice_ready && pair_found) || ls_next);
     end
   end
