@@ -438,8 +438,9 @@ term, when thr2 is known.
 
 F2's pattern loads into the LS estimator's second pattern register right
 after P1's, while the gain pass reads its samples. One accumulator pair
-forms C from it on v as the residual pass streams samples F2.t to F2.t+63,
-so C is ready when the pass ends.
+(32 signed additions of the two-sample sum, about 150 cells) forms C from it
+on v as the residual pass streams samples F2.t to F2.t+63, so C is ready
+when the pass ends.
 
 With R = ceil(CAND_COUNT / CORR_LANES) and P = hi - lo + 1 positions, the
 steps take at most:
@@ -495,32 +496,46 @@ start with their pattern. Each figure is of 400 pairs.
      - 15 dB
    * - 1/2,000 cycle a symbol
      - 398
-     - 389
-     - 399
+     - 388
+     - 397
      - 400
-     - 398
-     - 391
+     - 399
+     - 396
    * - 1/500 cycle a symbol
      -
      -
-     - 392
+     - 397
      -
-     - 383
+     - 397
      -
 
-The remaining limits are these:
+With the stronger burst at 1,200, 1,600 and 1,760 a component and offsets
+within 1/500, 197, 186 and 190 of 200 pairs are found at 3 dB, and 199, 198
+and 196 of 200 at 12 dB. The remaining limits are these:
 
 * Bursts 0 to 3 dB apart. The rebuild of P1 fails near equal powers, so the
   choice keeps F2 there, and the first search's own losses remain (2 and
-  11 of 400 pairs at 0 and 3 dB).
+  12 of 400 pairs at 0 and 3 dB). A failed rebuild can also take the weaker
+  preamble off, so a real F2 below 3/4 of P1.mag can fail its confirmation.
+  At 1,200 a component, 0 dB and offsets within 1/2,000 this costs 6 of 400
+  pairs (393 against 399 without the confirmation).
   The lanes' own limit at these powers is given under Cancellation lane.
+* A stronger burst that clips under the largest offset. With the stronger
+  burst at NOM-96 at exactly 1/500 cycle a symbol and the weaker one 12 dB
+  down at NOM+74, the pair is found in 100 of 100 slots at 800 and 99 at
+  1,200 a component, but in only 48 and 53 at 1,600 and 1,760. The samples
+  clip whenever the burst's phase turns near 45 degrees, which no gain can
+  rebuild, and the onset then fires on the residue (slot 0x78 of the
+  ``outcomes`` case). At 1/1,000 all 100 are found at both levels.
 * The weaker burst's starting phase at 9 to 12 dB. The joint LS reads the
   weaker preamble under the stronger burst's data, so lane B can start a
   quarter or half turn off and stay there. Of 100 whole slots at 12 dB the
   weaker burst is on a lane in all 100 but decided with under 1% symbol
-  errors in 75 (95 of 98 at 9 dB).
-* A single burst is reported done in 160 of 400 slots, with a residue of
-  its rebuild as R2. Noise alone is aborted in every slot.
+  errors in 75 (97 of 100 at 9 dB).
+* A single burst is reported done in 2 of 400 slots, and in 3 of 200 at
+  1,760 a component with offsets within 1/500, when the residue of its
+  rebuild confirms its image on another candidate or gives an R2. Noise
+  alone is aborted in every slot.
 * Weaker bursts that r4 cannot see. With the stronger burst at 400 a
   component, a weaker burst 12 dB down is about 100, below half an r4 step,
   and the pair is found in 36 of 200.
