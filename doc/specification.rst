@@ -325,12 +325,14 @@ sample (not clamped):
 
 The slope follows a carrier ramp (at 1/500 cycle a symbol the gain turns by
 0.72 degrees a symbol), so the step only has to remove what the straight
-line misses. A step alone, of 1/32, trails such a ramp by more than an r4
-step at 800 to 1,760 a component, so the onset fires on P1's residue
-before the weaker burst starts. The step of 1/16 is the larger of the two
-that we measured (section Known limits), and 1/8 lost more pairs at 6 dB to
-the weaker burst's own jitter on the gain. The step of symbol n is added after symbol n+2 has been decided, and
-it first changes G(n+3). The path from the slicer through the error and the
+line misses. A step alone trails such a ramp, and the onset then fires on
+P1's residue before a weaker burst that starts late. The step of 1/16 is a
+compromise: with the slope, a step of 1/32 still lost such bursts at 1,200 a
+component and 1/500, and 1/8 lost more pairs at 6 dB to the weaker burst's
+jitter on the gain.
+
+The step of symbol n is added after symbol n+2 has been decided, and it
+first changes G(n+3). The path from the slicer through the error and the
 step is too long for one 12.0 ns cycle, and this delay lets it be pipelined
 over four. The steps of preamble symbols 29 to 31 enter G(32) to G(34). The
 rebuild ends at NR symbols and at NOM+159, whichever comes first.
