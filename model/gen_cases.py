@@ -169,6 +169,69 @@ def margin(part):
     return accept
 
 
+def decided_by_second_search(bursts, slot):
+    # Both bursts exact, where the first search's own P2 was another entry
+    return paired_exactly(bursts, slot) and slot['search']['first_second'] != slot['search']['second']
+
+
+def choice_rules(found):
+    first = found['first']
+    f2 = found['first_second']
+    r2 = found['residual']['r2']
+    r3 = found['residual']['r3']
+    strong = 2 * f2[0] >= first[0]
+    flat = r2 is None or (r3 is not None and 16 * (r2[0] - r3[0]) < 5 * r2[0])
+    agree = r2 is not None and model.near(r2, f2)
+    return strong and flat, agree
+
+
+def kept_by_power(bursts, slot):
+    """F2 kept by the power rule alone, over an R2 that would have replaced it."""
+    if not paired_exactly(bursts, slot):
+        return False
+    found = slot['search']
+    if found['first_second'] is None or found['second'] != found['first_second']:
+        return False
+    power, agree = choice_rules(found)
+    return power and not agree and found['residual']['r2'] is not None
+
+
+def kept_by_agreement(bursts, slot):
+    """F2 kept because R2 lies 1 to D samples from it on its pattern, and not by the power rule."""
+    if not paired_exactly(bursts, slot):
+        return False
+    found = slot['search']
+    if found['first_second'] is None or found['second'] != found['first_second']:
+        return False
+    power, agree = choice_rules(found)
+    return agree and not power and found['residual']['r2'][1] != found['first_second'][1]
+
+
+def single_done(bursts, slot):
+    return slot['outcome'] == 'done' and slot['search']['first'][1:] == (bursts[0]['start'], bursts[0]['pattern'])
+
+
+def chosen_empty(bursts, slot):
+    # P1 found, then aborted because the choice leaves P2 empty
+    return slot['outcome'] == 'aborted' and slot['search']['first'] is not None and slot['search']['second'] is None
+
+
+def positions_full(accept):
+    def check(bursts, slot):
+        residual = slot['search'] and slot['search']['residual']
+        if not residual or residual['positions'] is None:
+            return False
+        low, high = residual['positions']
+        return high - low + 1 == model.RANGE_BEFORE + model.RANGE_AFTER + 1 and accept(bursts, slot)
+    return check
+
+
+def twin_aborted(bursts, slot):
+    # P2 is the twin's image at P1's own start, so the LS runs and its determinant is zero
+    ls = slot['ls']
+    return slot['outcome'] == 'aborted' and ls is not None and ls['det'] <= 0
+
+
 # CASES
 
 def case_basic():
@@ -359,6 +422,81 @@ def case_weak_shared():
     return {'seed': seed, 'config': settings(), 'slots': slots, 'noise': 20.0, 'sent': True}
 
 
+# SECOND SEARCH CASES
+# The three cases share one library, so that the bench writes it once.
+def twin_library():
+    # Pattern 41 is pattern 40 turned a quarter, so a burst on 40 pairs with its own image
+    library_bytes = model.random_library(25)
+    for m in range(model.PREAMBLE_SYMBOLS):
+        code = model.pattern_code(library_bytes, 40, m)
+        turned = ((code & 1) << 1) | (1 - ((code >> 1) & 1))
+        byte = 8 * 41 + (m >> 2)
+        shift = 2 * (m & 3)
+        library_bytes[byte] = (library_bytes[byte] & ~(3 << shift)) | (turned << shift)
+    return library_bytes
+
+
+def decibels(ratio):
+    return 10 ** (-ratio / 20)
+
+
+def case_second():
+    # The first three slots keep the base configuration, since the bench cuts them in the second search.
+    # Slot 0xF1 also has the weaker burst ahead of the stronger one, and 0xF4 at both window edges.
+    config = settings(cand_count=8, burst_len=160, passes=2)
+    slots = [
+        {'tag': 0xF0, 'bursts': pair(60, 2, 110, 5, 160, gain_b=decibels(15.0)), 'accept': decided_by_second_search},
+        {'tag': 0xF1, 'bursts': [burst(120, 3, 1.0, 1.1, 160, 0.0019), burst(40, 6, decibels(9.0), 4.0, 160, -0.0017)],
+         'accept': decided_by_second_search},
+        {'tag': 0xF2, 'bursts': pair(63, 1, 123, 3, 160, gain_b=decibels(1.9), phase_a=-0.7, phase_b=-2.9),
+         'accept': kept_by_power},
+        {'tag': 0xF3, 'bursts': pair(0, 1, 192, 4, 160, gain_b=decibels(8.0), phase_a=0.3, phase_b=1.9),
+         'accept': decided_by_second_search},
+        {'tag': 0xF4, 'bursts': pair(493, 6, 304, 0, 160, gain_b=decibels(8.0), phase_a=2.5, phase_b=-1.0),
+         'config': settings(nom=400, cand_count=8, burst_len=160, passes=2)},
+        {'tag': 0xF5, 'bursts': [burst(100, 5, 1.0, 0.7, 160)], 'accept': single_done, 'config': config},
+        {'tag': 0xF6, 'bursts': pair(150, 5, 40, 5, 160, gain_b=decibels(12.0)), 'accept': decided_by_second_search,
+         'config': settings(cand_base=5, cand_count=1, burst_len=160, passes=2)},
+        {'tag': 0xF7, 'bursts': pair(20, 4, 70, 1, 40, gain_b=decibels(9.0)), 'accept': decided_by_second_search,
+         'config': settings(cand_count=8, burst_len=40, passes=2)},
+        {'tag': 0xF8, 'bursts': [burst(77, 3, 1.8, 2.4, 160, 0.00049), burst(106, 2, 1.212, 2.0, 160, -0.00032)],
+         'accept': kept_by_agreement, 'config': config},
+    ]
+    return {'seed': 25, 'library': twin_library(), 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
+def case_nominal_late():
+    # The latest window with the longest second search (49 positions), taken at the nominal rate
+    config = settings(nom=700)
+    plans = [(640, 3, 700, 11, 7.0, 0.8, 2.9), (760, 14, 690, 6, 9.0, -1.4, 0.5), (610, 9, 725, 0, 6.0, 2.2, -2.6)]
+    slots = [{'tag': 0x10 + index, 'accept': positions_full(paired_exactly),
+              'bursts': pair(start_a, pattern_a, start_b, pattern_b, 1024, gain_b=decibels(ratio),
+                             phase_a=phase_a, phase_b=phase_b)}
+             for index, (start_a, pattern_a, start_b, pattern_b, ratio, phase_a, phase_b) in enumerate(plans)]
+    return {'seed': 26, 'library': twin_library(), 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
+def case_aborts():
+    # One candidate at NOM 96 first, so that both searches end well before the slot's last sample.
+    # Then a burst on pattern 40 with its twin among the candidates, and a weaker burst below
+    # THR_ABS that fires the onset in mid-window, so each slot runs both searches in full and the
+    # LS before it is aborted.
+    config = settings(cand_count=1, burst_len=160, passes=1)
+    twins = settings(nom=700, cand_base=32, cand_count=16, thr_abs=300, burst_len=160, passes=1)
+    slots = [
+        {'tag': 0x18, 'bursts': [], 'accept': aborted},
+        {'tag': 0x19, 'bursts': [burst(120, 0, 1.0, 1.3, 160)], 'accept': chosen_empty, 'outcome': 'aborted'},
+    ]
+    plans = [(650, 700, 35, 0.4, 2.0), (700, 640, 44, -1.9, 0.6), (620, 690, 38, 2.8, -0.8), (730, 660, 46, 1.0, -2.4)]
+    for index, (start, start_weaker, pattern_weaker, phase, phase_weaker) in enumerate(plans):
+        slots.append({'tag': 0x1A + index, 'config': twins, 'outcome': 'aborted',
+                      'accept': positions_full(twin_aborted),
+                      'bursts': [burst(start, 40, 1.0, phase, 160),
+                                 burst(start_weaker, pattern_weaker, decibels(12.0), phase_weaker, 160)]})
+    return {'seed': 27, 'library': twin_library(), 'config': config, 'slots': slots, 'noise': 20.0,
+            'slot_outcomes': True}
+
+
 def case_reset():
     config = settings(burst_len=256, passes=3)
     slots = [
@@ -381,18 +519,21 @@ def case_library():
 CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal, 'tail': case_tail,
          'stalls': case_stalls, 'outcomes': case_outcomes, 'offset': case_offset,
          'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'closepair': case_closepair,
-         'reset': case_reset, 'library': case_library, 'weak': case_weak, 'weak_shared': case_weak_shared}
+         'reset': case_reset, 'library': case_library, 'weak': case_weak, 'weak_shared': case_weak_shared,
+         'second': case_second, 'nominal_late': case_nominal_late, 'aborts': case_aborts}
 
 
 # GENERATION
 
-def slot_samples(library_bytes, plan, config, noise, seed):
+def slot_samples(library_bytes, plan, config, noise, seed, sent=False):
     accept = plan.get('accept', found_as_planned)
     for attempt in range(ATTEMPTS):
         samples, codes = model.make_slot(library_bytes, plan['bursts'], noise, seed + attempt)
         if 'length' in plan:
             return samples[:plan['length']], codes
         slot = model.process_slot(samples, library_bytes, config)
+        if sent and slot['outcome'] == 'done' and not lanes_follow(plan, slot, codes, config['burst_len']):
+            continue
         if getattr(accept, 'wants_samples', False):
             if accept(plan['bursts'], slot, samples, library_bytes):
                 return samples, codes
@@ -409,6 +550,8 @@ def register_writes(config, previous=None):
 
 
 def planned_outcome(plan):
+    if 'outcome' in plan:
+        return plan['outcome']
     if 'length' in plan:
         return 'short'
     if plan.get('threshold') == 'miss':
@@ -424,7 +567,7 @@ def threshold_config(samples, library_bytes, config, kind):
 
 
 def build(case):
-    library_bytes = model.random_library(case['seed'])
+    library_bytes = case['library'] if 'library' in case else model.random_library(case['seed'])
     config = case['config']
     stream = []
     midwrites = []
@@ -438,7 +581,7 @@ def build(case):
         if 'samples_of' in plan:
             samples = by_tag[plan['samples_of']]
         else:
-            samples, codes = slot_samples(library_bytes, plan, slot_config, case['noise'], seed)
+            samples, codes = slot_samples(library_bytes, plan, slot_config, case['noise'], seed, case.get('sent', False))
             if case.get('sent') and planned_outcome(plan) == 'done':
                 sent.append(sent_slot(plan, codes, slot_config['burst_len']))
         by_tag[plan['tag']] = samples
@@ -463,22 +606,49 @@ def build(case):
     stepping_b = model.run_stream(stream, library_bytes, model.registers_from_config(config), midwrites,
                                   stepping_b=True)
     return {'writes': writes, 'stream': stream, 'midwrites': midwrites, 'expected': expected,
-            'stepping_b': stepping_b, 'sent': sent}
+            'stepping_b': stepping_b, 'sent': sent, 'slot_outcomes': case.get('slot_outcomes', False)}
 
 
 # SENT SYMBOLS
 # Symbol n of a burst is whole when both of its samples lie inside the slot.
+# A slot with one burst leaves the weaker one's entries empty.
 def sent_slot(plan, codes, burst_len):
-    stronger, weaker = plan['bursts']
+    stronger = plan['bursts'][0]
+    weaker = plan['bursts'][1] if len(plan['bursts']) > 1 else None
     symbols = []
     for n in range(burst_len):
         entry = 0
-        for shift, burst, burst_codes in ((0, stronger, codes[0]), (3, weaker, codes[1])):
+        for shift, burst, burst_codes in ((0, stronger, codes[0]), (3, weaker, codes[-1])):
+            if burst is None:
+                continue
             if n < len(burst_codes) and burst['start'] + 2 * n + 1 < model.SLOT_SAMPLES:
                 entry |= (4 | burst_codes[n]) << shift
         symbols.append(entry)
-    ratio = round(-200 * math.log10(abs(weaker['gain']) / abs(stronger['gain'])))
+    ratio = 0
+    if weaker is not None:
+        ratio = round(-200 * math.log10(abs(weaker['gain']) / abs(stronger['gain'])))
     return {'tag': plan['tag'], 'stronger': stronger, 'weaker': weaker, 'ratio': ratio, 'symbols': symbols}
+
+
+# The bench's own rule: over the whole symbols, either lane may carry either burst, the assignment
+# with fewer differences in all is judged, and a lane fails on more than a third.
+def lanes_follow(plan, slot, codes, burst_len):
+    symbols = sent_slot(plan, codes, burst_len)['symbols']
+    differ = [[0, 0], [0, 0]]
+    whole = [0, 0]
+    for n, (last, data) in enumerate(slot['beats']):
+        decisions = (((data >> 5) & 1) | (((data >> 11) & 1) << 1), ((data >> 17) & 1) | (((data >> 23) & 1) << 1))
+        for burst in range(2):
+            entry = symbols[n] >> (3 * burst)
+            if entry & 4:
+                whole[burst] += 1
+                for lane in range(2):
+                    differ[lane][burst] += decisions[lane] != entry & 3
+
+    def share(lane, burst):
+        return differ[lane][burst] / whole[burst] if whole[burst] else 0.0
+    lane_burst = (0, 1) if share(0, 0) + share(1, 1) <= share(0, 1) + share(1, 0) else (1, 0)
+    return all(3 * differ[lane][lane_burst[lane]] <= whole[lane_burst[lane]] for lane in range(2))
 
 
 # FILES
@@ -520,13 +690,25 @@ def write_case(name, built):
         if len(symbols) != len(built['expected']['beats']):
             raise RuntimeError('%s: %d sent symbols for %d beats' % (name, len(symbols), len(built['expected']['beats'])))
         write_hex(symbols_path, symbols, 2)
+        # a slot without a weaker burst gives it start 0x7FF and pattern 0x7F
         write_hex(bursts_path, [(slot['tag'] << 44) | (slot['stronger']['start'] << 33)
-                                | (slot['stronger']['pattern'] << 26) | (slot['weaker']['start'] << 15)
-                                | (slot['weaker']['pattern'] << 8) | slot['ratio'] for slot in built['sent']], 13)
+                                | (slot['stronger']['pattern'] << 26)
+                                | ((slot['weaker']['start'] if slot['weaker'] else 0x7FF) << 15)
+                                | ((slot['weaker']['pattern'] if slot['weaker'] else 0x7F) << 8)
+                                | slot['ratio'] for slot in built['sent']], 13)
     else:
         for path in (symbols_path, bursts_path):
             if os.path.exists(path):
                 os.remove(path)
+
+    # outcome of every slot in stream order, 1 done, 2 short, 3 aborted, under its tag
+    outcomes_path = os.path.join(folder, 'slots.hex')
+    if built['slot_outcomes']:
+        codes = {'done': 1, 'short': 2, 'aborted': 3}
+        write_hex(outcomes_path, [(slot['tag'] << 4) | codes[slot['outcome']['outcome']]
+                                  for slot in built['expected']['slots']], 3)
+    elif os.path.exists(outcomes_path):
+        os.remove(outcomes_path)
 
 
 def summary(name, built):
