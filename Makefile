@@ -301,29 +301,6 @@ endef
 loop-record: $(BUILD_DIR)/views/done
 	$(call loop_record,$(BUILD_DIR))
 
-# WEAK-BURST RUN
-# The bench's weak run, kept out of the sign-off runs because the search
-# still loses the weaker burst of most of its slots. Each slot's summary
-# gives the sent bursts and how many symbols each lane agrees with.
-WEAK_DIR   := build/weak
-BENCH_JOBS ?= 3
-SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
-
-.PHONY: weak-burst
-weak-burst:
-	@mkdir -p $(WEAK_DIR)
-	@for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8; do \
-		sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODELS)/$$macro.v > $(WEAK_DIR)/$$macro.v; \
-	done
-	@echo "verilator tb/ercolano_tb.sv"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-j $(BENCH_JOBS) --top-module ercolano_tb --Mdir $(WEAK_DIR)/obj -o bench \
-		tests/unit/search/clock_gate_cell.v $(WEAK_DIR)/sky130_sram_*.v $(RTL_FILES) tb/ercolano_tb.sv \
-		> $(WEAK_DIR)/build.log 2>&1 || { tail -20 $(WEAK_DIR)/build.log; exit 1; }
-	@$(WEAK_DIR)/obj/bench +test=weak +period_ns=12 > $(WEAK_DIR)/weak.log 2>&1; \
-	grep -E '^(slot|test|BENCH)' $(WEAK_DIR)/weak.log; \
-	grep -q '^BENCH PASS' $(WEAK_DIR)/weak.log && ! grep -q 'BENCH FAIL' $(WEAK_DIR)/weak.log
-
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -349,7 +326,6 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/done
 	CHECK_LOGS="$(LOGS)/8_cts.log $(LOGS)/9_cts_repair.log $(LOGS)/10_route_global.log $(LOGS)/11_route_detail.log $(LOGS)/11_route_antenna.log $(LOGS)/11_route_eco_repair.log $(LOGS)/11_route_eco.log $(LOGS)/12_finish.log" \
 		tclsh scripts/check_logs.tcl || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
-	$(MAKE) --no-print-directory weak-burst || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 

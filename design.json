@@ -72,15 +72,15 @@
       "+test=basic",
       "+test=workload",
       "+test=nominal",
-      "+test=tail",
       "+test=stalls",
       "+test=outcomes",
-      "+test=offset",
       "+test=samepreamble",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=library"
+      "+test=library",
+      "+test=weak",
+      "+test=second"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,6 +35,8 @@ module ercolano_tb;
   localparam int  SLOT_CYCLES_LIMIT = 4096;
   localparam int  SLOT_SAMPLES      = 2048;
   localparam int  MISMATCH_DIVISOR  = 3;      // a lane fails when over a third of its whole symbols disagree
+  localparam int  ABORT_STEP_LATEST = 4274;   // clk cycles from a slot's 2,048th sample to its SLOTS_ABORTED step, at most
+  localparam int  ABORT_STEP_EARLIEST = 2;
 
   // VECTOR SIZES
   localparam int MAX_CONFIG    = 1024;
@@ -47,6 +49,7 @@ module ercolano_tb;
   localparam int PACE_HALF   = 0;
   localparam int PACE_FULL   = 1;
   localparam int PACE_GAPS   = 2;
+  localparam int PACE_EVEN   = 3;        // one sample every two cycles exactly
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SWEEP  = 2;
@@ -134,12 +137,14 @@ module ercolano_tb;
   logic [59:0] midwrite_vector [0:MAX_MIDWRITES];
   logic [15:0] sent_vector     [0:MAX_BEATS];     // the count is wider than an entry
   logic [51:0] sent_burst      [0:MAX_SLOTS];
+  logic [11:0] slot_vector     [0:MAX_SLOTS];     // tag and outcome of every slot, where the case gives them
   int          config_count;
   int          sample_count;
   int          beat_count;
   int          midwrite_count;
   int          midwrite_next;
   bit          sent_known;
+  int          slot_vector_count;
   int          beat_slot       [0:MAX_BEATS];
   int          beat_symbol     [0:MAX_BEATS];
   int          expected_slots;
@@ -165,6 +170,11 @@ module ercolano_tb;
   longint      timed_start_cycle;
   longint      core_release_cycle;        // clk cycle in which rst_n last rose
   real         core_release_ns;
+  int          fill_slot;                 // slot of the last sample taken, counted from the case's first
+  int          fill_position;
+  logic [7:0]  fill_tag;
+  longint      full_cycle      [0:MAX_SLOTS];     // clk cycle in which the slot's 2,048th sample was taken
+  bit          ready_watch;
 
   // EGRESS STATE
   int          ready_mode;
@@ -187,9 +197,15 @@ module ercolano_tb;
   int          lost_slots;
   string       lost_summary;
 
+  // SLOTS_ABORTED WATCH
+  int          aborted_before;            // the counter's value when the case began
+  longint      step_seen       [0:MAX_SLOTS];     // completion of the first read that showed the step
+  longint      step_unseen     [0:MAX_SLOTS];     // start of the last read that did not
+
   // APB STATE
   bit          apb_loop_stop;
   bit          apb_loop_busy;
+  bit          apb_lock;                  // held by the SLOTS_ABORTED watch and by midwrites
   int          core_access_cycles;
 
   // REPORTING
@@ -295,11 +311,26 @@ module ercolano_tb;
     for (int k = 1; k <= 3; k++)
       expected_status[k] = status_vector[k];
     midwrite_count = 0;
-    if (test_name == "outcomes") begin
+    file = $fopen({directory, "/midwrites.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
       $readmemh({directory, "/midwrites.hex"}, midwrite_vector);
       midwrite_count = int'(midwrite_vector[0]);
       if (midwrite_count < 1 || midwrite_count > MAX_MIDWRITES)
         fail($sformatf("%s/midwrites.hex holds %0d entries", directory, midwrite_count));
+    end else if (test_name == "outcomes") begin
+      fail($sformatf("%s/midwrites.hex is missing", directory));
+    end
+
+    // outcome of every slot, where the case gives it
+    slot_vector_count = 0;
+    file = $fopen({directory, "/slots.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({directory, "/slots.hex"}, slot_vector);
+      slot_vector_count = int'(slot_vector[0]);
+      if (slot_vector_count < 1 || slot_vector_count > MAX_SLOTS)
+        fail($sformatf("%s/slots.hex holds %0d entries", directory, slot_vector_count));
     end
 
     // sent symbols, where the case gives them
@@ -436,6 +467,8 @@ module ercolano_tb;
     case (ingress_pace)
       PACE_FULL:
         gap = 0;
+      PACE_EVEN:
+        gap = 1;
       PACE_HALF:
         while ($urandom_range(0, 1) == 1)
           gap++;
@@ -466,9 +499,11 @@ module ercolano_tb;
       if (smp_valid && ready_seen) begin
         if (index == timed_first)
           timed_start_cycle = cycle;
+        note_fill(smp_tag);
         index++;
         samples_taken = index;
         last_progress = cycle;
+        ready_watch = ingress_pace == PACE_EVEN && index < sample_count;
         drive_idle_sample();
         gap = next_gap();
         if (timed_first >= 0 && index > timed_first && index < timed_first + SLOT_SAMPLES)
@@ -503,11 +538,34 @@ module ercolano_tb;
     ingress_busy = 1'b0;
   endtask
 
+  // Slots are counted from the case's samples alone, which cut slots do not change.
+  function automatic void note_fill(input logic [7:0] tag);
+    if (fill_position == SLOT_SAMPLES || tag != fill_tag) begin
+      fill_slot++;
+      fill_position = 0;
+      fill_tag = tag;
+    end
+    fill_position++;
+    if (fill_position == SLOT_SAMPLES && fill_slot <= MAX_SLOTS)
+      full_cycle[fill_slot] = cycle;
+  endfunction
+
+  // At the nominal rate ingress must never wait, so smp_ready stays 1 from a case's first sample to its last.
+  always @(negedge clk) begin
+    if (monitors_on && ready_watch && rst_n && smp_ready !== 1'b1)
+      fail($sformatf("smp_ready fell at one sample every two cycles (sample %0d of %0d, slot %0d of %s)",
+                     samples_taken, sample_count, fill_slot, case_name));
+  end
+
   task automatic start_traffic();
     beat_index = 0;
     last_beats_seen = 0;
     midwrite_next = 0;
     cut_next = 0;
+    fill_slot = -1;
+    fill_position = SLOT_SAMPLES;
+    fill_tag = 8'h0;
+    ready_watch = 1'b0;
     ingress_busy = 1'b1;
     fork
       offer_samples(0);
@@ -705,9 +763,12 @@ module ercolano_tb;
     return mismatch_share(0, burst_a) + mismatch_share(1, 1 - burst_a);
   endfunction
 
+  // A slot with one burst has no weaker burst, which the case gives as start 0x7FF.
   function automatic string sent_name(input logic [51:0] sent, input int burst);
     if (burst == 0)
       return $sformatf("%0d@%0d", sent[32:26], sent[43:33]);
+    if (sent[25:15] == 11'h7FF)
+      return "none";
     return $sformatf("%0d@%0d", sent[14:8], sent[25:15]);
   endfunction
 
@@ -952,14 +1013,21 @@ module ercolano_tb;
   endtask
 
   // Library words follow config.hex; registers only after a core reset, since the library keeps its contents.
+  // A word that the library is known to hold already is not written again.
   task automatic apply_config(input bit registers_only);
     logic [11:0] address;
     logic [31:0] data;
+    int          word;
     for (int n = 1; n <= config_count; n++) begin
       address = config_vector[n][43:32];
       data = config_vector[n][31:0];
       if (registers_only && is_library(address))
         continue;
+      if (is_library(address)) begin
+        word = int'((address - ADDR_LIBRARY_FIRST) >> 2);
+        if (library_known[word] && library_value[word] === data)
+          continue;
+      end
       if (!write_allowed(address, data))
         fail($sformatf("config.hex entry %0d writes %08h to %03h, which the register map refuses", n, data, address));
       apb_write_expect(address, data, 1'b0, "config");
@@ -971,6 +1039,8 @@ module ercolano_tb;
     logic [11:0] address;
     logic [31:0] data;
     bit          allowed;
+    wait (!apb_lock);
+    apb_lock = 1'b1;
     while (midwrite_next < midwrite_count && int'(midwrite_vector[midwrite_next + 1][59:44]) == index) begin
       address = midwrite_vector[midwrite_next + 1][43:32];
       data = midwrite_vector[midwrite_next + 1][31:0];
@@ -983,6 +1053,7 @@ module ercolano_tb;
                         $sformatf("read-back after midwrite %0d", midwrite_next));
       midwrite_next++;
     end
+    apb_lock = 1'b0;
   endtask
 
   // REGISTER MAP CHECKS
@@ -1137,19 +1208,25 @@ module ercolano_tb;
   // case before it has sent its beats. The status counters run on, so each case's counts are added
   // to those before it.
   task automatic run_next_case(input string name);
-    logic [15:0] status_before [1:3];
-    int          beats_before;
-
     check_case_end();
     if (failed)
       return;
+    begin_case(name, 1'b1);
+  endtask
+
+  // After a core reset the counters start again from zero, so the case before is not counted.
+  task automatic begin_case(input string name, input bit counted);
+    logic [15:0] status_before [1:3];
+    int          beats_before;
+
     beats_before = beat_index;
     status_before = expected_status;
     case_name = name;
     ingress_pace = case_pace(name);
     load_vectors();
+    aborted_before = counted ? int'(status_before[3]) : 0;
     for (int k = 1; k <= 3; k++)
-      expected_status[k] = expected_status[k] + status_before[k];
+      expected_status[k] = expected_status[k] + (counted ? status_before[k] : 16'd0);
     watchdog_ns = watchdog_ns + case_time_ns();
 
     drain = 1'b0;
@@ -1496,6 +1573,174 @@ module ercolano_tb;
     finish_run();
   endtask
 
+  // SECOND SEARCH RUN
+  // In the case's first three slots (NOM 96, eight candidates, 49 positions) the first search starts at
+  // sample 256 and runs ceil(8 / lanes) rounds of 256 reads and about 15 more. The second search then
+  // takes at most 55 + 274 + (rounds - 1) * max(66, 12 lanes) + 2 cycles. No port shows its steps, so
+  // the cuts and resets are spread over that estimate at fixed shares of it.
+  function automatic int second_search_start(input int lanes);
+    return 96 + 160 + ((8 + lanes - 1) / lanes) * 271;
+  endfunction
+
+  function automatic int second_search_cycles(input int lanes);
+    int later;
+    later = 12 * lanes > 66 ? 12 * lanes : 66;
+    return 55 + 274 + ((8 + lanes - 1) / lanes - 1) * later + 2;
+  endfunction
+
+  // A cut slot of L samples at one sample a cycle closes L + 2 cycles after its sample 0, so each of
+  // the first three case slots gets one that closes at its share of the second search.
+  task automatic plan_second_search_cuts(input int lanes);
+    int shares [] = '{5, 45, 90};          // percent
+    int starts [$];
+    int position;
+    int length;
+    position = 0;
+    for (int n = 0; n < sample_count; n++) begin
+      if (n == 0 || position == SLOT_SAMPLES || sample_vector[n + 1][31:24] != sample_vector[n][31:24]) begin
+        starts.push_back(n);
+        position = 0;
+      end
+      position++;
+    end
+    if (starts.size() < shares.size())
+      fail($sformatf("case %s has %0d slots, fewer than the %0d cuts", case_name, starts.size(), shares.size()));
+    foreach (shares[k]) begin
+      length = second_search_start(lanes) + (shares[k] * second_search_cycles(lanes)) / 100 - 2;
+      cut_before.push_back(starts[k]);
+      cut_length.push_back(length);
+      cut_count.push_back(0);
+      $display("cut slot of %0d samples before slot %0d, %0d%% into the second search", length, k, shares[k]);
+    end
+    expected_status[2] = expected_status[2] + 16'(shares.size());
+  endtask
+
+  // rst_n falls at shares of the first slot's second search, which must leave nothing behind
+  task automatic resets_in_second_search(input int lanes);
+    int shares [] = '{15, 55, 80};         // percent
+    int point;
+    cut_before.delete();
+    cut_length.delete();
+    cut_count.delete();
+    foreach (shares[k]) begin
+      apply_config(1'b1);
+      ingress_pace = PACE_FULL;
+      timed_first = 0;
+      timed_beat = -1;
+      timed_start_cycle = -1;
+      start_traffic();
+      wait (timed_start_cycle >= 0);
+      point = second_search_start(lanes) + (shares[k] * second_search_cycles(lanes)) / 100;
+      while (cycle < timed_start_cycle + longint'(point))
+        @(negedge clk);
+      #(random_offset_ns(period_ns / 2.0));
+      $display("rst_n falls %0d clk cycles after sample 0, %0d%% into the second search", point, shares[k]);
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      wait (!ingress_busy);
+      wait_pclk_cycles(APB_RESET_WINDOW + 1);
+      reset_register_shadow();
+      check_config_registers("after rst_n in the second search: reset value");
+      check_counters_clear("after rst_n in the second search: counters");
+      if (beat_index != 0)
+        fail($sformatf("%0d beats left a slot that rst_n dropped in its second search", beat_index));
+    end
+    timed_first = -1;
+  endtask
+
+  function automatic bit slot_full(input int slot);
+    return fill_slot > slot || (fill_slot == slot && fill_position == SLOT_SAMPLES);
+  endfunction
+
+  // A read returns the counter at some cycle between its start and its completion, so the start is
+  // taken before the transfer and the completion after it, which can only widen what a read allows.
+  // The watch leaves the bus free for a pclk cycle between reads, or a midwrite waiting for it would
+  // never get it.
+  task automatic watch_aborted_steps();
+    int          aborted_slots [$];
+    logic [31:0] value;
+    logic        error;
+    int          cycles;
+    bit          abandoned;
+    longint      start;
+    longint      finish;
+    int          count;
+    int          slot;
+
+    for (int s = 0; s < slot_vector_count; s++)
+      if (slot_vector[s + 1][3:0] == 4'd3)
+        aborted_slots.push_back(s);
+    foreach (aborted_slots[k]) begin
+      step_seen[k] = -1;
+      step_unseen[k] = -1;
+    end
+
+    while (!failed) begin
+      wait (!apb_lock);
+      apb_lock = 1'b1;
+      start = cycle;
+      apb_transfer(1'b0, ADDR_SLOTS_ABORTED, 32'h0, value, error, cycles, abandoned);
+      finish = cycle;
+      apb_lock = 1'b0;
+      @(posedge pclk);
+      if (abandoned || error !== 1'b0)
+        fail($sformatf("SLOTS_ABORTED read failed (abandoned %0b, apb_slverr %b)", abandoned, error));
+      count = int'(value[15:0]) - aborted_before;
+      if (count < 0 || count > aborted_slots.size())
+        fail($sformatf("SLOTS_ABORTED reads %0d, %0d before the case with %0d aborted slots",
+                       value, aborted_before, aborted_slots.size()));
+      foreach (aborted_slots[k]) begin
+        slot = aborted_slots[k];
+        if (count > k) begin
+          if (!slot_full(slot) || finish < full_cycle[slot] + ABORT_STEP_EARLIEST)
+            fail($sformatf("SLOTS_ABORTED stepped for slot %02h before %0d clk cycles after its 2,048th sample",
+                           slot_vector[slot + 1][11:4], ABORT_STEP_EARLIEST));
+          if (step_seen[k] < 0)
+            step_seen[k] = finish;
+        end else begin
+          if (slot_full(slot) && start > full_cycle[slot] + ABORT_STEP_LATEST)
+            fail($sformatf("SLOTS_ABORTED had not stepped for slot %02h %0d clk cycles after its 2,048th sample",
+                           slot_vector[slot + 1][11:4], start - full_cycle[slot]));
+          step_unseen[k] = start;
+        end
+      end
+      if (count == aborted_slots.size() && !ingress_busy)
+        break;
+    end
+
+    foreach (aborted_slots[k]) begin
+      if (failed)
+        break;
+      slot = aborted_slots[k];
+      $display("slot %02h aborted: SLOTS_ABORTED stepped %0d to %0d clk cycles after its 2,048th sample",
+               slot_vector[slot + 1][11:4],
+               step_unseen[k] > full_cycle[slot] ? step_unseen[k] - full_cycle[slot] : 0,
+               step_seen[k] - full_cycle[slot]);
+    end
+    apb_loop_busy = 1'b0;
+  endtask
+
+  // the hazard slots with cuts, resets in the second search, the late window at the nominal rate,
+  // then aborted slots with SLOTS_ABORTED watched
+  task automatic run_second();
+    logic [31:0] lanes;
+    apb_read_value(ADDR_INFO, lanes, "INFO");
+    if (lanes < 2 || lanes > 4)
+      fail($sformatf("INFO reads %0d correlator lanes", lanes));
+    plan_second_search_cuts(int'(lanes));
+    start_traffic();
+    check_case_end();
+    if (failed)
+      return;
+    resets_in_second_search(int'(lanes));
+    begin_case("nominal_late", 1'b0);
+    run_next_case("aborts");
+    apb_loop_busy = 1'b1;
+    fork
+      watch_aborted_steps();
+    join_none
+    finish_run();
+  endtask
+
   // LIBRARY RUN
   task automatic rewrite_library();
     logic [31:0] value;
@@ -1583,6 +1828,7 @@ module ercolano_tb;
       "reset_both":   test_number = 11;
       "library":      test_number = 12;
       "weak":         test_number = 13;
+      "second":       test_number = 14;
       default: begin
         test_number = 0;
         fail($sformatf("unknown test %s", test_name));
@@ -1593,6 +1839,8 @@ module ercolano_tb;
       next_cases = '{"shoulder", "closepair"};
     if (test_name == "weak")
       next_cases = '{"weak_shared"};
+    if (test_name == "nominal")
+      next_cases = '{"tail", "offset"};
     void'($urandom(seed * 32 + test_number));
 
     // pclk edges fall 0.1 to 0.2 ns past a whole ns, clear of clk edges and of the bench's reset edges
@@ -1623,6 +1871,12 @@ module ercolano_tb;
     refused_midwrites = 0;
     midwrite_next = 0;
     cut_restore_busy = 1'b0;
+    apb_lock = 1'b0;
+    ready_watch = 1'b0;
+    aborted_before = 0;
+    fill_slot = -1;
+    fill_position = SLOT_SAMPLES;
+    fill_tag = 8'h0;
     timed_first = -1;
     timed_beat = 0;
     timed_start_cycle = 0;
@@ -1673,8 +1927,9 @@ module ercolano_tb;
   // search is still running, and that search's end starts both the lanes and the next search.
   function automatic int case_pace(input string name);
     case (name)
-      "workload", "outcomes", "closepair", "weak", "weak_shared": return PACE_FULL;
+      "workload", "outcomes", "closepair", "weak", "weak_shared", "second", "aborts": return PACE_FULL;
       "nominal": return PACE_GAPS;
+      "nominal_late": return PACE_EVEN;
       default: return PACE_HALF;
     endcase
   endfunction
@@ -1717,6 +1972,7 @@ module ercolano_tb;
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "library":    run_library();
+      "second":     run_second();
       default: begin
         start_traffic();
         foreach (next_cases[n])
