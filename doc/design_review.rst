@@ -230,7 +230,7 @@ and are listed among the open items.
        found the onset fooled by the stronger burst's residual under carrier
        offset, the residual search held to the first search's threshold, and
        the tracker 2.7 ns over the cycle, so it is not yet a fix.
-     - ``make weak-burst`` (fails, listed in signoff/pending)
+     - ``test=weak``, ``test=second``
    * - 21
      - The magnitude range was stated as 0 to 2,048; it is 0 to 1,024.
      - low

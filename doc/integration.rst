@@ -335,8 +335,9 @@ search's rework must remove:
 * From about 5 dB apart, the stronger burst's preamble and data correlate
   with other candidates above the weaker burst's true peak, and the search
   takes that sidelobe as the second burst. The slot is reported done with
-  the weaker burst's soft bits wrong. In the weak-burst run the weaker burst
-  is lost at 8.4, 9.6, 10.8 and 12.0 dB and resolved at 6.0 and 7.2 dB.
+  the weaker burst's soft bits wrong. In the bench's weak run the weaker
+  burst is lost at 8.4, 9.6, 10.8 and 12.0 dB and resolved at 6.0 and
+  7.2 dB.
 * Another candidate's correlation with the stronger burst, 0 to 2 samples
   from its start, can be taken as the second burst in the same way, or make
   a single burst's slot done instead of aborted.

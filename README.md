@@ -29,8 +29,8 @@ design review row 32), and a library write that meets the core reset is
 held and performed whole after it instead of failing with part of its word
 written (ed5e2d7, row 31). The third is open: the search loses the weaker
 burst of most pairs more than about 5 dB apart and reports the slot done.
-`make weak-burst` shows it (5 of 12 slots lost, at 8.4 to 12.0 dB and in one
-one-preamble slot), `signoff/pending` lists it as `weak_burst`, and design
+The bench's weak run, a sign-off run, fails on it at slot D2 (8.4 dB apart),
+`signoff/pending` lists that run and the second-search run, and design
 review row 20 gives the reviewed second-stage search that would fix it, at
 about 4,400 cells that the frozen outline does not hold. No layout of the
 fixed RTL has been routed to the end yet (c36's detailed route left 3,591
@@ -166,8 +166,8 @@ recomputes the 46% outline for every database that it reads.
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
 | slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa; unchanged at 89a7134 |
-| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak-burst run (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the close pairs of the samepreamble run all resolved | `make weak-burst` at 18257d6; samepreamble: CI at the final commit |
-| bench | all runs pass | 12 of 12 on RTL (89a7134, with the close pairs, the library writes across the core reset and the pair completed by the last entry), with the timed slot that holds the cut slots to the search schedule and the library reads across the core reset; 24 of 24 on the final netlist (gatesim) | RTL: CI at the final commit; gatesim on c8, 0526174 |
+| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak run on its earlier expected beats (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the run now expects all 12 and fails at slot D2 on the RTL without the second search; the close pairs of the samepreamble run all resolved | weak run at 18257d6 and 1422adb; samepreamble: CI at the final commit |
+| bench | all runs pass | 8 of 12 on RTL at 1422adb: outcomes and samepreamble fail on the cases regenerated with the second search, weak and second for want of it; 12 of 12 at 89a7134 with the runs of that time (the close pairs, the library writes across the core reset and the pair completed by the last entry, the timed slot and the library reads across the core reset); 24 of 24 on the final netlist (gatesim) | RTL: 1422adb; gatesim on c8, 0526174 |
 | mutants | 26 of 30, 14 of 20 control | pass, 27 of 30 and 19 of 20; survivors 24 (the CORDIC's done without reset), 26 (the library writer's reset delay broken), 28 (a clock gate's test enable stuck at 1) and 111 (a search-control condition inverted only where its result is never read), which no port shows; the white-box harness (`tb/whitebox.sh`) catches 24, 26 and 28 on hand-mutated copies (`tests/plan.rst`) | 9517636, CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
@@ -221,7 +221,7 @@ bursts, 2,048-sample buffers and 192-sample window cannot all hold at once.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench (twelve sign-off runs and the weak-burst run) and its white-box harness (`tb/whitebox.sh`) |
+| `tb/` | the self-checking top-level testbench (twelve sign-off runs, the weak and second-search runs among them) and its white-box harness (`tb/whitebox.sh`) |
 | `model/` | the reference model, its self-test, the vector generator and the schedule check |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the search path, the lanes and the infrastructure |
@@ -248,7 +248,6 @@ project's sign-off.
 | `make ci` | the test command: model self-test and schedule, four-state check, unit benches, the bench's runs under the white-box harness, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with the floorplan, log and scan checks and `signoff run --early` |
 | `make place` | synthesis to detailed placement |
 | `make scan-sim` | the shift simulation through every chain, once whole and once with a broken chain that must fail |
-| `make weak-burst` | the bench's weak-burst run, outside the sign-off runs, with one line a slot; it fails while the search loses the weaker burst of 5 of its 12 slots (test plan, The weak-burst run) |
 | `make cts` | the clock tree and the repair after it |
 | `make finish` | the flow to the final database and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
