@@ -226,6 +226,16 @@ def positions_full(accept):
     return check
 
 
+def rounds_between(low, high, accept):
+    # positions lo and hi of the residual rounds, both None for an onset with lo > hi
+    def check(bursts, slot):
+        residual = slot['search'] and slot['search']['residual']
+        if not residual or residual['onset'] is None:
+            return False
+        return residual['positions'] == ((low, high) if low is not None else None) and accept(bursts, slot)
+    return check
+
+
 def twin_aborted(bursts, slot):
     # P2 is the twin's image at P1's own start, so the LS runs and its determinant is zero
     ls = slot['ls']
@@ -442,7 +452,8 @@ def decibels(ratio):
 
 def case_second():
     # The first three slots keep the base configuration, since the bench cuts them in the second search.
-    # Slot 0xF1 also has the weaker burst ahead of the stronger one, and 0xF4 at both window edges.
+    # Slot 0xF1 also has the weaker burst ahead of the stronger one. The second burst of 0xFA starts
+    # after the window, where only the onset sees it.
     config = settings(cand_count=8, burst_len=160, passes=2)
     slots = [
         {'tag': 0xF0, 'bursts': pair(60, 2, 110, 5, 160, gain_b=decibels(15.0)), 'accept': decided_by_second_search},
@@ -461,6 +472,10 @@ def case_second():
          'config': settings(cand_count=8, burst_len=40, passes=2)},
         {'tag': 0xF8, 'bursts': [burst(77, 3, 1.8, 2.4, 160, 0.00049), burst(106, 2, 1.212, 2.0, 160, -0.00032)],
          'accept': kept_by_agreement, 'config': config},
+        {'tag': 0xF9, 'bursts': pair(40, 2, 192, 3, 160, gain_b=decibels(17.0), phase_b=0.3),
+         'accept': rounds_between(192, 192, paired_exactly)},
+        {'tag': 0xFA, 'bursts': pair(40, 2, 216, 6, 160, gain_b=decibels(6.0), phase_b=1.0),
+         'accept': rounds_between(None, None, aborted), 'outcome': 'aborted'},
     ]
     return {'seed': 25, 'library': twin_library(), 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
 
