@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before the design work, a
 second set of cases was read against the plan later, and the four changes that
 the design then made to the plan were reviewed in a third round. The revision
 after the first full pass was reviewed in a fourth, and each later macro
-move (rows 28 to 30) and functional fix (rows 31 to 37) in the same way.
+move (rows 28 to 30) and functional fix (rows 31 to 37) in the same way. The
+second search was reviewed twice, as a design study and as the plan's text
+(rows 38 to 51).
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named by their plusargs (``test=basic``),
 and flow runs by their record in ``runs/``.
@@ -169,8 +171,8 @@ Review of the changes
 The changes are the two-sample correlation sum, the burst order by LS gain,
 lane A's wait for B's pass-2 decisions, and the phase stored every 64 symbols.
 The order by LS gain and lane A's wait held for every case tried (equal gains,
-PASSES = 1, 2 and 3, decision-store parities). Rows 17 to 20 are not fixed yet
-and are listed among the open items.
+PASSES = 1, 2 and 3, decision-store parities). Rows 17, 19 and 20 were
+fixed later, and row 18 stands as a limit of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -214,23 +216,16 @@ and are listed among the open items.
    * - 20
      - At 4.4 dB apart (tA = 100, tB = 150) a sidelobe of A's data against
        A's own pattern beats B's true peak, and the slot is reported done
-       with B's soft bits wrong.
+       with B's soft bits wrong. The same ranking lost the weaker burst of
+       most pairs 6 dB or more apart (8.4, 9.6, 10.8 and 12.0 dB and one of
+       six one-preamble slots of the weak run).
      - high
-     - Open. The same ranking loses the weaker burst of most pairs 6 dB or
-       more apart, each slot reported done (weak-burst run: 8.4, 9.6, 10.8
-       and 12.0 dB lost, and one of six one-preamble slots). The fix needs
-       the weaker burst searched for after the stronger one is taken out,
-       and a second search costs 2,160 cycles at two correlator lanes, which
-       the slot rate does not leave. A second stage that takes the stronger
-       burst off the window with a decision-directed tracker and searches
-       32 positions around the residual's onset fits the slot rate (about
-       674 cycles at two lanes) and found both bursts of 397 of 400 pairs at
-       12 dB on a copy of the model, but it adds about 4,400 cells, which
-       the frozen outline at 46% utilization does not hold. Its own review
-       found the onset fooled by the stronger burst's residual under carrier
-       offset, the residual search held to the first search's threshold, and
-       the tracker 2.7 ns over the cycle, so it is not yet a fix.
-     - ``test=weak``, ``test=second``
+     - Fixed by the second search (Specification, section Second search):
+       P1's burst is rebuilt and taken off the samples, and every candidate
+       is correlated again around the residual's onset. The model finds both
+       bursts of 398, 388, 397, 400, 399 and 396 of 400 pairs at 0 to 15 dB
+       (6, 39 and 184 at 12, 9 and 6 dB before). Its review is rows 38 to 51.
+     - ``test=weak`` (all 12 slots), ``test=second``
    * - 21
      - The magnitude range was stated as 0 to 2,048; it is 0 to 1,024.
      - low
@@ -508,3 +503,124 @@ fixes were reviewed like the rows above.
        rejects a second burst far below the first is left to the search's
        rework (row 20).
      - search unit slots ``ghost_far`` and ``single_ghost``
+
+Second search
+-------------
+
+Rows 38 to 42 come from the review of the design study, rows 43 to 51 from
+the review of the specification's text, each worked on a model of the rules
+written from the text alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - One gain over P1's whole preamble holds the phase of its middle, so
+       under a carrier offset of 1/1,000 to 1/500 cycle a symbol half an r4
+       step of P1 is left at its start and the onset fires on it.
+     - high
+     - A gain from each preamble half, interpolated symbol by symbol.
+     - model self-test, ``test=outcomes`` slot 0x76
+   * - 39
+     - The residual rounds were held to the first search's threshold, which
+       the stronger burst's power set, so a weak residual peak was dropped.
+     - high
+     - The residual's own floor gives thr2 by the same rule.
+     - ``test=second`` slot F0 (15 dB)
+   * - 40
+     - The tracker's path from the slicer through the error to the gain
+       step missed the 12.0 ns cycle by 2.7 ns in a sketch.
+     - medium
+     - The step of symbol n first changes the gain of symbol n+3, so the
+       path is pipelined over four cycles.
+     - model self-test (step delay), search unit bench
+   * - 41
+     - The onset range t-4 to t+27 missed weaker bursts at 15 dB, whose
+       onset fires up to 25 samples late.
+     - medium
+     - Positions t-16 to t+32.
+     - ``test=second`` slots F0 and F9
+   * - 42
+     - The interface's bound on SLOTS_ABORTED (2,600 cycles after the
+       slot's last sample) no longer held.
+     - high
+     - The bound is 4,103 cycles, from the counts of the RTL bench, and
+       ``model/schedule.py`` fails when its worst case differs.
+     - ``model/schedule.py``
+   * - 43
+     - From symbol 32 on, the tracker dropped the preamble's slope, so its
+       step lagged a carrier ramp by about 11 degrees at 1/500 cycle a
+       symbol, the onset fired on P1's residue and a later weaker burst
+       fell outside the positions (S at NOM-96, W at NOM+74, 12 dB: none of
+       20 found). At 3 dB the residue's ghost replaced a correct F2.
+     - high
+     - The tracker carries the slope, G(n) = G(n-1) + (g1 - g0) + 16 u(n-3),
+       with a step of 1/16. A clipping stronger burst at exactly 1/500 is
+       still lost in about half of such pairs, a stated limit.
+     - ``test=outcomes`` slots 0x76 and 0x78, model self-test
+   * - 44
+     - Rule 1 of the choice kept a ghost F2 (the stronger burst on another
+       candidate) over a correct R2, and reported a lone burst done with its
+       ghost as P2.
+     - medium
+     - F2 is confirmed on the residual at its own position (2 C > thr2) or
+       must reach 3/4 of P1. Lone bursts are aborted in 398 of 400 slots
+       (0 before). The confirmation costs 6 of 400 pairs at 0 dB with the
+       stronger burst at 1,200, a stated limit.
+     - ``test=outcomes`` slot 0x77, ``test=second`` slot F5,
+       ``test=nominal`` slot 0x30
+   * - 45
+     - The SLOTS_ABORTED bound was derived from estimated LS and pass
+       overheads, and an abort at the choice was not said to belong to the
+       search.
+     - high
+     - The counts come from the RTL bench and the interface names the
+       choice as part of the search.
+     - ``model/schedule.py``, ``test=aborts``
+   * - 46
+     - The slot schedule's text at one sample a cycle was wrong at two
+       lanes (3,224 and 3,938 cycles alternate at NOM 700).
+     - medium
+     - The text gives the measured figures and ``model/schedule.py``
+       checks NOM 700 at two lanes.
+     - ``model/schedule.py``
+   * - 47
+     - With BURST_LEN below 32 the rebuild stopped inside the preamble, and
+       the onset fired on its unremoved half (BURST_LEN 16: none of 15).
+     - low
+     - The rebuild covers max(BURST_LEN, 32) symbols.
+     - ``test=outcomes`` slot 0x75
+   * - 48
+     - g_h reaches 2,048 with every product at -256, one over 12 bits.
+     - low
+     - g_h is held to 2,047.
+     - model self-test
+   * - 49
+     - The text put position lo at least 48 samples after the onset is
+       found. It is 40.
+     - low
+     - Corrected.
+     - search unit bench
+   * - 50
+     - The text did not list the saved tracker state, the pattern register
+       that a round uses, what that register holds after a slot cut short,
+       or the grouping of rule 1, and left R2 and R3's start open.
+     - low
+     - Each is stated. A ready flag of each lane's pattern registers is
+       cleared at every slot start, abort and round start.
+     - ``test=second`` cut and reset slots, search unit bench
+   * - 51
+     - The second search adds about 69,000 um2 of cells (84,594 cells at
+       synthesis against 74,224), which raises the utilization of the
+       outline fixed at RTL freeze from 42.2% to about 46.5% at the
+       floorplan, and the hub's density with it.
+     - high
+     - None in the outline, which stays as frozen. The figure stands in
+       ``signoff/pending`` as ``utilization``.
+     - the floorplan check's utilization line

@@ -325,22 +325,21 @@ estimates:
 Known functional limits
 -----------------------
 
-The design review leaves these cases open (Design review, rows 18, 20 and
-37). The first is a limit of the specification, the second a fault that the
-search's rework must remove:
+The design review leaves these cases open (Design review, rows 18, 37, 43
+and 44). They are limits of the specification:
 
 * A 180-degree slip of one lane's loop inside a 64-symbol segment makes the
   interpolated phase sweep through that segment, so the other lane's rebuild
   can leave up to twice the burst's amplitude for up to 41 symbols.
-* From about 5 dB apart, the stronger burst's preamble and data correlate
-  with other candidates above the weaker burst's true peak, and the search
-  takes that sidelobe as the second burst. The slot is reported done with
-  the weaker burst's soft bits wrong. In the bench's weak run the weaker
-  burst is lost at 8.4, 9.6, 10.8 and 12.0 dB and resolved at 6.0 and
-  7.2 dB.
+* The second search finds both bursts of about 99% of pairs from 0 to 15 dB
+  apart. It loses about half of the pairs whose stronger burst clips (1,600
+  a component and more) under a carrier offset of exactly 1/500 cycle a
+  symbol, and a weaker burst below half an r4 step. At 12 dB the weaker
+  burst's own decisions have under 1% errors in about 75 of 100 slots,
+  because the LS reads its preamble under the stronger burst's data.
 * Another candidate's correlation with the stronger burst, 0 to 2 samples
-  from its start, can be taken as the second burst in the same way, or make
-  a single burst's slot done instead of aborted.
+  from its start, can still be taken as the second burst when the residual
+  confirms it.
 * The lanes track a carrier offset of up to about 1/2,000 cycle a symbol on
   the weaker burst alone in stepping A, and less in stepping B
   (Ercolano-SIC specification, sections Cancellation lane and Stepping B

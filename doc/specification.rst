@@ -806,12 +806,11 @@ are kept beside them.
 The flow's flat synthesis of the reworked loop with two lanes has 73,720
 cells before the clock gates (run p24), 3,900 fewer than with three.
 
-The second search is not in these counts. We estimate it at about 4,400
-cells: the residual tracker (about 2,100), the saved copy of the line in
-``corr_delay`` (about 1,300), the onset and position range (about 220), the
-choice in ``peak_pair`` (about 240), and about 560 in search control, the
-LS estimator's gain pass and the second pairing. On the outline fixed at RTL
-freeze this raises the utilization from about 46% to about 49%.
+The second search adds 10,370 cells and about 69,000 um2 at synthesis (84,594
+cells in all, against 74,224 without it), most of them in the residual
+tracker (4,164 cells), the saved copy of the line in ``corr_delay`` (1,550)
+and the residual confirmation (386). On the outline fixed at RTL freeze this
+raises the utilization at the floorplan from 42.2% to about 46.5%.
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision

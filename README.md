@@ -23,18 +23,19 @@ clock tree in black. Lane A's loop fills the hub's northeast corner, where
 the global route's last rounds detour its nets.
 
 **Functional status.** Three faults seen at the ports were found after the
-layout work began. Two are fixed in the model and the RTL: two bursts of
-different patterns 0 to 3 samples apart are now both paired (4924da5,
-design review row 32), and a library write that meets the core reset is
-held and performed whole after it instead of failing with part of its word
-written (ed5e2d7, row 31). The third is open: the search loses the weaker
-burst of most pairs more than about 5 dB apart and reports the slot done.
-The bench's weak run, a sign-off run, fails on it at slot D2 (8.4 dB apart),
-`signoff/pending` lists that run and the second-search run, and design
-review row 20 gives the reviewed second-stage search that would fix it, at
-about 4,400 cells that the frozen outline does not hold. No layout of the
-fixed RTL has been routed to the end yet (c36's detailed route left 3,591
-violations after iteration 7 at the landing).
+layout work began, and all three are fixed in the model and the RTL. Two
+bursts of different patterns 0 to 3 samples apart are both paired (4924da5,
+design review row 32), a library write that meets the core reset is held
+and performed whole after it (ed5e2d7, row 31), and the weaker burst of a
+pair more than about 5 dB apart is no longer lost: a second search rebuilds
+the stronger burst, takes it off the samples and searches the residual
+around its onset (Specification, section Second search; design review row
+20 and rows 38 to 51). The bench's weak run now resolves all 12 of its
+slots, and a second-search run covers the new search's hazards. The second
+search adds 10,370 cells at synthesis, which raises the frozen outline's
+utilization at the floorplan to about 46.5% (`signoff/pending`,
+`utilization`). No layout of this RTL exists yet. The last layouts (c36,
+and the floorplan trial p1 below) are of the RTL before the second search.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
@@ -166,23 +167,23 @@ recomputes the 46% outline for every database that it reads.
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
 | slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa; unchanged at 89a7134 |
-| both bursts of each pair resolved | every pair | 7 of 12 slots of the weak run on its earlier expected beats (the weaker burst lost at 8.4, 9.6, 10.8 and 12.0 dB and in one one-preamble slot, each reported done); the run now expects all 12 and fails at slot D2 on the RTL without the second search; the close pairs of the samepreamble run all resolved | weak run at 18257d6 and 1422adb; samepreamble: CI at the final commit |
-| bench | all runs pass | 8 of 12 on RTL at 1422adb: outcomes and samepreamble fail on the cases regenerated with the second search, weak and second for want of it; 12 of 12 at 89a7134 with the runs of that time (the close pairs, the library writes across the core reset and the pair completed by the last entry, the timed slot and the library reads across the core reset); 24 of 24 on the final netlist (gatesim) | RTL: 1422adb; gatesim on c8, 0526174 |
-| mutants | 26 of 30, 14 of 20 control | pass, 27 of 30 and 19 of 20; survivors 24 (the CORDIC's done without reset), 26 (the library writer's reset delay broken), 28 (a clock gate's test enable stuck at 1) and 111 (a search-control condition inverted only where its result is never read), which no port shows; the white-box harness (`tb/whitebox.sh`) catches 24, 26 and 28 on hand-mutated copies (`tests/plan.rst`) | 9517636, CI at the final commit |
+| both bursts of each pair resolved | every pair | all 12 slots of the weak run and every slot of the second-search run, on RTL; the model finds both bursts of 398, 388, 397, 400, 399 and 396 of 400 pairs at 0 to 15 dB apart (6 of 400 at 12 dB before the second search) | bench at the final commit (CI); model figures in design review row 20 |
+| bench | all runs pass | every run on RTL with the second search (weak and second among them); 24 of 24 on the final netlist of c8 (gatesim), before the second search | RTL: CI at the final commit; gatesim on c8, 0526174 |
+| mutants | 26 of 30, 14 of 20 control | pass, 26 of 30 and 18 of 20 with the second search; survivors 27 (the CORDIC's done without reset), 29 (the library writer's reset delay broken) and 31 (a clock gate's test enable stuck at 1), which the white-box harness (`tb/whitebox.sh`) catches on hand-mutated copies, and three in the second search that no test yet kills: 9 (the tracker's gain saturation test with bit 11 of the ramp stuck at 0), 100 (the gain pass's running flag set where it is cleared) and 102 (the correlator's nearness test inverted for its second peak) | integration run of the final commit (before CI); CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
 | final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); with the functional fixes it passes on c36's global-route database (25 of 27,678 points on random cycles), as does the final-against-synthesized equivalence | s3 (7ac4054), c21m (48edfa9), c36 (77ed770) |
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
-| utilization | 46% of core less macros and halos | 41.8% after detailed placement; the hub 56.4% after repair | c10, c11 |
+| utilization | 46% of core less macros and halos | about 46.5% at the floorplan with the second search (synthesis area added to p1's 42.2%, not yet laid out); the hub 61.9% after the tree and its repair in p1 and 64.7% in c36, against 55% | synthesis of the final commit; p1 (ddaaf9c, floorplan trial); c36 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32, c35); with the functional fixes 64.7% (98 bins, densest 97%) (c36) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd), c35, c36 |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
 | global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33, and c35 from a clean checkout); none with the functional fixes (c36) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33, c35 (6ed11e2), c36 (77ed770) |
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage); with the smaller reserve 5,513 after iteration 8 and 2,309 after iteration 11 on 8 threads, still converging when stopped (c35); with the functional fixes 3,591 after iteration 7 on 6 threads, still routing at the landing (c36) | c21 (48edfa9 on c17), c24, c35 (6ed11e2), c36 (77ed770) |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
-| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 74,391 at synthesis with the functional fixes (c36); 74,728 at synthesis, macros and clock gates of synthesis included (s3); 74,558 before the loops' selects were reworked (c14) | c36 (77ed770), s3 (7ac4054), c14 (f19bbd6) |
+| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 84,594 at synthesis with the second search (10,370 more than the 74,224 of ddaaf9c's netlist); not yet laid out | synthesis of the final commit (integration run, not a flow run) |
 | stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis fails on one register without an RTL name and the 56 that it feeds, whose cause is not yet known (s2b, c37); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c37 (a936000), c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
