@@ -184,7 +184,7 @@ recomputes the 46% outline for every database that it reads.
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 84,594 at synthesis with the second search (10,370 more than the 74,224 of ddaaf9c's netlist); not yet laid out | synthesis of the final commit (integration run, not a flow run) |
-| stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis fails on one register without an RTL name and the 56 that it feeds, whose cause is not yet known (s2b, c37); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c37 (a936000), c16 (92faeaf), c6 (3a61a58) |
+| stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis fails on one register without an RTL name and the 56 that it feeds (s2b, c37), a phase-store read register that synthesis merged into its memory and memory_map rebuilt under a hidden, numbered name; from ddaaf9c no read register is merged, and both steppings' netlists then hold the same register names but stepping B's seven (netlists compared, no ECO run since); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c37 (a936000), c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
 | power on the bench workload | (figure only) | 160.2 mW | c8, 0526174 |
