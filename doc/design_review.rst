@@ -618,8 +618,9 @@ written from the text alone.
    * - 51
      - The second search adds about 69,000 um2 of cells (84,594 cells at
        synthesis against 74,224), which raises the utilization of the
-       outline fixed at RTL freeze from 42.2% to about 46.5% at the
-       floorplan, and the hub's density with it.
+       outline fixed at RTL freeze from 36.9% to 41.6% after global
+       placement (about 47% after resizing), and the hub's density from
+       51.3% to 58.1%.
      - high
      - None in the outline, which stays as frozen. The figure stands in
        ``signoff/pending`` as ``utilization``.

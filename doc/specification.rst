@@ -810,7 +810,9 @@ The second search adds 10,370 cells and about 69,000 um2 at synthesis (84,594
 cells in all, against 74,224 without it), most of them in the residual
 tracker (4,164 cells), the saved copy of the line in ``corr_delay`` (1,550)
 and the residual confirmation (386). On the outline fixed at RTL freeze this
-raises the utilization at the floorplan from 42.2% to about 46.5%.
+raises the utilization after global placement from 36.9% to 41.6%, about
+47% after resizing, and the hub's density after global placement from 51.3%
+to 58.1%.
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision

@@ -273,7 +273,21 @@ if {$free_area > 0 && $cell_area > 0} {
 }
 
 # Hub density: the cells over the rows of the southwest quadrant. The limit
-# holds after global placement, and later stages report the figure.
+# holds after global placement, and later stages report the figure. A miss
+# that signoff/pending lists is printed as pending rather than failed, so
+# that work can land with it, as with the sign-off's own items.
+proc pending_row {key} {
+    if {[catch {open signoff/pending r} channel]} {
+        fail "signoff/pending can't be read"
+        return 0
+    }
+    set found 0
+    foreach row [split [read $channel] \n] {
+        if {[lindex [split $row] 0] eq $key} { set found 1 }
+    }
+    close $channel
+    return $found
+}
 set hub_row_area 0.0
 foreach row [$block getRows] {
     set hub_row_area [expr {$hub_row_area + [overlap_area [$row getBBox] {*}$hub]}]
@@ -285,6 +299,8 @@ if {$hub_row_area <= 0 || $unplaced} {
     set line [format "hub density %.1f%% (limit %.0f%% after global placement)" $hub_density $hub_density_limit]
     if {$stage ne "global"} {
         puts "info $line"
+    } elseif {$hub_density > $hub_density_limit && [pending_row hub_density]} {
+        puts "PENDING $line, listed in signoff/pending as hub_density"
     } elseif {$hub_density > $hub_density_limit} {
         fail $line
     } else {

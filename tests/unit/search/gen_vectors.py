@@ -81,8 +81,9 @@ def slots():
         slot('swap_spaced', [burst(110, 11, 1.0, 0.0), burst(150, 0, 0.7, 2.8)], want_swap=True),
 
         # Two noiseless preambles apart give equal peaks and gains of equal size, so
-        # the first peak stays on A.
-        slot('tie', [burst(60, 2, 1.0, 0.0, 32), burst(130, 9, 1.0, cmath.pi / 2, 32)],
+        # the first peak stays on A. A starts after B, because the rebuild of A runs
+        # for BURST_LEN symbols and would take phantom data off a preamble after it.
+        slot('tie', [burst(130, 2, 1.0, 0.0, 32), burst(60, 9, 1.0, cmath.pi / 2, 32)],
              want_swap=False, noise=0.0),
 
         # One preamble, B 9 dB down and four samples early. The half-height value one
@@ -95,10 +96,10 @@ def slots():
         slot('two_apart', [burst(70, 5, 1.0, -0.6), burst(72, 6, 0.7, 1.2)]),
 
         # Pattern 41 is pattern 40 turned a quarter, so both give equal magnitudes. When
-        # the burst on 40 gives the strongest entry, its image on 41 becomes the second
-        # and the LS determinant is zero. When it is the weaker, its image is not above it.
-        slot('twin_strong', [burst(60, TWIN, 1.0, 0.4), burst(120, 35, 0.6, 2.2)], twins, want=False,
-             want_paired=True),
+        # the burst on 40 gives the strongest entry, its image on 41 is F2, which the
+        # residual does not confirm, so the second search pairs the burst on 35. When
+        # the burst on 40 is the weaker, its image is not above it.
+        slot('twin_strong', [burst(60, TWIN, 1.0, 0.4), burst(120, 35, 0.6, 2.2)], twins),
         slot('twin_weak', [burst(60, TWIN, 0.6, 0.4), burst(120, 35, 1.0, 2.2)], twins),
 
         # Known limits. A strong burst's image on another candidate can outrank a weak
