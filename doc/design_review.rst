@@ -489,8 +489,9 @@ fixes were reviewed like the rows above.
        slot always aborts. It aborts only when the twinned burst gives the
        strongest entry, and is done otherwise.
      - low
-     - The specification states both outcomes.
-     - search unit slots ``twin_strong`` and ``twin_weak``
+     - The specification states the outcomes. With the second search the
+       slot aborts only when no other burst stands clear on the residual.
+     - search unit slots ``twin_strong`` and ``twin_weak``, ``test=aborts``
    * - 37
      - Another candidate's correlation with the stronger burst, 0 to 2
        samples from it, is no longer suppressed. It can become P2, so the

@@ -169,8 +169,10 @@ bits [2(m mod 4)+1 : 2(m mod 4)] of byte 8k + (m div 4). The candidates of a
 search are the patterns (CAND_BASE + j) mod 128 for j = 0 to CAND_COUNT-1.
 Two candidates that are equal, even after a rotation by a multiple of a
 quarter turn, give equal correlation magnitudes at every position. When a
-burst on one of them gives the strongest entry, it pairs with its own image,
-the LS determinant is zero and the slot is aborted. When it is the weaker
+burst on one of them gives the strongest entry, its image is F2. When the
+residual holds no other clear peak, the choice keeps F2, the LS determinant
+is zero and the slot is aborted. Otherwise the other burst is found on the
+residual and becomes P2 (section Second search). When it is the weaker
 burst, the pair is found on whichever twin comes first in candidate order. A
 search should therefore not offer such candidates together.
 
