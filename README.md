@@ -35,7 +35,8 @@ slots, and a second-search run covers the new search's hazards. The second
 search adds 10,370 cells at synthesis, which raises the frozen outline's
 utilization after placement to about 47% (`signoff/pending`,
 `utilization`). No layout of this RTL exists yet. The last layouts (c36,
-and the floorplan trial p1 below) are of the RTL before the second search.
+and the floorplan trial f1 in `runs/runs.rst`) are of the RTL before the
+second search.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
