@@ -118,7 +118,8 @@ set scan_out_gate_master sky130_fd_sc_hd__and2_1
 # east of its west margin for global placement, and the placer raised 0.56
 # to 0.58 itself (GPL-0302, c13). With the hub macros' channel and foot
 # blocked too, it needs 0.5916, and the placer raised 0.58 to 0.60 (c27).
-set place_density 0.60
+# With the second search's cells the least feasible density is 0.67.
+set place_density 0.68
 set routability_max_density 0.70
 set loop_registers {u_lanes.u_lane_a.u_loop.* u_lanes.u_lane_b.u_loop.*}
 set loop_region_density 0.47
