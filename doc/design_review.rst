@@ -621,7 +621,7 @@ written from the text alone.
        synthesis against 74,224), which raises the utilization of the
        outline fixed at RTL freeze from 36.9% to 41.6% after global
        placement (about 47% after resizing), and the hub's density from
-       51.3% to 58.1%.
+       51.3% to 58.3%.
      - high
      - None in the outline, which stays as frozen. The figure stands in
        ``signoff/pending`` as ``utilization``.

@@ -814,7 +814,7 @@ tracker (4,164 cells), the saved copy of the line in ``corr_delay`` (1,550)
 and the residual confirmation (386). On the outline fixed at RTL freeze this
 raises the utilization after global placement from 36.9% to 41.6%, about
 47% after resizing, and the hub's density after global placement from 51.3%
-to 58.1%.
+to 58.3%.
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision

@@ -177,7 +177,7 @@ recomputes the 46% outline for every database that it reads.
 | crossings | every crossing listed and of its scheme | pass, 7 items | c8, 0526174 |
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
-| utilization | 46% of core less macros and halos | 41.6% after global placement with the second search, against 36.9% for c36's netlist, so about 47% after resizing (f1's 42.2% plus the difference); the hub 58.1% after global placement (pending, limit 55%) against c36's 51.3%, and 61.9% after the tree and its repair in f1, 64.7% in c36 | CI at the final commit; f1 (ddaaf9c, floorplan trial); c36 |
+| utilization | 46% of core less macros and halos | 41.6% after global placement with the second search, against 36.9% for c36's netlist, so about 47% after resizing (f1's 42.2% plus the difference); the hub 58.3% after global placement (pending, limit 55%) against c36's 51.3%, and 61.9% after the tree and its repair in f1, 64.7% in c36 | CI at the final commit; f1 (ddaaf9c, floorplan trial); c36 |
 | hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32, c35); with the functional fixes 64.7% (98 bins, densest 97%) (c36) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd), c35, c36 |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
 | global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33, and c35 from a clean checkout); none with the functional fixes (c36) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33, c35 (6ed11e2), c36 (77ed770) |
