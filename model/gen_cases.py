@@ -245,6 +245,40 @@ def rounds_between(low, high, accept):
     return check
 
 
+def gain_held(bursts, slot):
+    # P1's rebuilt gain runs past 2,047 on the imaginary axis and is held there
+    if not paired_exactly(bursts, slot):
+        return False
+    return any(gain[1] == 2047 for gain in slot['search']['residual']['gains'])
+
+
+def both_branches(config):
+    """F2 on P1's pattern ahead of it, kept, after its lane took both branches of the two-peak rule's first step."""
+    def accept(bursts, slot, samples, library_bytes):
+        if not paired_exactly(bursts, slot):
+            return False
+        found = slot['search']
+        first, f2 = found['first'], found['first_second']
+        if f2 is None or found['second'] != f2 or f2[2] != first[2]:
+            return False
+        symbols = model.pattern(library_bytes, first[2])
+        peaks = model.local_peaks([(model.correlate(samples, symbols, t)[2], t) for t in model.search_window(config)])
+        places = [peak[1] for peak in peaks]
+        own, later = places.index(f2[1]), places.index(first[1])
+        if own == 0 or later < own:
+            return False
+
+        # F2's peak replaces a best 1 to D samples ahead of it and keeps b2, and b2 then
+        # stays as it is until P1's peak moves F2 into it
+        before, _ = model.lane_peaks(peaks[:own])
+        best, second = model.lane_peaks(peaks[:own + 1])
+        _, kept = model.lane_peaks(peaks[:later])
+        return (before == peaks[own - 1] and f2[1] - before[1] <= model.SUPPRESS
+                and best == peaks[own] and kept == second)
+    accept.wants_samples = True
+    return accept
+
+
 def twin_aborted(bursts, slot):
     # P2 is the twin's image at P1's own start, so the LS runs and its determinant is zero
     ls = slot['ls']
@@ -503,6 +537,17 @@ def case_second():
          'accept': rounds_between(192, 192, paired_exactly)},
         {'tag': 0xFA, 'bursts': pair(40, 2, 216, 6, 160, gain_b=decibels(6.0), phase_b=1.0),
          'accept': rounds_between(None, None, aborted), 'outcome': 'aborted'},
+    ]
+
+    # 0xFB puts P1 at 2,040 a component on the imaginary axis, turning at 1/500 cycle a symbol,
+    # so the preamble gain extended back from its two halves passes 2,047 on the imaginary axis
+    # at the first symbols and must be held there. In 0xFC the weaker burst starts 8 samples
+    # ahead of the stronger on the same pattern, 2 dB down, and the choice keeps the lane's b2.
+    slots += [
+        {'tag': 0xFB, 'bursts': [burst(0, 3, 2.55, 1.57, 160, 0.002), burst(150, 5, 2.55 * decibels(9.0), 1.1, 160)],
+         'accept': gain_held},
+        {'tag': 0xFC, 'bursts': pair(90, 6, 82, 6, 160, gain_b=decibels(2.0), phase_a=0.4, phase_b=2.2),
+         'accept': both_branches(config)},
     ]
     return {'seed': 25, 'library': twin_library(), 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
 
