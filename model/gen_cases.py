@@ -425,6 +425,19 @@ def case_closepair():
     return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
 
 
+def weak_pair(generator, ratio, length):
+    # Two of the 16 candidates at NOM = 96, starts at least 8 samples apart in the window,
+    # offsets within 1/2,000 cycle a symbol
+    patterns = generator.choice(16, 2, replace=False)
+    starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
+    while abs(starts[0] - starts[1]) < 8:
+        starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
+    phases = generator.uniform(0.0, 2.0 * math.pi, 2)
+    offsets = generator.uniform(-0.0005, 0.0005, 2)
+    return [burst(int(starts[0]), int(patterns[0]), 1.0, phases[0], length, offsets[0]),
+            burst(int(starts[1]), int(patterns[1]), 10 ** (-ratio / 20), phases[1], length, offsets[1])]
+
+
 def case_weak():
     # The weaker burst 6.0 to 12.0 dB down, anywhere in the window
     seed = 23
@@ -433,16 +446,72 @@ def case_weak():
     config = settings(burst_len=length)
     slots = []
     for index, ratio in enumerate((6.0, 7.2, 8.4, 9.6, 10.8, 12.0)):
-        patterns = generator.choice(16, 2, replace=False)
-        starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
-        while abs(starts[0] - starts[1]) < 8:
-            starts = generator.randint(0, 2 * model.WINDOW + 1, 2)
-        phases = generator.uniform(0.0, 2.0 * math.pi, 2)
-        offsets = generator.uniform(-0.0005, 0.0005, 2)
-        bursts = [burst(int(starts[0]), int(patterns[0]), 1.0, phases[0], length, offsets[0]),
-                  burst(int(starts[1]), int(patterns[1]), 10 ** (-ratio / 20), phases[1], length, offsets[1])]
-        slots.append({'tag': 0xD0 + index, 'bursts': bursts, 'accept': done})
+        slots.append({'tag': 0xD0 + index, 'bursts': weak_pair(generator, ratio, length), 'accept': done})
     return {'seed': seed, 'config': config, 'slots': slots, 'noise': 20.0, 'sent': True}
+
+
+# WEAK LANES
+# Pairs 10.8 and 12.0 dB apart drawn by the input rules alone, each with the first noise seed,
+# whatever the model makes of them. Each ratio has its own draw, so the bench's pairs are the
+# first ones of model/lane_rates.py.
+WEAK_LANES_SEED = 28
+WEAK_LANES_RATIOS = (10.8, 12.0)
+WEAK_LANES_PAIRS = 32
+LANE_FIRST_SYMBOL = 32
+LANE_ERROR_PERCENT = 1
+
+
+def weak_lane_pairs(ratio, count, length=928):
+    tenths = int(round(10 * ratio))
+    generator = np.random.RandomState([WEAK_LANES_SEED, tenths])
+    return [(weak_pair(generator, ratio, length), 1000 * tenths + k) for k in range(count)]
+
+
+def lane_errors(bursts, slot, codes, burst_len):
+    """Errors and judged symbols of lane A on the stronger burst and lane B on the weaker one.
+
+    Symbols 32 to BURST_LEN-1 whose two samples lie inside the slot are judged, and every one of
+    them counts as an error when the slot is not done."""
+    counts = []
+    for lane in range(2):
+        errors = 0
+        judged = 0
+        for n in range(LANE_FIRST_SYMBOL, min(burst_len, len(codes[lane]))):
+            if bursts[lane]['start'] + 2 * n + 1 >= model.SLOT_SAMPLES:
+                break
+            judged += 1
+            if slot['outcome'] != 'done':
+                errors += 1
+                continue
+            data = slot['beats'][n][1] >> (12 * lane)
+            errors += (((data >> 5) & 1) | (((data >> 11) & 1) << 1)) != codes[lane][n]
+        counts.append((errors, judged))
+    return counts
+
+
+def lane_passes(errors, judged):
+    return 100 * errors < LANE_ERROR_PERCENT * judged
+
+
+# Any outcome, so that the slot keeps its first noise seed
+def drawn(bursts, slot):
+    return True
+
+
+def case_weak_lanes():
+    # Slot 0x40 is a known lane B failure (starts 7 and 31, 12.0 dB), with its patterns and phases drawn
+    seed = WEAK_LANES_SEED
+    length = 928
+    generator = np.random.RandomState(seed)
+    patterns = generator.choice(16, 2, replace=False)
+    phases = generator.uniform(0.0, 2.0 * math.pi, 2)
+    slots = [{'tag': 0x40, 'accept': drawn, 'noise_seed': 1000 * seed,
+              'bursts': [burst(7, int(patterns[0]), 1.0, phases[0], length, 0.000457),
+                         burst(31, int(patterns[1]), decibels(12.0), phases[1], length, -0.000398)]}]
+    for ratio in WEAK_LANES_RATIOS:
+        for bursts, noise_seed in weak_lane_pairs(ratio, WEAK_LANES_PAIRS, length):
+            slots.append({'tag': 0x40 + len(slots), 'accept': drawn, 'noise_seed': noise_seed, 'bursts': bursts})
+    return {'seed': seed, 'config': settings(burst_len=length), 'slots': slots, 'noise': 20.0, 'sent': True}
 
 
 def case_weak_shared():
@@ -562,6 +631,7 @@ CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal
          'stalls': case_stalls, 'outcomes': case_outcomes, 'offset': case_offset,
          'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'closepair': case_closepair,
          'reset': case_reset, 'library': case_library, 'weak': case_weak, 'weak_shared': case_weak_shared,
+         'weak_lanes': case_weak_lanes,
          'second': case_second, 'nominal_late': case_nominal_late, 'aborts': case_aborts}
 
 
@@ -569,6 +639,8 @@ CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal
 
 def slot_samples(library_bytes, plan, config, noise, seed, sent=False):
     accept = plan.get('accept', found_as_planned)
+    if accept is drawn:
+        return model.make_slot(library_bytes, plan['bursts'], noise, plan.get('noise_seed', seed))
     for attempt in range(ATTEMPTS):
         samples, codes = model.make_slot(library_bytes, plan['bursts'], noise, seed + attempt)
         if 'length' in plan:

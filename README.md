@@ -224,7 +224,7 @@ bursts, 2,048-sample buffers and 192-sample window cannot all hold at once.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the self-checking top-level testbench (twelve sign-off runs, the weak and second-search runs among them) and its white-box harness (`tb/whitebox.sh`) |
-| `model/` | the reference model, its self-test, the vector generator and the schedule check |
+| `model/` | the reference model, its self-test, the vector generator, the schedule check and the lane rate measurement |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the search path, the lanes and the infrastructure |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
