@@ -35,13 +35,15 @@ module ercolano_tb;
   localparam int  SLOT_CYCLES_LIMIT = 4096;
   localparam int  SLOT_SAMPLES      = 2048;
   localparam int  MISMATCH_DIVISOR  = 3;      // a lane fails when over a third of its whole symbols disagree
+  localparam int  LANE_FIRST_SYMBOL = 32;     // weak_lanes judges the symbols after the preamble
+  localparam int  LANE_ERROR_PERCENT = 1;     // and fails a lane at 1% of them or more
   localparam int  ABORT_STEP_LATEST = 4274;   // clk cycles from a slot's 2,048th sample to its SLOTS_ABORTED step, at most
   localparam int  ABORT_STEP_EARLIEST = 2;
 
   // VECTOR SIZES
   localparam int MAX_CONFIG    = 1024;
-  localparam int MAX_SAMPLES   = 65536;
-  localparam int MAX_BEATS     = 32768;
+  localparam int MAX_SAMPLES   = 262144;
+  localparam int MAX_BEATS     = 131072;
   localparam int MAX_MIDWRITES = 256;
   localparam int MAX_SLOTS     = 256;
 
@@ -196,6 +198,13 @@ module ercolano_tb;
   int          whole_symbols   [2];       // stronger, weaker
   int          lost_slots;
   string       lost_summary;
+
+  // LANE CHECK OF WEAK_LANES
+  int          lane_errors     [2];       // lane A on the stronger burst, lane B on the weaker
+  int          lane_symbols    [2];
+  int          lane_misses     [2];
+  string       lane_miss_tags  [2];
+  string       lane_miss_first;
 
   // SLOTS_ABORTED WATCH
   int          aborted_before;            // the counter's value when the case began
@@ -719,7 +728,11 @@ module ercolano_tb;
         beat_error($sformatf("beat %0d (slot %0d, symbol %0d):%s", beat_index, beat_slot[beat_index],
                              beat_symbol[beat_index], fields));
       end
-      if (sent_known) begin
+      if (sent_known && case_name == "weak_lanes") begin
+        count_lane_errors(data, sent_vector[beat_index + 1][5:0], beat_symbol[beat_index]);
+        if (expected[32])
+          judge_lanes(beat_slot[beat_index]);
+      end else if (sent_known) begin
         count_mismatches(data, sent_vector[beat_index + 1][5:0]);
         if (expected[32])
           judge_slot(beat_slot[beat_index]);
@@ -803,6 +816,48 @@ module ercolano_tb;
       lost_slots++;
     end
     clear_mismatches();
+  endfunction
+
+  // LANE CHECK
+  // In weak_lanes lane A must decide the stronger burst and lane B the weaker one, each with under 1% of
+  // its symbols wrong after the preamble. Stepping B's gain drop does not track these carrier offsets,
+  // so its lanes are printed there but not judged.
+  function automatic void count_lane_errors(input logic [23:0] data, input logic [5:0] sent, input int symbol);
+    logic [1:0] decision;
+    for (int lane = 0; lane < 2; lane++) begin
+      decision = {data[12 * lane + 11], data[12 * lane + 5]};
+      if (symbol >= LANE_FIRST_SYMBOL && sent[3 * lane + 2]) begin
+        lane_symbols[lane]++;
+        if (decision != sent[3 * lane +: 2])
+          lane_errors[lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void judge_lanes(input int slot);
+    logic [51:0] sent;
+    bit          missed [2];
+    string       line;
+    sent = sent_burst[slot + 1];
+    line = $sformatf("slot %0d of %s (tag %02h): %0d.%0d dB apart, A %s, B %s; symbols %0d on wrong in lane A %0d of %0d, lane B %0d of %0d",
+                     slot, case_name, sent[51:44], sent[7:0] / 10, sent[7:0] % 10, sent_name(sent, 0), sent_name(sent, 1),
+                     LANE_FIRST_SYMBOL, lane_errors[0], lane_symbols[0], lane_errors[1], lane_symbols[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      missed[lane] = lane_symbols[lane] == 0 || 100 * lane_errors[lane] >= LANE_ERROR_PERCENT * lane_symbols[lane];
+      if (missed[lane])
+        line = {line, lane == 0 ? ", lane A MISS" : ", lane B MISS"};
+    end
+    $display("%s", line);
+    if (stepping == "a")
+      for (int lane = 0; lane < 2; lane++)
+        if (missed[lane]) begin
+          if (lane_misses[0] + lane_misses[1] == 0)
+            lane_miss_first = line;
+          lane_misses[lane]++;
+          lane_miss_tags[lane] = {lane_miss_tags[lane], $sformatf(" %02h", sent[51:44])};
+        end
+    lane_errors = '{0, 0};
+    lane_symbols = '{0, 0};
   endfunction
 
   function automatic logic choose_ready();
@@ -1180,6 +1235,7 @@ module ercolano_tb;
 
   task automatic finish_run();
     longint slot_cycles;
+    string  misses;
 
     check_case_end();
     if (failed)
@@ -1198,6 +1254,14 @@ module ercolano_tb;
       fail("no midwrite was refused");
     if (lost_slots > 0)
       fail($sformatf("%0d slots with a lane off the sent bursts, the first in %s", lost_slots, lost_summary));
+    if (lane_misses[0] + lane_misses[1] > 0) begin
+      misses = "";
+      for (int lane = 1; lane >= 0; lane--)
+        if (lane_misses[lane] > 0)
+          misses = {misses, $sformatf("lane %s misses %0d slots (tags%s), ", lane == 0 ? "A" : "B",
+                                      lane_misses[lane], lane_miss_tags[lane])};
+      fail($sformatf("weak_lanes: %sthe first: %s", misses, lane_miss_first));
+    end
     if (!failed)
       $display("BENCH PASS");
     $finish;
@@ -1838,7 +1902,7 @@ module ercolano_tb;
     if (test_name == "samepreamble")
       next_cases = '{"shoulder", "closepair"};
     if (test_name == "weak")
-      next_cases = '{"weak_shared"};
+      next_cases = '{"weak_shared", "weak_lanes"};
     if (test_name == "nominal")
       next_cases = '{"tail", "offset"};
     void'($urandom(seed * 32 + test_number));
@@ -1859,6 +1923,11 @@ module ercolano_tb;
     beat_errors = 0;
     lost_slots = 0;
     lost_summary = "";
+    lane_errors = '{0, 0};
+    lane_symbols = '{0, 0};
+    lane_misses = '{0, 0};
+    lane_miss_tags = '{"", ""};
+    lane_miss_first = "";
     stall_left = 0;
     beat_pending = 1'b0;
     hold_pending = 1'b0;
@@ -1927,7 +1996,7 @@ module ercolano_tb;
   // search is still running, and that search's end starts both the lanes and the next search.
   function automatic int case_pace(input string name);
     case (name)
-      "workload", "outcomes", "closepair", "weak", "weak_shared", "second", "aborts": return PACE_FULL;
+      "workload", "outcomes", "closepair", "weak", "weak_shared", "weak_lanes", "second", "aborts": return PACE_FULL;
       "nominal": return PACE_GAPS;
       "nominal_late": return PACE_EVEN;
       default: return PACE_HALF;
