@@ -232,10 +232,14 @@ fixed later, and row 18 stands as a limit of the specification.
      - The specification now states 0 to 1,024.
      - search unit test (model comparison)
    * - 22
-     - Lane A's pass 2 and lane B's pass 3 repeat the pass before them.
+     - Lane A's pass 2 and lane B's pass 3 repeat the pass before them when
+       their inputs do not change.
      - low
-     - Stated in the specification; correct behaviour.
-     - model (identical decisions and amplitude)
+     - Every pass after the first starts from the angle of the lane's own
+       preamble in the previous pass's input and keeps that pass's integral
+       (specification, section Cancellation lane), so no pass repeats
+       another.
+     - lane unit cases, ``test=weak``
 
 Review of the revision after the first full pass
 ------------------------------------------------

@@ -531,11 +531,15 @@ and 196 of 200 at 12 dB. The remaining limits are these:
   clip whenever the burst's phase turns near 45 degrees, which no gain can
   rebuild, and the onset then fires on the residue (slot 0x78 of the
   ``outcomes`` case). At 1/1,000 all 100 are found at both levels.
-* The weaker burst's starting phase at 9 to 12 dB. The joint LS reads the
-  weaker preamble under the stronger burst's data, so lane B can start a
-  quarter or half turn off and stay there. Of 100 whole slots at 12 dB the
-  weaker burst is on a lane in all 100 but decided with under 1% symbol
-  errors in 75 (97 of 100 at 9 dB).
+* The weaker burst's decisions with two passes. The joint LS and lane B's
+  first pass read the weaker preamble under the stronger burst's data, and
+  only pass 3 starts from an angle read with A's decisions removed. With
+  BURST_LEN = 928, the reset gains, offsets within 1/2,000 and three passes,
+  lane B decides the weaker burst with under 1% symbol errors in all 200
+  pairs at 9.0, 10.8 and 12.0 dB and in all 199 found at 15 dB. With
+  PASSES = 2 it does so in 197 and 180 of 200 at 9.0 and 12.0 dB
+  (``model/lane_figures.py``, 200 pairs a level). Stepping B's figures are
+  given in section Stepping B option.
 * A single burst is reported done in 2 of 400 slots, and in 3 of 200 at
   1,760 a component with offsets within 1/500, when the residue of its
   rebuild confirms its image on another candidate or gives an R2. Noise
@@ -575,19 +579,23 @@ If det <= 0 the slot is aborted. Each component of each gain is
 so the gains are in units of 1/16 of an r8 sample (Q.4). Burst A is then the
 one with the larger gr^2 + gi^2 (P1 on a tie) and burst B the other one, because
 interference can lift the weaker burst's correlation peak above the stronger
-one's. The
-starting phase of each burst is the 12-bit angle of its gain (4,096 units a
-turn), from ten steps of vectoring CORDIC:
+one's. The LS angle of each burst is angle(gr << 2, gi << 2), the 12-bit angle
+(4,096 units a turn) that ten steps of vectoring CORDIC give for a pair (x, y)
+of 14-bit values:
 
 .. code-block:: text
 
-   x = gr << 2, y = gi << 2, a = 0
+   a = 0
    if x < 0: x = -x, y = -y, a = 2048
    for i = 0..9:
        if y >= 0: x, y, a = x + (y >> i), y - (x >> i), a + ATAN[i]
        else:      x, y, a = x - (y >> i), y + (x >> i), a - ATAN[i]
    angle = a mod 4096
    ATAN = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1
+
+Lane B's gain shift s_B is the number of k in {1, 2, 3} for which
+|gA|^2 >= 2^(2k-1) |gB|^2, with |g|^2 = gr^2 + gi^2 of the ordered gains, so
+it is log2(|gA| / |gB|) rounded and held to 0..3. Lane A's shift s_A is 0.
 
 Phase table
 ~~~~~~~~~~~
@@ -623,14 +631,33 @@ one. For symbol n of a pass:
    z    = derotate(w, f)
    d    = slicer(z): dr = (zr < 0) ? -1 : 1, di likewise
    e    = past ? 0 : dr * zi - di * zr                     phase error
-   acc  = (acc + (e << KP) + (integ >> 8)) mod 2^24
-   integ = wrap24(integ + (e_prev << KI)), then e_prev = e
+   acc  = (acc + (e << KPX) + (integ >> 8)) mod 2^24
+   integ = wrap24(integ + (e_prev << KIX)), then e_prev = e
    soft = past ? (0, 0) : (clamp(zr >> SB_SHIFT, -32, 31), clamp(zi >> SB_SHIFT, -32, 31))
 
 The new integ uses the previous symbol's error, so that the integral path
-leaves the one-cycle loop. At the start of every pass, acc is the starting
-phase of X shifted left by 12, and integ and e_prev are zero. Note that acc
-and integ are updated together from their old values.
+leaves the one-cycle loop. Note that acc and integ are updated together from
+their old values. Because e grows with the lane's own amplitude, each lane
+takes its own gains, KPX = min(KP + sX, 7) and KIX = min(KI + sX, 7), with sX
+its gain shift (section Joint least squares). Lane B's loop therefore has
+about the gain of lane A's.
+
+At the start of every pass, acc is the pass's starting angle of X shifted
+left by 12 and e_prev is zero. In pass 1 the starting angle is X's LS angle
+and integ is zero. Each later pass keeps the integ that the lane's previous
+pass ended with, so that the loop starts on the carrier offset that it has
+already found, and takes its starting angle from the lane's own preamble in
+the previous pass's input. For n < min(32, BURST_LEN) the lane accumulates
+
+.. code-block:: text
+
+   C = C + conj(pX[n]) * w
+
+where pX[n] = a + jb is X's known symbol, so C gains (a wr + b wi) +
+j (a wi - b wr), and each component of C stays within -8,128..8,128. A past
+symbol has w = 0. The next pass starts from angle(Cr, Ci), or from this
+pass's own starting angle when C = 0. The angle is found while the amplitude
+A below is divided, so it adds no cycle to the pass.
 
 The rebuilt other burst uses Y's symbol index m = (t - tY) >> 1. Lane B
 rebuilds A from A's decisions from pass 2 on, but lane A rebuilds B from B's
@@ -646,9 +673,12 @@ A's full interference and are mostly wrong when the bursts overlap.
 * Every other m: r = 0. Once the decisions are in use, the preamble is no
   longer rebuilt, even for BURST_LEN <= m < 32.
 
-Because lane A's inputs do not change until pass 3, lane A's pass 2 repeats its
-pass 1 exactly, and lane B's pass 3 repeats its pass 2. PASSES = 2 therefore
-cancels A from B but not B from A.
+Lane A's input is the same in passes 1 and 2, but its pass 2 starts from its
+re-estimated angle and with the integral of pass 1. Lane B's pass 2 starts
+from an angle read with only A's preamble removed, and its pass 3 is the first
+to start from an angle read with A's decisions removed. PASSES = 2 therefore
+cancels A from B but not B from A, and lane B's last pass then starts from an
+angle read under A's data.
 
 Cancellation works best with the bursts 6 dB or more apart, and near equal
 powers it removes part of the errors. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
@@ -657,12 +687,12 @@ leave up to twice the burst's amplitude for up to 41 symbols.
 
 We measured the carrier offset that the lanes track on the reference model at
 the reset gains (KP 3, KI 2), with B 4.4 dB below A (tA = 150, tB = 20, 928
-symbols, noise sigma 20 per component, random phases). In 20 slots whose
-search found both bursts, B is resolved (at least 95% of its soft-bit signs
-right) in 15 to 18 with an offset of 1/8,000 to 1/1,000 cycle a symbol on B
-alone, against 19 without offset. When A carries the same offset, B is
-resolved in 15 slots at 1/4,000 and in 6 at 1/2,000, where lane A runs 20 to
-35 degrees behind A's phase under B's interference.
+symbols, noise sigma 20 per component, random phases), with
+``model/lane_figures.py --fixed``. In 20 slots whose search found both
+bursts, B is resolved (at least 95% of its soft-bit signs right) in 16 to 19
+with an offset of 1/8,000 to 1/1,000 cycle a symbol on B alone, against 16
+without offset. When A carries the same offset, B is resolved in 16 slots at
+both 1/4,000 and 1/2,000.
 
 In each pass a lane stores its decision code for every symbol, its phase
 ``P[j] = acc >> 12`` (12 bits) at every symbol n = 64j, before the update, and
@@ -699,18 +729,22 @@ Stepping B option
 ~~~~~~~~~~~~~~~~~
 
 Stepping B counts the symbols of each pass in one shared 6-bit counter, which
-stops at 48. From symbol 48 of each pass, KP and KI are replaced by
-max(KP - 2, 0) and max(KI - 2, 0), so both loop gains drop by a factor of four
-when KP and KI are at least 2. The model takes this as an option; stepping A
+stops at 48. From symbol 48 of each pass, each lane's KPX and KIX are replaced
+by max(KPX - 2, 0) and max(KIX - 2, 0), so both loop gains drop by a factor of
+four when KPX and KIX are at least 2. The model takes this as an option; stepping A
 does not have it.
 
-Stepping B tracks a smaller offset. At the reset gains it drops to KP 1 and
-KI 0 at symbol 48, before the loop, whose integral restarts at zero in every
-pass, has pulled the offset in. In the slots measured under Cancellation lane
-it resolves B in 18, 8 and 0 of 20 at 1/4,000, 1/2,000 and 1/1,000 cycle a
-symbol on B alone, and in 15 and 3 at 1/8,000 and 1/4,000 on both bursts. KP 5
-and KI 4 resolve B in 16 of 20 at 1/1,000 on B alone, but in only 14 without
-offset.
+Stepping B tracks a smaller offset. At the reset gains lane A drops to KP 1
+and KI 0 at symbol 48 of every pass, after which its integral grows slowly,
+and each later pass starts with the integral of the pass before. In the slots
+measured under Cancellation lane it resolves B in 19 of 20 at 1/4,000,
+1/2,000 and 1/1,000 cycle a symbol on B alone and in 17 without offset, and in
+18 and 16 at 1/8,000 and 1/4,000 on both bursts. KP 5 and KI 4 resolve B in
+15 of 20 at 1/1,000 on B alone and in 14 without offset. With both bursts at
+offsets within 1/2,000, the signals of section Known limits and three passes,
+stepping B decides the weaker burst with under 1% symbol errors in 181, 188
+and 166 of 200 pairs at 12.0, 10.8 and 9.0 dB, and the stronger one in 200,
+200 and 179 (``model/lane_figures.py --stepping-b``).
 
 Units
 -----
@@ -815,6 +849,11 @@ and the residual confirmation (386). On the outline fixed at RTL freeze this
 raises the utilization after global placement from 36.9% to 41.6%, about
 47% after resizing, and the hub's density after global placement from 51.3%
 to 58.3%.
+
+The lanes' own starting angles and gain shifts add 2,775 cells and about
+15,400 um2 at synthesis (87,369 cells in all): the lane engine's shared
+CORDIC (801 cells), each lane's preamble correlation and held angle, and the
+LS estimator's gain shift (the estimator grows from 3,801 to 4,225 cells).
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision

@@ -2,8 +2,10 @@ Stepping B
 ==========
 
 Stepping B adds the gain drop of the phase loop. From symbol 48 of each pass,
-both cancellation lanes replace KP and KI by max(KP - 2, 0) and
-max(KI - 2, 0), as the reference model does when it runs with stepping B
+both cancellation lanes replace their own gains KPX and KIX (KP and KI
+raised by the lane's gain shift, held in ``kp_held`` and ``ki_held``) by
+max(KPX - 2, 0) and max(KIX - 2, 0), as the reference model does when it runs
+with stepping B
 (Ercolano-SIC specification, section Stepping B option). Stepping A ships
 without it, and its RTL, scripts and build stay as they are.
 

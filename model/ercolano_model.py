@@ -400,8 +400,10 @@ def ls_solve(samples, tA, pA, tB, pB):
 
 
 def cordic_angle(gr, gi):
-    x = gr << 2
-    y = gi << 2
+    return cordic_vector(gr << 2, gi << 2)
+
+
+def cordic_vector(x, y):
     a = 0
     if x < 0:
         x, y, a = -x, -y, 2048
@@ -445,11 +447,20 @@ def slicer(z):
     return (-1 if z[0] < 0 else 1, -1 if z[1] < 0 else 1)
 
 
-def loop_gains(config, n, stepping_b):
+def loop_gains(config, n, stepping_b, shift=0):
+    kp = min(config['kp'] + shift, 7)
+    ki = min(config['ki'] + shift, 7)
     counter = min(n, 48)
     if stepping_b and counter == 48:
-        return max(config['kp'] - 2, 0), max(config['ki'] - 2, 0)
-    return config['kp'], config['ki']
+        return max(kp - 2, 0), max(ki - 2, 0)
+    return kp, ki
+
+
+def gain_shift(gain_a, gain_b):
+    # Lane B's loop gains rise by about log2 |gA| / |gB|, at most 3
+    a = gain_size(gain_a)
+    b = gain_size(gain_b)
+    return sum(1 for k in (1, 2, 3) if a >= (b << (2 * k - 1)))
 
 
 def last_slope(phases, end_phase, burst_len):
@@ -499,7 +510,10 @@ def cancel_pass(samples, own, other, pass_number, previous_other, config, steppi
     # waits for B's decisions of pass 2, the first taken with A removed.
     use_decisions = pass_number >= own['first_decision_pass']
     acc = own['angle'] << 12
-    integ = 0
+    shift = own.get('gain_shift', 0)
+    preamble_re = 0
+    preamble_im = 0
+    integ = own.get('integ', 0)
     e_prev = 0
     total = 0
     count = 0
@@ -519,6 +533,12 @@ def cancel_pass(samples, own, other, pass_number, previous_other, config, steppi
             r = rebuild_other(t, other, use_decisions, previous_other, burst_len)
         w = (clamp(x[0] - r[0], -127, 127), clamp(x[1] - r[1], -127, 127))
 
+        # Correlation of the own preamble with the cancelled input
+        if n < PREAMBLE_SYMBOLS:
+            a, b = own['preamble'][n]
+            preamble_re += a * w[0] + b * w[1]
+            preamble_im += a * w[1] - b * w[0]
+
         if n % PHASE_STEP == 0:
             phases.append(acc >> 12)
         f = acc >> 16
@@ -527,7 +547,7 @@ def cancel_pass(samples, own, other, pass_number, previous_other, config, steppi
         e = 0 if past else d[0] * z[1] - d[1] * z[0]
 
         # The integral step takes the previous error, which keeps it out of the one-cycle loop
-        kp, ki = loop_gains(config, n, stepping_b)
+        kp, ki = loop_gains(config, n, stepping_b, shift)
         acc = (acc + (e << kp) + (integ >> 8)) % (1 << 24)
         integ = wrap_signed(integ + (e_prev << ki), 24)
         e_prev = e
@@ -544,16 +564,22 @@ def cancel_pass(samples, own, other, pass_number, previous_other, config, steppi
                       'd': d, 'e': e, 'acc': acc, 'integ': integ, 'soft': soft})
 
     end_phase = acc >> 12
+    if (preamble_re, preamble_im) == (0, 0):
+        next_angle = own['angle']
+    else:
+        next_angle = cordic_vector(preamble_re, preamble_im)
     return {'trace': trace, 'decisions': decisions, 'phases': phases, 'soft': soft_bits,
             'end_phase': end_phase, 'slope': last_slope(phases, end_phase, burst_len),
-            'amplitude': pass_amplitude(total, count), 'sum': total, 'count': count}
+            'amplitude': pass_amplitude(total, count), 'sum': total, 'count': count,
+            'correlation': (preamble_re, preamble_im), 'next_angle': next_angle, 'integ': integ}
 
 
 def lane_bursts(results):
     a = {'start': results['position_a'], 'preamble': results['pattern_symbols_a'],
-         'gain': results['gain_a'], 'angle': results['angle_a'], 'first_decision_pass': 3}
+         'gain': results['gain_a'], 'angle': results['angle_a'], 'first_decision_pass': 3, 'gain_shift': 0}
     b = {'start': results['position_b'], 'preamble': results['pattern_symbols_b'],
-         'gain': results['gain_b'], 'angle': results['angle_b'], 'first_decision_pass': 2}
+         'gain': results['gain_b'], 'angle': results['angle_b'], 'first_decision_pass': 2,
+         'gain_shift': gain_shift(results['gain_a'], results['gain_b'])}
     return a, b
 
 
@@ -566,6 +592,11 @@ def run_passes(samples, results, config, stepping_b=False):
         lane_b = cancel_pass(samples, burst_b, burst_a, pass_number, previous['A'], config, stepping_b)
         previous = {'A': lane_a, 'B': lane_b}
         passes.append(previous)
+
+        # The next pass starts from the angle of the own preamble in this pass's
+        # input, and its loop keeps the integral of this pass's end.
+        burst_a = dict(burst_a, angle=lane_a['next_angle'], integ=lane_a['integ'])
+        burst_b = dict(burst_b, angle=lane_b['next_angle'], integ=lane_b['integ'])
     return passes
 
 

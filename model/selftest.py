@@ -270,6 +270,13 @@ drift = max(abs(p - start) for p in lane['phases'])
 check('loop holds a constant phase', errors == 0 and drift <= 16,
       '%d symbol errors, stored phases within %d of %d' % (errors, drift, start))
 
+shifts = [model.gain_shift((64, 0), (b, 0)) for b in (46, 45, 16, 8, 1)]
+check('gain shift at 2, 8 and 32 times the power', shifts == [0, 1, 2, 3, 3], str(shifts))
+
+error = ((lane['next_angle'] - start + 2048) % 4096) - 2048
+check('next pass angle from the own preamble', abs(error) <= 8,
+      'angle of C %d against %d' % (lane['next_angle'], start))
+
 lane, errors, start = single_lane(0.001)
 steps = [(lane['phases'][j + 1] - lane['phases'][j]) % 4096 for j in range(8, 15)]
 check('loop tracks 1/1000 cycle a symbol', errors == 0 and all(236 <= s <= 288 for s in steps),

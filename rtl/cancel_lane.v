@@ -9,9 +9,11 @@ module cancel_lane (
   input  wire        pass_decisions,       // rebuild from decisions, else from known symbols
   input  wire        pass_parity,
   input  wire        pass_last,
+  input  wire        pass_first,           // LS angle, integral cleared
   input  wire [10:0] burst_length,
   input  wire [7:0]  other_first_group,    // ((tX - tY) >> 1) >> 2, registered
   input  wire [11:0] own_angle,
+  input  wire [1:0]  gain_shift,           // added to KP and KI, up to 7
   input  wire [11:0] other_gain_re,
   input  wire [11:0] other_gain_im,
   input  wire [2:0]  kp,
@@ -27,9 +29,11 @@ module cancel_lane (
   input  wire [12:0] other_index,          // other burst's symbol, with the issue
   input  wire [23:0] sample_data,          // {Q, I}, four cycles after the issue
 
-  // known symbols of the other burst
+  // known symbols: the other burst's are loaded here, the own burst's held by the other lane
   input  wire        known_load,
   input  wire [63:0] known_data,
+  output wire [63:0] known_pattern,
+  input  wire [63:0] own_pattern,
 
   // the other lane's phases and amplitude
   input  wire [11:0] other_phase,
@@ -39,6 +43,13 @@ module cancel_lane (
   output wire [11:0] own_phase,
   output wire [11:0] own_phase_delta,
   output wire [11:0] own_amplitude,
+
+  // own preamble correlation and its angle, found in lane_engine
+  output reg  [13:0] correlation_re,
+  output reg  [13:0] correlation_im,
+  output wire        pass_done,            // C complete, at the end of a pass before the last
+  input  wire        preamble_angle_load,
+  input  wire [11:0] preamble_angle,
 
   // decision store
   output reg         decision_write,
@@ -79,17 +90,21 @@ module cancel_lane (
   reg [2:0]  ki_held;
   reg [3:0]  sb_shift_held;
 
+  wire [3:0]  kp_raised = {1'b0, kp} + {2'b00, gain_shift};
+  wire [3:0]  ki_raised = {1'b0, ki} + {2'b00, gain_shift};
+  wire [11:0] angle_next;
+
   always @(posedge clk) begin
     if (pass_start) begin
       length_held   <= burst_length;
       last_index    <= burst_length[9:0] - 10'd1;
       entries       <= burst_length[10:6] + {4'd0, burst_length[5:0] != 6'd0};
       last_length   <= {burst_length[5:0] == 6'd0, burst_length[5:0]};
-      angle_held    <= own_angle;
+      angle_held    <= pass_first ? own_angle : angle_next;
       gain_re_held  <= other_gain_re;
       gain_im_held  <= other_gain_im;
-      kp_held       <= kp;
-      ki_held       <= ki;
+      kp_held       <= kp_raised[3] ? 3'd7 : kp_raised[2:0];
+      ki_held       <= ki_raised[3] ? 3'd7 : ki_raised[2:0];
       sb_shift_held <= sb_shift;
     end
   end
@@ -198,6 +213,8 @@ module cancel_lane (
     if (known_load)
       known_symbols <= known_data;
   end
+
+  assign known_pattern = known_symbols;
 
   // STAGE 1: SYMBOL CODES
   reg        rebuild_active1;
@@ -416,6 +433,34 @@ module cancel_lane (
     cancelled_im9 <= clamp127(difference_im);
   end
 
+  // OWN PREAMBLE CORRELATION
+  // C = sum of conj(p[n]) w over the first 32 symbols, each w taken as it
+  // leaves stage 9. With |w| <= 127, C stays within 14 bits.
+  reg  [5:0]  preamble_count;
+
+  wire       preamble_symbol = stage_valid[9] && !preamble_count[5];
+  wire [1:0] own_code        = own_pattern[{preamble_count[4:0], 1'b0} +: 2];
+  wire [7:0] term_a_re       = own_code[0] ? -cancelled_re9 : cancelled_re9;
+  wire [7:0] term_a_im       = own_code[0] ? -cancelled_im9 : cancelled_im9;
+  wire [7:0] term_b_re       = own_code[1] ? -cancelled_re9 : cancelled_re9;
+  wire [7:0] term_b_im       = own_code[1] ? -cancelled_im9 : cancelled_im9;
+
+  // conj(a + jb) w = (a wr + b wi) + j (a wi - b wr)
+  wire [13:0] preamble_re = {{6{term_a_re[7]}}, term_a_re} + {{6{term_b_im[7]}}, term_b_im};
+  wire [13:0] preamble_im = {{6{term_a_im[7]}}, term_a_im} - {{6{term_b_re[7]}}, term_b_re};
+
+  always @(posedge pipe_clk) begin
+    if (pass_start) begin
+      preamble_count <= 6'd0;
+      correlation_re <= 14'd0;
+      correlation_im <= 14'd0;
+    end else if (preamble_symbol) begin
+      preamble_count <= preamble_count + 6'd1;
+      correlation_re <= correlation_re + preamble_re;
+      correlation_im <= correlation_im + preamble_im;
+    end
+  end
+
   // STAGE 10: LOOP OPERANDS
   // The shift by KP is applied here, because the error of the shifted sample
   // is e << KP. The operands are zero when no symbol enters the loop, which
@@ -479,6 +524,7 @@ module cancel_lane (
   phase_loop u_loop (
     .clk            (loop_clk),
     .load           (loop_load),
+    .restart        (pass_first),
     .angle          (angle_held),
     .kp             (kp_held),
     .ki             (ki_held),
@@ -666,6 +712,23 @@ module cancel_lane (
     .busy      (divide_busy),
     .amplitude (own_amplitude)
   );
+
+  // NEXT PASS ANGLE
+  // The angle of C arrives while the amplitude divides. A lane whose C is
+  // zero gets none and keeps its pass's starting angle.
+  reg angle_fresh;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      angle_fresh <= 1'b0;
+    else if (pass_start)
+      angle_fresh <= 1'b0;
+    else if (preamble_angle_load)
+      angle_fresh <= 1'b1;
+  end
+
+  assign pass_done  = divide_start;
+  assign angle_next = angle_fresh ? preamble_angle : angle_held;
 
   // DECISION BYTES
   reg [7:0] decision_byte;

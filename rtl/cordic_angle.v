@@ -1,11 +1,11 @@
-// Serial vectoring CORDIC: the 12-bit angle of a Q.4 gain in ten steps.
+// Serial vectoring CORDIC: the 12-bit angle of a complex value in ten steps.
 module cordic_angle (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        start,
   input  wire        abort,
-  input  wire [11:0] gain_real,
-  input  wire [11:0] gain_imaginary,
+  input  wire [13:0] value_real,
+  input  wire [13:0] value_imaginary,
   output reg         done,
   output reg  [11:0] angle         // 4096 units a turn
 );
@@ -61,16 +61,16 @@ module cordic_angle (
   // ROTATIONS
   // |(x, y)| starts below 11,600 and grows by at most 1.65, so 16 bits never overflow.
 
-  wire [15:0] x_start = {{2{gain_real[11]}}, gain_real, 2'b00};
-  wire [15:0] y_start = {{2{gain_imaginary[11]}}, gain_imaginary, 2'b00};
+  wire [15:0] x_start = {{2{value_real[13]}}, value_real};
+  wire [15:0] y_start = {{2{value_imaginary[13]}}, value_imaginary};
   wire [15:0] x_shifted = $signed(x) >>> step;
   wire [15:0] y_shifted = $signed(y) >>> step;
 
   always @(posedge clk) begin
     if (start) begin
-      x <= gain_real[11] ? (16'd0 - x_start) : x_start;
-      y <= gain_real[11] ? (16'd0 - y_start) : y_start;
-      angle <= gain_real[11] ? 12'd2048 : 12'd0;
+      x <= value_real[13] ? (16'd0 - x_start) : x_start;
+      y <= value_real[13] ? (16'd0 - y_start) : y_start;
+      angle <= value_real[13] ? 12'd2048 : 12'd0;
     end else if (running) begin
       if (!y[15]) begin
         x <= x + y_shifted;

@@ -185,6 +185,7 @@ module ercolano #(
   wire [11:0] search_gain_b_im;
   wire [11:0] search_angle_a;
   wire [11:0] search_angle_b;
+  wire [1:0]  search_gain_shift;
 
   wire        lane_start;
   wire        lane_buffer;
@@ -198,6 +199,7 @@ module ercolano #(
   wire [11:0] lane_gain_b_im;
   wire [11:0] lane_angle_a;
   wire [11:0] lane_angle_b;
+  wire [1:0]  lane_gain_shift;
   wire [10:0] lane_burst_length;
   wire [1:0]  lane_passes;
   wire [2:0]  lane_kp;
@@ -250,6 +252,7 @@ module ercolano #(
     .search_gain_b_im    (search_gain_b_im),
     .search_angle_a      (search_angle_a),
     .search_angle_b      (search_angle_b),
+    .search_gain_shift   (search_gain_shift),
     .lane_start          (lane_start),
     .lane_buffer         (lane_buffer),
     .lane_position_a     (lane_position_a),
@@ -262,6 +265,7 @@ module ercolano #(
     .lane_gain_b_im      (lane_gain_b_im),
     .lane_angle_a        (lane_angle_a),
     .lane_angle_b        (lane_angle_b),
+    .lane_gain_shift     (lane_gain_shift),
     .lane_burst_length   (lane_burst_length),
     .lane_passes         (lane_passes),
     .lane_kp             (lane_kp),
@@ -362,6 +366,7 @@ module ercolano #(
     .gain_b_im     (search_gain_b_im),
     .angle_a       (search_angle_a),
     .angle_b       (search_angle_b),
+    .gain_shift    (search_gain_shift),
     .read_valid    (search_read_valid),
     .read_position (search_read_position),
     .read_data     (search_read_data),
@@ -392,6 +397,7 @@ module ercolano #(
     .gain_b_im            (lane_gain_b_im),
     .angle_a              (lane_angle_a),
     .angle_b              (lane_angle_b),
+    .gain_shift           (lane_gain_shift),
     .burst_length         (lane_burst_length),
     .passes               (lane_passes),
     .kp                   (lane_kp),

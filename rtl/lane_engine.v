@@ -16,6 +16,7 @@ module lane_engine (
   input  wire [11:0] gain_b_im,
   input  wire [11:0] angle_a,
   input  wire [11:0] angle_b,
+  input  wire [1:0]  gain_shift,         // lane B's rise of KP and KI
   input  wire [10:0] burst_length,
   input  wire [1:0]  passes,
   input  wire [2:0]  kp,
@@ -107,6 +108,10 @@ module lane_engine (
     .lane_b_read_position (lane_b_read_position)
   );
 
+  // Pass 1 starts from the LS angles with cleared integrals, and the later
+  // passes from each lane's own re-estimate.
+  wire pass_first = pass_number == 2'd1;
+
   // READ SKEW
   // With tA and tB equal mod 4, lane B reads one cycle early and its sample
   // waits here until lane A's sample of the same symbol arrives.
@@ -138,6 +143,18 @@ module lane_engine (
   wire [11:0] phase_delta_b;
   wire [11:0] amplitude_a;
   wire [11:0] amplitude_b;
+  wire [63:0] known_pattern_a;
+  wire [63:0] known_pattern_b;
+  wire [13:0] correlation_a_re;
+  wire [13:0] correlation_a_im;
+  wire [13:0] correlation_b_re;
+  wire [13:0] correlation_b_im;
+  wire        pass_done_a;
+  wire        pass_done_b;
+  wire        angle_load_a;
+  wire        angle_load_b;
+  wire [11:0] angle_value;
+  reg  [11:0] angle_found_a;
   wire        write_a;
   wire [7:0]  write_a_group;
   wire [7:0]  write_a_data;
@@ -171,9 +188,11 @@ module lane_engine (
     .pass_decisions        (decisions_a),
     .pass_parity           (pass_number[0]),
     .pass_last             (pass_last),
+    .pass_first            (pass_first),
     .burst_length          (burst_length),
     .other_first_group     (offset_a[9:2]),
     .own_angle             (angle_a),
+    .gain_shift            (2'd0),
     .other_gain_re         (gain_b_re),
     .other_gain_im         (gain_b_im),
     .kp                    (kp),
@@ -188,6 +207,8 @@ module lane_engine (
     .sample_data           (lane_a_read_data),
     .known_load            (load_done_a),
     .known_data            (load_data),
+    .known_pattern         (known_pattern_a),
+    .own_pattern           (known_pattern_b),
     .other_phase           (phase_b),
     .other_phase_delta     (phase_delta_b),
     .other_amplitude       (amplitude_b),
@@ -195,6 +216,11 @@ module lane_engine (
     .own_phase             (phase_a),
     .own_phase_delta       (phase_delta_a),
     .own_amplitude         (amplitude_a),
+    .correlation_re        (correlation_a_re),
+    .correlation_im        (correlation_a_im),
+    .pass_done             (pass_done_a),
+    .preamble_angle_load   (angle_load_a),
+    .preamble_angle        (angle_found_a),
     .decision_write        (write_a),
     .decision_write_group  (write_a_group),
     .decision_write_data   (write_a_data),
@@ -217,9 +243,11 @@ module lane_engine (
     .pass_decisions        (decisions_b),
     .pass_parity           (pass_number[0]),
     .pass_last             (pass_last),
+    .pass_first            (pass_first),
     .burst_length          (burst_length),
     .other_first_group     (offset_b[9:2]),
     .own_angle             (angle_b),
+    .gain_shift            (gain_shift),
     .other_gain_re         (gain_a_re),
     .other_gain_im         (gain_a_im),
     .kp                    (kp),
@@ -234,6 +262,8 @@ module lane_engine (
     .sample_data           (sample_b),
     .known_load            (load_done_b),
     .known_data            (load_data),
+    .known_pattern         (known_pattern_b),
+    .own_pattern           (known_pattern_a),
     .other_phase           (phase_a),
     .other_phase_delta     (phase_delta_a),
     .other_amplitude       (amplitude_a),
@@ -241,6 +271,11 @@ module lane_engine (
     .own_phase             (phase_b),
     .own_phase_delta       (phase_delta_b),
     .own_amplitude         (amplitude_b),
+    .correlation_re        (correlation_b_re),
+    .correlation_im        (correlation_b_im),
+    .pass_done             (pass_done_b),
+    .preamble_angle_load   (angle_load_b),
+    .preamble_angle        (angle_value),
     .decision_write        (write_b),
     .decision_write_group  (write_b_group),
     .decision_write_data   (write_b_data),
@@ -253,6 +288,60 @@ module lane_engine (
     .soft_last             (soft_last_b),
     .soft_re               (soft_re_b),
     .soft_im               (soft_im_b)
+  );
+
+  // PREAMBLE ANGLES
+  // One CORDIC finds both lanes' angles of C at each pass end, lane A's first,
+  // in 22 cycles, within the 24 of the amplitude division. A zero C is
+  // skipped. Lane B reads the CORDIC's own result, which holds until the next
+  // pass end, and lane A's is kept here.
+  reg  angle_lane_b;                       // the running angle is lane B's
+  reg  angle_pending_b;
+  reg  angle_busy;
+  wire angle_done;
+
+  wire pass_done = pass_done_a | pass_done_b;
+  wire found_a   = correlation_a_re != 14'd0 || correlation_a_im != 14'd0;
+  wire found_b   = correlation_b_re != 14'd0 || correlation_b_im != 14'd0;
+  wire start_a   = pass_done && found_a;
+  wire start_b   = (pass_done && !found_a && found_b) || (angle_done && !angle_lane_b && angle_pending_b);
+
+  assign angle_load_a = angle_done && !angle_lane_b;
+  assign angle_load_b = angle_done && angle_lane_b;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_lane_b    <= 1'b0;
+      angle_pending_b <= 1'b0;
+      angle_busy      <= 1'b0;
+    end else begin
+      if (start_a || start_b)
+        angle_lane_b <= start_b;
+      if (pass_done)
+        angle_pending_b <= found_a && found_b;
+      else if (start_b)
+        angle_pending_b <= 1'b0;
+      if (start_a || start_b)
+        angle_busy <= 1'b1;
+      else if (angle_done)
+        angle_busy <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (angle_load_a)
+      angle_found_a <= angle_value;
+  end
+
+  cordic_angle u_angle (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (start_a || start_b),
+    .abort           (1'b0),
+    .value_real      (start_b ? correlation_b_re : correlation_a_re),
+    .value_imaginary (start_b ? correlation_b_im : correlation_a_im),
+    .done            (angle_done),
+    .angle           (angle_value)
   );
 
   // DECISION STORE
@@ -279,7 +368,7 @@ module lane_engine (
   );
 
   assign lanes_ready = ready_a && ready_b;
-  assign lanes_idle  = idle_a && idle_b && write_idle;
+  assign lanes_idle  = idle_a && idle_b && write_idle && !angle_busy && !angle_pending_b;
 
   // BEATS
   // Both lanes hand over symbol n in the same cycle. Only the last pass

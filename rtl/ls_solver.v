@@ -29,6 +29,7 @@ module ls_solver (
   output reg  [11:0] gain_b_im,
   output wire [11:0] angle_a,
   output wire [11:0] angle_b,
+  output reg  [1:0]  gain_shift,         // lane B's rise of KP and KI
   output wire [63:0] pattern_symbols_a,
   output wire [63:0] pattern_symbols_b,
   output wire [11:0] half_gain_0_re,     // g_0 and g_1 of the gain pass
@@ -313,6 +314,10 @@ module ls_solver (
   reg         product_first;
   reg  [23:0] product;
   reg  [24:0] accumulator;     // |gA|^2 - |gB|^2 reaches 2^23
+  reg         factor_size_a;
+  reg         product_size_a;
+  reg         size_a_ready;
+  reg  [23:0] size_a;          // |gA|^2, after the products of step 19
   wire [24:0] product_extended = {product[23], product};
 
   always @(posedge solver_clk) begin
@@ -320,9 +325,14 @@ module ls_solver (
     factor_c <= select_c;
     factor_negative <= schedule[0];
     factor_first <= (step == 5'd0) || (step == 5'd3) || (step == 5'd6) || (step == 5'd9) || (step == 5'd12) || (step == 5'd16);
+    factor_size_a <= step == 5'd19;
     product <= $signed(factor_r) * $signed(factor_c);
     product_negative <= factor_negative;
     product_first <= factor_first;
+    product_size_a <= factor_size_a;
+    size_a_ready <= product_valid && product_size_a;
+    if (size_a_ready)
+      size_a <= accumulator[23:0];
     if (product_valid) begin
       if (product_first)
         accumulator <= product_negative ? (25'd0 - product_extended) : product_extended;
@@ -567,6 +577,22 @@ module ls_solver (
   assign angle_a = angle_a_value;
   assign angle_b = angle_b_value;
 
+  // GAIN SHIFT
+  // The order group leaves |gA|^2 - |gB|^2 in the accumulator until the
+  // next solve. Lane B's shift counts the k of 1 to 3 for which the larger
+  // size is at least 2^(2k-1) times the smaller.
+  wire [23:0] size_b        = size_a - accumulator[23:0];
+  wire [23:0] size_stronger = b_stronger ? size_b : size_a;
+  wire [23:0] size_weaker   = b_stronger ? size_a : size_b;
+  wire        shift_one     = {1'b0, size_stronger} >= {size_weaker, 1'b0};
+  wire        shift_two     = {3'b000, size_stronger} >= {size_weaker, 3'b000};
+  wire        shift_three   = {5'b00000, size_stronger} >= {size_weaker, 5'b00000};
+
+  always @(posedge solver_clk) begin
+    if (finish)
+      gain_shift <= {shift_two, shift_one ^ shift_two ^ shift_three};
+  end
+
   // GAIN PASS RESULTS
   // Each half has Raa = 32, so its gain in Q.4 is (ca + 1) >> 1. A half sums 16
   // terms of -256 to 256, so the gain reaches 2048 only when every term is 256, and
@@ -596,14 +622,14 @@ module ls_solver (
   );
 
   cordic_angle u_cordic (
-    .clk            (solver_clk),
-    .rst_n          (rst_n),
-    .start          (angle_start),
-    .abort          (abort),
-    .gain_real      (angle_index ? gain_b_re : gain_a_re),
-    .gain_imaginary (angle_index ? gain_b_im : gain_a_im),
-    .done           (angle_done),
-    .angle          (angle_value)
+    .clk             (solver_clk),
+    .rst_n           (rst_n),
+    .start           (angle_start),
+    .abort           (abort),
+    .value_real      ({angle_index ? gain_b_re : gain_a_re, 2'b00}),
+    .value_imaginary ({angle_index ? gain_b_im : gain_a_im, 2'b00}),
+    .done            (angle_done),
+    .angle           (angle_value)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module phase_loop (
   input  wire        clk,
   input  wire        load,
+  input  wire        restart,           // the load clears the integral, else keeps it
   input  wire [11:0] angle,
   input  wire [2:0]  kp,
   input  wire [2:0]  ki,
@@ -473,7 +474,8 @@ module phase_loop (
   wire [21:0] error_scaled = resolve(phase_error_pair, phase_error_negate);
   wire [21:0] error_prev   = $signed(error_scaled) >>> phase_error_kp;
   wire [23:0] integ_step   = {{8{error_prev[15]}}, error_prev[15:0]} << ki;
-  wire [23:0] integ_next   = load ? 24'd0 : fast_add(phase_integ, integ_step);
+  wire [23:0] integ_kept   = restart ? 24'd0 : phase_integ;
+  wire [23:0] integ_next   = load ? integ_kept : fast_add(phase_integ, integ_step);
 
   always @(posedge clk) begin
     phase_acc_select_re <= select_re;

@@ -48,6 +48,7 @@ module slot_ctrl (
   input  wire [11:0] search_gain_b_im,
   input  wire [11:0] search_angle_a,
   input  wire [11:0] search_angle_b,
+  input  wire [1:0]  search_gain_shift,
 
   // LANE ENGINE
   output reg         lane_start,
@@ -62,6 +63,7 @@ module slot_ctrl (
   output wire [11:0] lane_gain_b_im,
   output wire [11:0] lane_angle_a,
   output wire [11:0] lane_angle_b,
+  output wire [1:0]  lane_gain_shift,
   output wire [10:0] lane_burst_length,
   output wire [1:0]  lane_passes,
   output wire [2:0]  lane_kp,
@@ -92,7 +94,7 @@ module slot_ctrl (
   localparam [10:0] WINDOW_END_OFFSET = 11'd158;
 
   localparam CONFIG_WIDTH = 64;
-  localparam RESULT_WIDTH = 108;
+  localparam RESULT_WIDTH = 110;
 
   reg [1:0] buffer_state [0:1];
   reg [2:0] search_state [0:1];
@@ -131,22 +133,23 @@ module slot_ctrl (
   wire [RESULT_WIDTH-1:0] search_result = {
     search_position_a, search_position_b, search_pattern_a, search_pattern_b,
     search_gain_a_re, search_gain_a_im, search_gain_b_re, search_gain_b_im,
-    search_angle_a, search_angle_b
+    search_angle_a, search_angle_b, search_gain_shift
   };
 
   reg [RESULT_WIDTH-1:0] lane_result;
   reg [7:0]              lane_tag;
 
-  assign lane_position_a = lane_result[107:97];
-  assign lane_position_b = lane_result[96:86];
-  assign lane_pattern_a = lane_result[85:79];
-  assign lane_pattern_b = lane_result[78:72];
-  assign lane_gain_a_re = lane_result[71:60];
-  assign lane_gain_a_im = lane_result[59:48];
-  assign lane_gain_b_re = lane_result[47:36];
-  assign lane_gain_b_im = lane_result[35:24];
-  assign lane_angle_a = lane_result[23:12];
-  assign lane_angle_b = lane_result[11:0];
+  assign lane_position_a = lane_result[109:99];
+  assign lane_position_b = lane_result[98:88];
+  assign lane_pattern_a = lane_result[87:81];
+  assign lane_pattern_b = lane_result[80:74];
+  assign lane_gain_a_re = lane_result[73:62];
+  assign lane_gain_a_im = lane_result[61:50];
+  assign lane_gain_b_re = lane_result[49:38];
+  assign lane_gain_b_im = lane_result[37:26];
+  assign lane_angle_a = lane_result[25:14];
+  assign lane_angle_b = lane_result[13:2];
+  assign lane_gain_shift = lane_result[1:0];
 
   assign slot_tag = lane_tag;
 

@@ -63,7 +63,8 @@ def build(name, folder):
     settings = [t_a, t_b, k_a, k_b,
                 ls['gain_a'][0] & 0xFFF, ls['gain_a'][1] & 0xFFF, ls['gain_b'][0] & 0xFFF, ls['gain_b'][1] & 0xFFF,
                 ls['angle_a'], ls['angle_b'], length, passes, kp, ki, sb_shift, stalls,
-                pattern_word(library, k_a), pattern_word(library, k_b)]
+                pattern_word(library, k_a), pattern_word(library, k_b),
+                model.gain_shift(ls['gain_a'], ls['gain_b'])]
     write_hex(os.path.join(folder, 'settings.hex'), settings, 16)
     write_hex(os.path.join(folder, 'beats.hex'), [(last << 24) | data for last, data in beats], 7)
     past = sum(1 for n in range(length) if t_a + 2 * n >= model.SLOT_SAMPLES or t_b + 2 * n >= model.SLOT_SAMPLES)

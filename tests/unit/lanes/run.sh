@@ -34,7 +34,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$here/tb_lane_engine.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.v" \
   "$root/rtl/lane_engine.v" "$root/rtl/pass_ctrl.v" "$root/rtl/cancel_lane.v" \
   "$root/rtl/phase_loop.v" "$root/rtl/phase_table.v" "$root/rtl/phase_store.v" \
-  "$root/rtl/amplitude_divider.v" "$root/rtl/decision_store.v" \
+  "$root/rtl/amplitude_divider.v" "$root/rtl/cordic_angle.v" "$root/rtl/decision_store.v" \
   "$root/rtl/clock_gate.v" "$root/rtl/sram_1024x8.v" \
   "$out/sky130_sram_1kbyte_1rw1r_8x1024_8.v" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }

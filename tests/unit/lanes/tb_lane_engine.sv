@@ -7,7 +7,7 @@ module tb_lane_engine;
 
   // VECTORS
   reg [23:0] samples [0:2048];
-  reg [63:0] settings [0:18];
+  reg [63:0] settings [0:19];
   reg [24:0] expected [0:1024];
   string     folder;
 
@@ -49,6 +49,7 @@ module tb_lane_engine;
     .gain_b_im            (settings[8][11:0]),
     .angle_a              (settings[9][11:0]),
     .angle_b              (settings[10][11:0]),
+    .gain_shift           (settings[19][1:0]),
     .burst_length         (settings[11][10:0]),
     .passes               (settings[12][1:0]),
     .kp                   (settings[13][2:0]),

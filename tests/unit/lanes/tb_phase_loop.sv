@@ -19,6 +19,7 @@ module tb_phase_loop;
   phase_loop dut (
     .clk            (clk),
     .load           (load),
+    .restart        (1'b1),
     .angle          (angle),
     .kp             (kp),
     .ki             (ki),

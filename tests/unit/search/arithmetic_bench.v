@@ -33,14 +33,14 @@ module arithmetic_bench;
   );
 
   cordic_angle u_cordic (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (angle_start),
-    .abort          (1'b0),
-    .gain_real      (gain_real),
-    .gain_imaginary (gain_imaginary),
-    .done           (angle_done),
-    .angle          (angle)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (angle_start),
+    .abort           (1'b0),
+    .value_real      ({gain_real, 2'b00}),
+    .value_imaginary ({gain_imaginary, 2'b00}),
+    .done            (angle_done),
+    .angle           (angle)
   );
 
   reg [50:0] divide_vectors [0:MAX_VECTORS];
