@@ -925,6 +925,14 @@ runs, so the pass interval does not change. One sL register serves both
 passes, because the lanes run in lockstep and the other lane's last read of a
 pass comes about 9 cycles before sL is replaced.
 
+Each lane forms C from the sample that leaves its stage 9 and from its own
+preamble, which the other lane's known-symbol register holds, so no load is
+added. One CORDIC in ``lane_engine`` finds lane A's angle of C and then lane
+B's, 22 cycles from the pass end, while the amplitude dividers run their 24.
+The LS estimator forms lane B's gain shift from |gA|^2, which it keeps after
+the fourth product of its order group, and the difference that the group
+leaves, and the shift travels with the slot's results.
+
 The SRAMs have typical-corner Liberty only. Timing figures that depend on them
 are estimates, and sign-off derates them by 10%.
 
