@@ -22,21 +22,28 @@ blue, the LS estimator in teal, egress in purple east of the store and the
 clock tree in black. Lane A's loop fills the hub's northeast corner, where
 the global route's last rounds detour its nets.
 
-**Functional status.** Three faults seen at the ports were found after the
-layout work began, and all three are fixed in the model and the RTL. Two
+**Functional status.** Four faults seen at the ports were found after the
+layout work began, and all four are fixed in the model and the RTL. Two
 bursts of different patterns 0 to 3 samples apart are both paired (4924da5,
 design review row 32), a library write that meets the core reset is held
-and performed whole after it (ed5e2d7, row 31), and the weaker burst of a
-pair more than about 5 dB apart is no longer lost: a second search rebuilds
-the stronger burst, takes it off the samples and searches the residual
-around its onset (Specification, section Second search; design review row
-20 and rows 38 to 51). The bench's weak run now resolves all 12 of its
-slots, and a second-search run covers the new search's hazards. The second
-search adds 10,370 cells at synthesis, which raises the frozen outline's
-utilization after placement to about 47% (`signoff/pending`,
-`utilization`). No layout of this RTL exists yet. The last layouts (c36,
-and the floorplan trial f1 in `runs/runs.rst`) are of the RTL before the
-second search.
+and performed whole after it (ed5e2d7, row 31), the weaker burst of a pair
+more than about 5 dB apart is found by a second search that rebuilds the
+stronger burst, takes it off the samples and searches the residual around
+its onset (Specification, section Second search; rows 20 and 38 to 51),
+and lane B decides that burst as lane A decides the stronger one: each lane
+takes loop gains raised by its gain shift, every pass after the first
+starts from the angle of the lane's own preamble in the previous pass's
+cancelled input, and the loop's integral is kept from pass to pass
+(Specification, section Cancellation lane; 4048d46). On the model lane B
+now decides the weaker burst with under 1% symbol errors in all 200 pairs
+at 9.0, 10.8 and 12.0 dB (195, 180 and 158 before). The bench's weak run
+judges 65 such pairs lane by lane at 1%, and all pass. The second search
+and the lanes' fix add 13,145 cells at synthesis (87,369 against 74,224),
+and the frozen outline's hub can no longer hold the design: on the RTL
+before the lanes' fix (c39) the hub held 72.8% of its rows after the tree
+and its repair, against 64.7% in c36, and the first global route left 8,321
+overflows (`runs/c39_second_search_layout.rst`). No layout of the present
+RTL has reached detailed routing.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
@@ -147,7 +154,11 @@ review or a failing test. Since the freeze:
 - the phase loop's top row keeps no constant or equal select (7ac4054),
   because the rtl check failed on the selects and operands that synthesis
   tied off, merged or removed (`runs/s0_s2_loop_registers.rst`,
-  `runs/s3_loop_selects.rst`).
+  `runs/s3_loop_selects.rst`);
+- the pairing's nearness within one pattern (4924da5), the library write
+  held across the core reset (ed5e2d7), the second search and the lanes'
+  gain shift, re-estimated angle and kept integral (4048d46), because bench
+  runs at the ports failed on them (design review rows 20, 31 and 32).
 
 The outline keeps the L with the notch in the northeast quarter and gives
 46% of the core less macros and halos for p9's placed cell area at freeze
@@ -167,10 +178,10 @@ recomputes the 46% outline for every database that it reads.
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
 | slew and capacitance | the sign-off's limits (1.5 ns of slew) | 80 pins over at ss, worst 2.701 ns at the loads of a lane A loop net detoured by 3.7 mm, which carries 535.9 fF against 330.5 fF; 5 pins over at tt | c21m (48edfa9) |
-| slot rate (`slot_cycles`) | at most 4,096 cycles | 3,224 | bench workload run, 2836aaa; unchanged at 89a7134 |
-| both bursts of each pair resolved | every pair | all 12 slots of the weak run and every slot of the second-search run, on RTL; the model finds both bursts of 398, 388, 397, 400, 399 and 396 of 400 pairs at 0 to 15 dB apart (6 of 400 at 12 dB before the second search) | bench at the final commit (CI); model figures in design review row 20 |
-| bench | all runs pass | every run on RTL with the second search (weak and second among them); 24 of 24 on the final netlist of c8 (gatesim), before the second search | RTL: CI at the final commit; gatesim on c8, 0526174 |
-| mutants | 26 of 30, 14 of 20 control | pass, 26 of 30 and 18 of 20 with the second search; survivors 27 (the CORDIC's done without reset), 29 (the library writer's reset delay broken) and 31 (a clock gate's test enable stuck at 1), which the white-box harness (`tb/whitebox.sh`) catches on hand-mutated copies, and three in the second search that no test yet kills: 9 (the tracker's gain saturation test with bit 11 of the ramp stuck at 0), 100 (the gain pass's running flag set where it is cleared) and 102 (the correlator's nearness test inverted for its second peak) | integration run of the final commit (before CI); CI at the final commit |
+| slot rate (`slot_cycles`) | at most 4,096 cycles | at most 3,938 (two lanes, NOM = 700, one sample a cycle; 3,224 at four lanes); the workload run measures a mean of 3,230 at one sample a cycle | `model/schedule.py`, the slot schedule from the cycle counts measured on the RTL bench, at 5252c54; workload run, CI at the final commit |
+| both bursts of each pair resolved | every pair | on RTL, all 12 slots of the weak run, both lanes under 1% symbol errors in all 65 pairs of its 10.8 and 12.0 dB case, and every slot of the second-search run; the model finds both bursts of 398, 388, 397, 400, 399 and 396 of 400 pairs at 0 to 15 dB apart, and lane B decides the weaker burst with under 1% errors in 200 of 200 pairs at 9.0, 10.8 and 12.0 dB (three passes) | bench at the final commit (CI); model figures in design review row 20 and the specification, section Known limits (`model/lane_figures.py`) |
+| bench | all runs pass | every run on RTL with the second search and the lanes' fix; 24 of 24 on the final netlist of c8 (gatesim), before both; stepping B fails slot F1 of the second-search run against the sent symbols (`signoff/pending`) | RTL: CI at the final commit; gatesim on c8, 0526174 |
+| mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 19 of 20; survivors 29 (the library writer's reset delay broken) and 31 (a clock gate's test enable stuck at 1), and 102 (the gain pass's running flag never cleared), which no port shows and the white-box harness (`tb/whitebox.sh`) catches on hand-mutated copies | signoff mutants at 4048d46; CI at the final commit |
 | coverage | 90% of lines and branches | pass | CI at the final commit; c8, 0526174 |
 | equivalence, final against synthesized | proved | pass | c8, 0526174 |
 | final netlist against the RTL (rtl) | proved or simulated | pass on an unplaced database of s3's netlist, whose phase loops hold no constant or equal select, 25 of 27,648 points on random cycles; the databases built before s3 fail in the phase loops, whose merged selects and removed multiples had no partner (408 registers on c21m's first route); with the functional fixes it passes on c36's global-route database (25 of 27,678 points on random cycles), as does the final-against-synthesized equivalence | s3 (7ac4054), c21m (48edfa9), c36 (77ed770) |
@@ -184,7 +195,7 @@ recomputes the 46% outline for every database that it reads.
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage); with the smaller reserve 5,513 after iteration 8 and 2,309 after iteration 11 on 8 threads, still converging when stopped (c35); with the functional fixes 3,591 after iteration 7 on 6 threads, still routing at the landing (c36) | c21 (48edfa9 on c17), c24, c35 (6ed11e2), c36 (77ed770) |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
-| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 84,594 at synthesis with the second search (10,370 more than the 74,224 of ddaaf9c's netlist); not yet laid out | synthesis of the final commit (integration run, not a flow run) |
+| cells | about 39,000 (the requirements' estimate); about 74,000 planned | 87,369 at synthesis with the second search and the lanes' fix (74,224 at ddaaf9c before both); laid out to the tree in c40 | synthesis of 4048d46 (c40) |
 | stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis fails on one register without an RTL name and the 56 that it feeds (s2b, c37), a phase-store read register that synthesis merged into its memory and memory_map rebuilt under a hidden, numbered name; from ddaaf9c no read register is merged, and both steppings' netlists then hold the same register names but stepping B's seven (netlists compared, no ECO run since); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c37 (a936000), c16 (92faeaf), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
