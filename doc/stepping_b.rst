@@ -127,7 +127,8 @@ New logic
    * - ``gain_drop_loop``
      - ``sdfxtp_2`` and an inverter for its inverted flag
    * - gain cells
-     - four for each of ``kp_shift``, ``kp_loop`` and ``ki_loop``
+     - four for each of ``kp_shift``, ``kp_loop`` and ``ki_loop`` of each
+       lane
    * - scan hold
      - one ``dlygate4sd3_1`` ahead of each scan input on a new link that
        misses hold by the flow's margin (seven on run c9)
@@ -140,16 +141,15 @@ cells compute max(k - 2, 0) as follows:
 * bit 2: k2 & (k1 | keep), one ``o21a``.
 
 Every held bit is then one cell from its output, except k2 on bit 1. Both
-lanes take the same gains and the same flags, so one set of gain cells
-serves both.
+lanes take the same flags, but each lane holds its own gains, raised by its
+gain shift, so each lane has its own gain cells.
 
 Moving the gain loads
 ~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of stepping A merged lane B's ``kp_held`` and ``ki_held`` into
-lane A's, so each of the six bits feeds both lanes through a tree of repair
-buffers. The script takes every load of a held gain and names its use from
-the registers that the load reaches:
+Each lane's six held bits feed its loop through trees of repair buffers.
+The script takes every load of a held gain and names its use from the
+registers that the load reaches:
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +161,13 @@ the registers that the load reaches:
      - ``u_loop.multiples_p``, ``multiples_w``, ``top_*``, ``p_diff_neg``
        and the lane's ``copy_*_n10`` (the stage 10 operands, which synthesis
        names after the loop's wires or the lane's registers)
-     - ``u_lanes.kp_shift``
+     - ``u_lanes.u_lane_a.kp_shift`` (and ``u_lane_b``)
    * - stage 10 loop
      - ``u_loop.phase_error_kp`` (the error's KP, held for the next cycle)
-     - ``u_lanes.kp_loop``
+     - ``u_lanes.u_lane_a.kp_loop`` (and ``u_lane_b``)
    * - integral
      - ``u_loop.phase_integ``
-     - ``u_lanes.ki_loop``
+     - ``u_lanes.u_lane_a.ki_loop`` (and ``u_lane_b``)
 
 * A load that reaches one use moves to that use's net. For a buffer its
   input moves, so the repair trees stay as they are.
@@ -364,6 +364,46 @@ gain cells. We tried the following on the same start:
 
 The larger count flops are faster from clock to Q, so four more scan links
 took a delay cell.
+
+On run c40's tree database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run c40 is 4048d46, the first RTL in which each lane holds its own gains,
+laid out to the tree and its repair. The ECO ran on its
+``9_cts_repair.odb`` (placed, no global route) with 4 threads, and stepping
+B's own sign-off checks then ran on the result:
+
+.. code-block:: text
+
+   make stepping-b-eco NUM_THREADS=4 STEPPING_B_START=build/ercolano/9_cts_repair.odb \
+       STEPPING_B_CHAINS=build/ercolano/reports/5_scan_chains.txt
+   signoff run signoff/ercolano_b.toml --only equiv,frozen,rtl,crossings,size \
+       -D start=build/ercolano/9_cts_repair.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - step or check
+     - result
+   * - cells added, removed, resized, moved
+     - 58, 0, 0, 0: 55 of the gain drop (twelve gain cells a lane) and 3
+       delay cells (85 nets touched)
+   * - gain loads moved
+     - 10 buffer inputs and 24 gate pins, no gate cloned
+   * - clock leaf and chains
+     - ``clk_leaf_104_clk``, 315.5 um from the loop filter registers, 14
+       loads before and 21 after; the count in chain 4, ``gain_drop_loop``
+       in chain 5
+   * - timing, placement parasitics
+     - stage 9 gain -2.866 ns, stage 10 gains +1.515 ns, whole design
+       -3.409 ns (TNS -744.9 ns against -460.4 ns before)
+   * - equiv, frozen, rtl, crossings, size
+     - pass; equiv finds no register without a partner, since synthesis no
+       longer merges read registers into memories (ddaaf9c)
+
+With one set of gain cells for both lanes, as the script stood before,
+the equivalence check failed on 321 registers of lane B's stage 10
+operands, which took lane A's gains.
 
 On run c8's routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

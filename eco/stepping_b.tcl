@@ -130,10 +130,14 @@ set new_cells [dict create]
 # EXISTING SIGNALS
 set pass_start [[[find_register u_lanes.pass_start] findITerm Q] getNet]
 set stage_valid [[[find_register [bit u_lanes.u_lane_a.stage_valid 9]] findITerm Q] getNet]
+# Each lane holds its own gains, raised by its gain shift, so each gets its
+# own gain cells. Keys are lane and gain (a_kp, b_ki).
 set held_gains [dict create]
-foreach gain {kp ki} {
-    for {set i 0} {$i < 3} {incr i} {
-        dict set held_gains $gain $i [[[find_register [bit u_lanes.u_lane_a.${gain}_held $i]] findITerm Q] getNet]
+foreach lane {a b} {
+    foreach gain {kp ki} {
+        for {set i 0} {$i < 3} {incr i} {
+            dict set held_gains ${lane}_$gain $i [[[find_register [bit u_lanes.u_lane_${lane}.${gain}_held $i]] findITerm Q] getNet]
+        }
     }
 }
 
@@ -241,22 +245,22 @@ add_cell inv_2 eco_b_gain_keep_loop [list A u_lanes.gain_drop_loop Y u_lanes.gai
 #   bit 1: k1 ? keep : k2 & !keep
 #   bit 2: k2 & (k1 | keep)
 # so that each held bit is one cell from its output, except k2 on bit 1.
-# Both lanes hold the same gains, so one set serves both.
 set cell_group gain
 set versions [dict create]
-dict for {gain bits} $held_gains {
+dict for {key bits} $held_gains {
+    lassign [split $key _] lane gain
     lassign [lmap i {0 1 2} { [dict get $bits $i] getName }] k0 k1 k2
     foreach use [expr {$gain eq "kp" ? {shift loop} : {integral}}] {
         set stage [expr {$use eq "shift" ? "shift" : "loop"}]
         set keep u_lanes.gain_keep_$stage
-        set gained u_lanes.${gain}_$stage
+        set gained u_lanes.u_lane_${lane}.${gain}_$stage
         set size [expr {$use eq "shift" ? 2 : 4}]
-        add_cell o31a_$size eco_b_${gain}_${use}_0 [list A1 $k1 A2 $k2 A3 $keep B1 $k0 X [bit $gained 0]]
-        add_cell nor2b_1 eco_b_${gain}_${use}_lowered [list A $keep B_N $k2 Y ${gained}_lowered]
-        add_cell mux2_$size eco_b_${gain}_${use}_1 [list A0 ${gained}_lowered A1 $keep S $k1 X [bit $gained 1]]
-        add_cell o21a_$size eco_b_${gain}_${use}_2 [list A1 $k1 A2 $keep B1 $k2 X [bit $gained 2]]
+        add_cell o31a_$size eco_b_${key}_${use}_0 [list A1 $k1 A2 $k2 A3 $keep B1 $k0 X [bit $gained 0]]
+        add_cell nor2b_1 eco_b_${key}_${use}_lowered [list A $keep B_N $k2 Y ${gained}_lowered]
+        add_cell mux2_$size eco_b_${key}_${use}_1 [list A0 ${gained}_lowered A1 $keep S $k1 X [bit $gained 1]]
+        add_cell o21a_$size eco_b_${key}_${use}_2 [list A1 $k1 A2 $keep B1 $k2 X [bit $gained 2]]
         for {set i 0} {$i < 3} {incr i} {
-            dict set versions $gain $i $use [$block findNet [bit $gained $i]]
+            dict set versions $key $i $use [$block findNet [bit $gained $i]]
         }
     }
 }
@@ -748,7 +752,7 @@ if {$fillers} {
 estimate_parasitics -placement
 set gain_outputs [dict create shift {} loop {}]
 dict for {inst -} $new_cells {
-    if {[regexp {^eco_b_k[pi]_(shift|loop|integral)_[0-2]$} [$inst getName] -> use]} {
+    if {[regexp {^eco_b_[ab]_k[pi]_(shift|loop|integral)_[0-2]$} [$inst getName] -> use]} {
         dict lappend gain_outputs [expr {$use eq "shift" ? "shift" : "loop"}] [sta::find_pin [$inst getName]/X]
     }
 }

@@ -196,7 +196,7 @@ recomputes the 46% outline for every database that it reads.
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
 | cells | about 39,000 (the requirements' estimate); about 74,000 planned | 87,369 at synthesis with the second search and the lanes' fix (74,224 at ddaaf9c before both); laid out to the tree in c40 | synthesis of 4048d46 (c40) |
-| stepping B ECO | at most 200 cells added or moved; proved equal | with the functional fixes on c36's global route: 43 added, none moved, frozen, crossings, scan check and rtl (against stepping B's RTL) pass, equiv against stepping B's own synthesis fails on one register without an RTL name and the 56 that it feeds (s2b, c37), a phase-store read register that synthesis merged into its memory and memory_map rebuilt under a hidden, numbered name; from ddaaf9c no read register is merged, and both steppings' netlists then hold the same register names but stepping B's seven (netlists compared, no ECO run since); on c16's global route: 43 added, none moved, equiv and frozen pass, chain check and shift simulation pass; the gain path of stage 9 -2.596 ns with global-route parasitics; not routed; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | s2b (b487fea on c36), c37 (a936000), c16 (92faeaf), c6 (3a61a58) |
+| stepping B ECO | at most 200 cells added or moved; proved equal | on c40's tree database (4048d46, placed, not routed): 58 added (twelve gain cells a lane, since each lane now holds its own gains), none moved; equiv against stepping B's own synthesis, frozen, rtl, crossings and size pass (c40b); the stage 9 gain -2.866 ns with placement parasitics; on c36's global route with one set of gain cells equiv failed on a phase-store read register rebuilt under a hidden name (s2b), which no longer exists from ddaaf9c; on c6 (the last whole ercolano_b sign-off) setup -19.26 ns on its detoured nets | c40b (c40 at 4048d46, ECO script of the final commit), s2b (b487fea on c36), c6 (3a61a58) |
 | DRC (kit deck) | no violation | 4 (3 of m1.2, 1 of m2.2), all at the router's 15 violations in lane A's loop box | c21m (48edfa9) |
 | LVS | clean | 6 shorts, the router's violations in lane A's loop box; the wires on the SRAMs' inner met1 of c8 (an unfinished route's shorts with the macros) are gone | c21m (48edfa9) |
 | power on the bench workload | (figure only) | 160.2 mW | c8, 0526174 |
@@ -211,7 +211,7 @@ Stepping B carries the gain drop of the phase loops (Ercolano-SIC
 specification, section Stepping B option). Its RTL is stepping A's with
 `eco/stepping_b.patch` applied to a copy, and its layout is stepping A's final
 database with the change laid in by `eco/stepping_b.tcl`, a netlist patch of
-about 50 cells (seven flops on the ungated clock leaf nearest both loop
+about 60 cells (seven flops on the ungated clock leaf nearest both loop
 filters) that moves the loads of the held gains to the new gain cells. The script finds those loads by the loop registers that they
 reach, so it follows the loop's register names (updated for the rework at
 0d4e06a). `doc/stepping_b.rst` describes it. `signoff/ercolano_b.toml`
