@@ -336,16 +336,18 @@ and 44). They are limits of the specification:
   a component and more) under a carrier offset of exactly 1/500 cycle a
   symbol, and a weaker burst below half an r4 step.
 * With three passes the weaker burst's own decisions have under 1% errors in
-  every one of 200 pairs at 9 to 12 dB, with two passes in about 90% at
+  every one of 200 pairs at 9 to 12 dB, with two passes in 186 of 200 at
   12 dB, because its last pass then starts from an angle read under the
   stronger burst's data.
 * Another candidate's correlation with the stronger burst, 0 to 2 samples
   from its start, can still be taken as the second burst when the residual
   confirms it.
 * The lanes are measured with carrier offsets up to 1/1,000 cycle a symbol on
-  the weaker burst alone and up to 1/2,000 on both bursts. Stepping B loses
-  more pairs at 1/2,000 on both bursts than stepping A (Ercolano-SIC
-  specification, sections Cancellation lane and Stepping B option).
+  the weaker burst alone and up to 1/2,000 on both bursts. A lane's integral
+  holds offsets just below 1/512 cycle a symbol and saturates above that.
+  Stepping B loses more pairs at 1/2,000 on both bursts than stepping A
+  (Ercolano-SIC specification, sections Cancellation lane and Stepping B
+  option).
 
 Positions past sample 2,047 of a slot read as zero and give zero soft bits,
 so a 1,024-symbol burst is whole only when it starts at position 0 or 1

@@ -537,7 +537,7 @@ and 196 of 200 at 12 dB. The remaining limits are these:
   BURST_LEN = 928, the reset gains, offsets within 1/2,000 and three passes,
   lane B decides the weaker burst with under 1% symbol errors in all 200
   pairs at 9.0, 10.8 and 12.0 dB and in all 199 found at 15 dB. With
-  PASSES = 2 it does so in 197 and 180 of 200 at 9.0 and 12.0 dB
+  PASSES = 2 it does so in 199 and 186 of 200 at 9.0 and 12.0 dB
   (``model/lane_figures.py``, 200 pairs a level). Stepping B's figures are
   given in section Stepping B option.
 * A single burst is reported done in 2 of 400 slots, and in 3 of 200 at
@@ -632,7 +632,7 @@ one. For symbol n of a pass:
    d    = slicer(z): dr = (zr < 0) ? -1 : 1, di likewise
    e    = past ? 0 : dr * zi - di * zr                     phase error
    acc  = (acc + (e << KPX) + (integ >> 8)) mod 2^24
-   integ = wrap24(integ + (e_prev << KIX)), then e_prev = e
+   integ = clamp(integ + (e_prev << KIX), -2^23, 2^23 - 1), then e_prev = e
    soft = past ? (0, 0) : (clamp(zr >> SB_SHIFT, -32, 31), clamp(zi >> SB_SHIFT, -32, 31))
 
 The new integ uses the previous symbol's error, so that the integral path
@@ -642,12 +642,30 @@ takes its own gains, KPX = min(KP + sX, 7) and KIX = min(KI + sX, 7), with sX
 its gain shift (section Joint least squares). Lane B's loop therefore has
 about the gain of lane A's.
 
+The integral holds a carrier offset of up to 2^23 / 2^32, just below 1/512
+cycle a symbol, which is less than the 1/500 that the search is specified
+for. integ saturates
+there instead of wrapping, so under a larger offset the loop keeps its
+largest integral step and the proportional path carries the rest with a
+small standing phase error. A wrapped integral would turn a full positive
+offset into a full negative one.
+
 At the start of every pass, acc is the pass's starting angle of X shifted
 left by 12 and e_prev is zero. In pass 1 the starting angle is X's LS angle
-and integ is zero. Each later pass keeps the integ that the lane's previous
-pass ended with, so that the loop starts on the carrier offset that it has
-already found, and takes its starting angle from the lane's own preamble in
-the previous pass's input. For n < min(32, BURST_LEN) the lane accumulates
+and integ is zero. Each later pass takes its starting angle from the lane's
+own preamble in the previous pass's input. It also keeps the integ that the
+lane's previous pass ended with, so that the loop starts on the carrier
+offset that it has already found, but only after a pass in which the loop
+followed its own burst:
+
+* Lane A keeps its integ from pass 1 on, since A is the stronger burst in
+  every pass's input.
+* Lane B starts passes 1 and 2 with integ zero, and its pass 3 keeps the
+  integ of pass 2. In pass 1 its input still holds A's data, so its loop
+  follows A's carrier and ends with A's offset. Pass 2 is the first whose
+  input has A's decisions removed.
+
+For n < min(32, BURST_LEN) the lane accumulates
 
 .. code-block:: text
 
@@ -675,10 +693,10 @@ A's full interference and are mostly wrong when the bursts overlap.
 
 Lane A's input is the same in passes 1 and 2, but its pass 2 starts from its
 re-estimated angle and with the integral of pass 1. Lane B's pass 2 starts
-from an angle read with only A's preamble removed, and its pass 3 is the first
-to start from an angle read with A's decisions removed. PASSES = 2 therefore
-cancels A from B but not B from A, and lane B's last pass then starts from an
-angle read under A's data.
+from an angle read with only A's preamble removed and from a zero integral,
+and its pass 3 is the first to start from an angle read with A's decisions
+removed. PASSES = 2 therefore cancels A from B but not B from A, and lane B's
+last pass then starts from an angle read under A's data.
 
 Cancellation works best with the bursts 6 dB or more apart, and near equal
 powers it removes part of the errors. A 180-degree slip of a lane's loop inside a 64-symbol segment makes the
@@ -742,8 +760,8 @@ measured under Cancellation lane it resolves B in 19 of 20 at 1/4,000,
 18 and 16 at 1/8,000 and 1/4,000 on both bursts. KP 5 and KI 4 resolve B in
 15 of 20 at 1/1,000 on B alone and in 14 without offset. With both bursts at
 offsets within 1/2,000, the signals of section Known limits and three passes,
-stepping B decides the weaker burst with under 1% symbol errors in 181, 188
-and 166 of 200 pairs at 12.0, 10.8 and 9.0 dB, and the stronger one in 200,
+stepping B decides the weaker burst with under 1% symbol errors in 189, 196
+and 184 of 200 pairs at 12.0, 10.8 and 9.0 dB, and the stronger one in 200,
 200 and 179 (``model/lane_figures.py --stepping-b``).
 
 Units
@@ -854,6 +872,12 @@ The lanes' own starting angles and gain shifts add 2,775 cells and about
 15,400 um2 at synthesis (87,369 cells in all): the lane engine's shared
 CORDIC (801 cells), each lane's preamble correlation and held angle, and the
 LS estimator's gain shift (the estimator grows from 3,801 to 4,225 cells).
+Run c40 laid them out with the committed flow (4048d46). It measured a
+utilization of 42.6% after global placement and a hub density of 59.6% after
+global placement and 73.8% after the tree and its repair, against the
+specification's 46% after resizing and 55% over the hub. The integral's
+saturation and lane B's own integral clear then add 143 cells and about
+530 um2 at synthesis (87,512 cells in all), which have not been laid out.
 
 The cancellation lanes are five times their first estimate. The phase loop
 alone takes 10,367 cells a lane, because it forms the four decision
@@ -964,8 +988,9 @@ Only the accumulator and its table selects are formed in the cycle. The loop
 keeps acc itself and adds integ >> 8 to it at the start of the next cycle,
 while the product trees settle, and it keeps the chosen error as its
 carry-save pair, its sign and its KP. The pair is resolved, shifted back by KP
-and added to integ in the next cycle, from registers. This moved a 24-bit
-addition and the shift by KP out of the one-cycle path (run p13). Each
+and added to integ in the next cycle, from registers, where integ also
+saturates. This moved a 24-bit addition and the shift by KP out of the
+one-cycle path (run p13). Each
 candidate reads two tables, one for each carry into bit 16, so that the
 carry out of the low sixteen bits only picks between finished selects. The
 trees of u and v take their own, inverted copies of the multiples and selects
@@ -1006,9 +1031,9 @@ below.
      - KP and KI in the APB registers, in the slot controller's copy for the
        lanes, and as held by the lanes
 
-Lane B's held gains are merged into lane A's by synthesis, because both load
-the same values at pass start. The loop slack is the worst setup path that
-starts and ends in one lane's group. The gain reserve of the clock tree
+Each lane has its own held gains, because lane B loads min(KP + sB, 7) and
+min(KI + sB, 7) where lane A loads KP and KI. The loop slack is the worst
+setup path that starts and ends in one lane's group. The gain reserve of the clock tree
 plan is measured on the worst setup path from the gain registers into each
 lane's group. In stepping A that path starts at the held KP and ends at a
 stage 10 operand, through the shift of the sample by KP. The APB and slot copies reach the

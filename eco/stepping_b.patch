@@ -1,6 +1,6 @@
 --- a/rtl/cancel_lane.v
 +++ b/rtl/cancel_lane.v
-@@ -19,6 +19,9 @@
+@@ -20,6 +20,9 @@
    input  wire [2:0]  kp,
    input  wire [2:0]  ki,
    input  wire [3:0]  sb_shift,
@@ -10,7 +10,7 @@
    output wire        ready,                // decision prefetch filled
    output wire        idle,                 // no symbol in flight, amplitude settled
  
-@@ -111,6 +114,18 @@
+@@ -112,6 +115,18 @@
  
    wire symbol_last = symbol_index == last_index;
  
@@ -29,7 +29,7 @@
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        stage_valid  <= 14'd0;
-@@ -488,8 +503,8 @@
+@@ -489,8 +504,8 @@
    reg [7:0]  cancelled_re10;
    reg [7:0]  cancelled_im10;
  
@@ -40,9 +40,9 @@
    wire [16:0] operand_re = stage_valid[9] ? shifted_re : 17'd0;
    wire [16:0] operand_im = stage_valid[9] ? shifted_im : 17'd0;
  
-@@ -526,8 +541,8 @@
+@@ -527,8 +542,8 @@
      .load           (loop_load),
-     .restart        (pass_first),
+     .restart        (integral_clear),
      .angle          (angle_held),
 -    .kp             (kp_held),
 -    .ki             (ki_held),
@@ -53,7 +53,7 @@
      .value_sum      (value_sum10),
 --- a/rtl/lane_engine.v
 +++ b/rtl/lane_engine.v
-@@ -179,6 +179,26 @@
+@@ -181,6 +181,26 @@
    wire [5:0]  soft_re_b;
    wire [5:0]  soft_im_b;
    wire        write_idle;
@@ -80,7 +80,7 @@
  
    cancel_lane u_lane_a (
      .clk                   (clk),
-@@ -198,6 +218,9 @@
+@@ -201,6 +221,9 @@
      .kp                    (kp),
      .ki                    (ki),
      .sb_shift              (sb_shift),
@@ -90,7 +90,7 @@
      .ready                 (ready_a),
      .idle                  (idle_a),
      .symbol_valid          (symbol_valid),
-@@ -253,6 +276,9 @@
+@@ -257,6 +280,9 @@
      .kp                    (kp),
      .ki                    (ki),
      .sb_shift              (sb_shift),

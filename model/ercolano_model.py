@@ -549,7 +549,7 @@ def cancel_pass(samples, own, other, pass_number, previous_other, config, steppi
         # The integral step takes the previous error, which keeps it out of the one-cycle loop
         kp, ki = loop_gains(config, n, stepping_b, shift)
         acc = (acc + (e << kp) + (integ >> 8)) % (1 << 24)
-        integ = wrap_signed(integ + (e_prev << ki), 24)
+        integ = clamp(integ + (e_prev << ki), -(1 << 23), (1 << 23) - 1)
         e_prev = e
 
         if past:
@@ -594,9 +594,11 @@ def run_passes(samples, results, config, stepping_b=False):
         passes.append(previous)
 
         # The next pass starts from the angle of the own preamble in this pass's
-        # input, and its loop keeps the integral of this pass's end.
+        # input, and its loop keeps the integral of this pass's end. Lane B's
+        # pass 1 follows A's carrier under A's data, so its integral is kept
+        # only from pass 2 on.
         burst_a = dict(burst_a, angle=lane_a['next_angle'], integ=lane_a['integ'])
-        burst_b = dict(burst_b, angle=lane_b['next_angle'], integ=lane_b['integ'])
+        burst_b = dict(burst_b, angle=lane_b['next_angle'], integ=lane_b['integ'] if pass_number >= 2 else 0)
     return passes
 
 

@@ -283,6 +283,21 @@ check('loop tracks 1/1000 cycle a symbol', errors == 0 and all(236 <= s <= 288 f
       '%d symbol errors, late phase steps %s (262 expected)' % (errors, steps))
 
 
+# The kept integral saturates at the top of its 24 bits instead of wrapping.
+library = model.random_library(1)
+config = dict(model.DEFAULT_CONFIG, burst_len=1024, passes=1)
+bursts = [{'start': 0, 'pattern': 3, 'gain': cmath.exp(2.0j), 'symbols': 1024, 'offset': 0.002}]
+samples, codes = model.make_slot(library, bursts, 0.0, 2)
+start = model.cordic_angle(int(800 * math.cos(2.0)), int(800 * math.sin(2.0)))
+own = {'start': 0, 'preamble': model.pattern(library, 3), 'gain': None, 'angle': start,
+       'first_decision_pass': 3, 'integ': 8000000}
+other = {'start': 2000, 'preamble': own['preamble'], 'gain': (0, 0), 'angle': 0}
+lane = model.cancel_pass(samples, own, other, 2, None, config, False)
+integs = [step['integ'] for step in lane['trace']]
+errors = sum(d != c for d, c in zip(lane['decisions'], codes[0]))
+check('integral saturates at 1/500 cycle a symbol', max(integs) == (1 << 23) - 1 and min(integs) > 0 and errors == 0,
+      'integ %d to %d, %d symbol errors' % (min(integs), max(integs), errors))
+
 # PHASE INTERPOLATION
 # A 64-symbol burst turning 262 units of 4,096 (1/1,000 cycle a symbol), and a
 # 100-symbol burst whose last segment of 36 symbols turns 147 units.
@@ -328,6 +343,14 @@ samples, codes, slot = two_burst_slot(bursts, 256, 3, 0, 40.0)
 totals = pass_errors(slot, codes, 256) if slot['outcome'] == 'done' else None
 check('full overlap: errors fall by pass 3', totals is not None and totals[2] * 4 < totals[0],
       'symbol errors by pass %s of 512' % totals)
+
+# Lane A keeps its integral from pass 1 on, lane B only from pass 2 on.
+kept = None
+if slot['outcome'] == 'done':
+    passes = slot['passes']
+    kept = ([passes[k]['A']['trace'][0]['integ'] == passes[k - 1]['A']['integ'] for k in (1, 2)],
+            [passes[1]['B']['trace'][0]['integ'] == 0, passes[2]['B']['trace'][0]['integ'] == passes[1]['B']['integ']])
+check('integral kept by lane A from pass 1 and by lane B from pass 2', kept == ([True, True], [True, True]), str(kept))
 
 length = 1024
 bursts = [{'start': 150, 'pattern': 3, 'gain': 1.0, 'symbols': length},

@@ -9,7 +9,8 @@ module cancel_lane (
   input  wire        pass_decisions,       // rebuild from decisions, else from known symbols
   input  wire        pass_parity,
   input  wire        pass_last,
-  input  wire        pass_first,           // LS angle, integral cleared
+  input  wire        pass_first,           // LS angle
+  input  wire        integral_clear,       // loop starts from a zero integral
   input  wire [10:0] burst_length,
   input  wire [7:0]  other_first_group,    // ((tX - tY) >> 1) >> 2, registered
   input  wire [11:0] own_angle,
@@ -524,7 +525,7 @@ module cancel_lane (
   phase_loop u_loop (
     .clk            (loop_clk),
     .load           (loop_load),
-    .restart        (pass_first),
+    .restart        (integral_clear),
     .angle          (angle_held),
     .kp             (kp_held),
     .ki             (ki_held),

@@ -109,8 +109,10 @@ module lane_engine (
   );
 
   // Pass 1 starts from the LS angles with cleared integrals, and the later
-  // passes from each lane's own re-estimate.
-  wire pass_first = pass_number == 2'd1;
+  // passes from each lane's own re-estimate. Lane B's pass 1 follows A's
+  // carrier under A's data, so lane B also clears its integral for pass 2.
+  wire pass_first       = pass_number == 2'd1;
+  wire integral_clear_b = pass_number != 2'd3;
 
   // READ SKEW
   // With tA and tB equal mod 4, lane B reads one cycle early and its sample
@@ -189,6 +191,7 @@ module lane_engine (
     .pass_parity           (pass_number[0]),
     .pass_last             (pass_last),
     .pass_first            (pass_first),
+    .integral_clear        (pass_first),
     .burst_length          (burst_length),
     .other_first_group     (offset_a[9:2]),
     .own_angle             (angle_a),
@@ -244,6 +247,7 @@ module lane_engine (
     .pass_parity           (pass_number[0]),
     .pass_last             (pass_last),
     .pass_first            (pass_first),
+    .integral_clear        (integral_clear_b),
     .burst_length          (burst_length),
     .other_first_group     (offset_b[9:2]),
     .own_angle             (angle_b),

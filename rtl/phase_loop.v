@@ -475,7 +475,13 @@ module phase_loop (
   wire [21:0] error_prev   = $signed(error_scaled) >>> phase_error_kp;
   wire [23:0] integ_step   = {{8{error_prev[15]}}, error_prev[15:0]} << ki;
   wire [23:0] integ_kept   = restart ? 24'd0 : phase_integ;
-  wire [23:0] integ_next   = load ? integ_kept : fast_add(phase_integ, integ_step);
+  wire [23:0] integ_sum    = fast_add(phase_integ, integ_step);
+
+  // The integral saturates rather than wrapping, because a later pass starts
+  // from it near the top of the offset range.
+  wire        integ_over   = phase_integ[23] == integ_step[23] && integ_sum[23] != phase_integ[23];
+  wire [23:0] integ_limit  = {phase_integ[23], {23{!phase_integ[23]}}};
+  wire [23:0] integ_next   = load ? integ_kept : integ_over ? integ_limit : integ_sum;
 
   always @(posedge clk) begin
     phase_acc_select_re <= select_re;

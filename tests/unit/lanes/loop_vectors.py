@@ -38,7 +38,7 @@ def steps(generator, run, edge=False):
         d = model.slicer(z)
         e = d[0] * z[1] - d[1] * z[0]
         acc = (acc + (e << kp) + (integ >> 8)) % (1 << 24)
-        integ = model.wrap_signed(integ + (e_prev << ki), 24)
+        integ = model.clamp(integ + (e_prev << ki), -(1 << 23), (1 << 23) - 1)
         e_prev = e
         # {first, kp, ki, angle, w re, w im, acc >> 12 after the step}
         yield ((int(n == 0) << 48) | (kp << 44) | (ki << 40) | (angle << 28)
