@@ -8,6 +8,7 @@ import sys
 import numpy as np
 
 import ercolano_model as model
+import lane_figures
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 ATTEMPTS = 40
@@ -548,6 +549,27 @@ def case_weak_lanes():
     return {'seed': seed, 'config': settings(burst_len=length), 'slots': slots, 'noise': 20.0, 'sent': True}
 
 
+# KEPT INTEGRAL
+# Pairs 58 and 22 of model/lane_figures.py at 12.0 dB with two passes, with its library and noise
+# seeds, where lane B's last pass starts from the stronger burst's carrier offset. Then a stronger
+# burst at +0.00196 cycle a symbol with three passes, whose integral must go past 2^23 - 1.
+KEPT_INTEGRAL_PAIRS = (58, 22)
+
+
+def case_kept_integral():
+    length = 928
+    two_passes = settings(burst_len=length, passes=2)
+    slots = []
+    for index in KEPT_INTEGRAL_PAIRS:
+        slots.append({'tag': 0x81 + len(slots), 'accept': drawn, 'noise_seed': 100 + index,
+                      'bursts': lane_figures.pair_plan(index, 12.0, 1 / 2000, length)})
+    slots.append({'tag': 0x81 + len(slots), 'accept': drawn, 'noise_seed': 0,
+                  'config': settings(burst_len=length, passes=3),
+                  'bursts': [burst(10, 1, 1.0, 0.0, length, 0.00196), burst(150, 2, decibels(12.0), 0.0, length)]})
+    return {'seed': lane_figures.LIBRARY_SEED, 'config': two_passes, 'slots': slots,
+            'noise': lane_figures.NOISE, 'sent': True}
+
+
 def case_weak_shared():
     # One pattern for both bursts, B at half amplitude, at the reset configuration
     seed = 24
@@ -676,7 +698,7 @@ CASES = {'basic': case_basic, 'workload': case_workload, 'nominal': case_nominal
          'stalls': case_stalls, 'outcomes': case_outcomes, 'offset': case_offset,
          'samepreamble': case_samepreamble, 'shoulder': case_shoulder, 'closepair': case_closepair,
          'reset': case_reset, 'library': case_library, 'weak': case_weak, 'weak_shared': case_weak_shared,
-         'weak_lanes': case_weak_lanes,
+         'weak_lanes': case_weak_lanes, 'kept_integral': case_kept_integral,
          'second': case_second, 'nominal_late': case_nominal_late, 'aborts': case_aborts}
 
 

@@ -35,7 +35,7 @@ module ercolano_tb;
   localparam int  SLOT_CYCLES_LIMIT = 4096;
   localparam int  SLOT_SAMPLES      = 2048;
   localparam int  MISMATCH_DIVISOR  = 3;      // a lane fails when over a third of its whole symbols disagree
-  localparam int  LANE_FIRST_SYMBOL = 32;     // weak_lanes judges the symbols after the preamble
+  localparam int  LANE_FIRST_SYMBOL = 32;     // the lane check judges the symbols after the preamble
   localparam int  LANE_ERROR_PERCENT = 1;     // and fails a lane at 1% of them or more
   localparam int  ABORT_STEP_LATEST = 4274;   // clk cycles from a slot's 2,048th sample to its SLOTS_ABORTED step, at most
   localparam int  ABORT_STEP_EARLIEST = 2;
@@ -728,7 +728,7 @@ module ercolano_tb;
         beat_error($sformatf("beat %0d (slot %0d, symbol %0d):%s", beat_index, beat_slot[beat_index],
                              beat_symbol[beat_index], fields));
       end
-      if (sent_known && case_name == "weak_lanes") begin
+      if (sent_known && lanes_judged(case_name)) begin
         count_lane_errors(data, sent_vector[beat_index + 1][5:0], beat_symbol[beat_index]);
         if (expected[32])
           judge_lanes(beat_slot[beat_index]);
@@ -819,9 +819,13 @@ module ercolano_tb;
   endfunction
 
   // LANE CHECK
-  // In weak_lanes lane A must decide the stronger burst and lane B the weaker one, each with under 1% of
-  // its symbols wrong after the preamble. Stepping B's gain drop does not track these carrier offsets,
-  // so its lanes are printed there but not judged.
+  function automatic bit lanes_judged(input string name);
+    return name == "weak_lanes" || name == "kept_integral";
+  endfunction
+
+  // In weak_lanes and kept_integral lane A must decide the stronger burst and lane B the weaker one, each
+  // with under 1% of its symbols wrong after the preamble. Stepping B's gain drop does not track these
+  // carrier offsets, so its lanes are printed there but not judged.
   function automatic void count_lane_errors(input logic [23:0] data, input logic [5:0] sent, input int symbol);
     logic [1:0] decision;
     for (int lane = 0; lane < 2; lane++) begin
@@ -1236,6 +1240,7 @@ module ercolano_tb;
   task automatic finish_run();
     longint slot_cycles;
     string  misses;
+    string  slots;
 
     check_case_end();
     if (failed)
@@ -1257,10 +1262,14 @@ module ercolano_tb;
     if (lane_misses[0] + lane_misses[1] > 0) begin
       misses = "";
       for (int lane = 1; lane >= 0; lane--)
-        if (lane_misses[lane] > 0)
-          misses = {misses, $sformatf("lane %s misses %0d slots (tags%s), ", lane == 0 ? "A" : "B",
-                                      lane_misses[lane], lane_miss_tags[lane])};
-      fail($sformatf("weak_lanes: %sthe first: %s", misses, lane_miss_first));
+        if (lane_misses[lane] > 0) begin
+          slots = "slots";
+          if (lane_misses[lane] == 1)
+            slots = "slot";
+          misses = {misses, $sformatf("lane %s misses %0d %s (tags%s), ", lane == 0 ? "A" : "B",
+                                      lane_misses[lane], slots, lane_miss_tags[lane])};
+        end
+      fail($sformatf("lane check: %sthe first: %s", misses, lane_miss_first));
     end
     if (!failed)
       $display("BENCH PASS");
@@ -1902,7 +1911,7 @@ module ercolano_tb;
     if (test_name == "samepreamble")
       next_cases = '{"shoulder", "closepair"};
     if (test_name == "weak")
-      next_cases = '{"weak_shared", "weak_lanes"};
+      next_cases = '{"weak_shared", "weak_lanes", "kept_integral"};
     if (test_name == "nominal")
       next_cases = '{"tail", "offset"};
     void'($urandom(seed * 32 + test_number));
@@ -1996,7 +2005,8 @@ module ercolano_tb;
   // search is still running, and that search's end starts both the lanes and the next search.
   function automatic int case_pace(input string name);
     case (name)
-      "workload", "outcomes", "closepair", "weak", "weak_shared", "weak_lanes", "second", "aborts": return PACE_FULL;
+      "workload", "outcomes", "closepair", "weak", "weak_shared", "weak_lanes", "kept_integral",
+      "second", "aborts": return PACE_FULL;
       "nominal": return PACE_GAPS;
       "nominal_late": return PACE_EVEN;
       default: return PACE_HALF;
