@@ -540,6 +540,14 @@ and 196 of 200 at 12 dB. The remaining limits are these:
   PASSES = 2 it does so in 199 and 186 of 200 at 9.0 and 12.0 dB
   (``model/lane_figures.py``, 200 pairs a level). Stepping B's figures are
   given in section Stepping B option.
+* Offsets between 1/512 and 1/500 cycle a symbol. The search is specified
+  to 1/500, but the lanes' integral saturates just below 1/512 (section
+  Cancellation lane), so the proportional path carries the rest with a
+  standing phase error. Lane B's first two passes decide on lane A's
+  pass-1 decisions, and those are wrong while lane A pulls in. With the
+  stronger burst at +0.00196 and the weaker one 12.0 dB down with no offset
+  and three passes, lane A has 19 and lane B 770 of 896 symbols wrong (slot
+  83 of the bench's ``kept_integral`` case).
 * A single burst is reported done in 2 of 400 slots, and in 3 of 200 at
   1,760 a component with offsets within 1/500, when the residue of its
   rebuild confirms its image on another candidate or gives an R2. Noise

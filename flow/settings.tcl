@@ -118,9 +118,10 @@ set scan_out_gate_master sky130_fd_sc_hd__and2_1
 # east of its west margin for global placement, and the placer raised 0.56
 # to 0.58 itself (GPL-0302, c13). With the hub macros' channel and foot
 # blocked too, it needs 0.5916, and the placer raised 0.58 to 0.60 (c27).
-# With the second search's cells the least feasible density is 0.67.
-set place_density 0.68
-set routability_max_density 0.70
+# With the second search's cells the least feasible density was 0.67, and
+# with the lanes' fix the placer raised 0.68 to 0.69 (GPL-0302, CI at be84581).
+set place_density 0.70
+set routability_max_density 0.72
 set loop_registers {u_lanes.u_lane_a.u_loop.* u_lanes.u_lane_b.u_loop.*}
 set loop_region_density 0.47
 set loop_region_gap 30.0

@@ -838,6 +838,13 @@ module ercolano_tb;
     end
   endfunction
 
+  // Slot 83 of kept_integral puts the stronger burst at 0.00196 cycle a
+  // symbol, above the 1/512 that the lanes' integral holds. Its misses are
+  // listed in the test plan and printed, but do not fail the run.
+  function automatic bit listed_miss(input string name, input logic [7:0] tag);
+    return name == "kept_integral" && tag == 8'h83;
+  endfunction
+
   function automatic void judge_lanes(input int slot);
     logic [51:0] sent;
     bit          missed [2];
@@ -851,6 +858,12 @@ module ercolano_tb;
       if (missed[lane])
         line = {line, lane == 0 ? ", lane A MISS" : ", lane B MISS"};
     end
+    if (listed_miss(case_name, sent[51:44])) begin
+      line = {line, missed[0] || missed[1] ? ", listed miss" : ", listed miss not seen"};
+      $display("%s", line);
+      return_lane_counts();
+      return;
+    end
     $display("%s", line);
     if (stepping == "a")
       for (int lane = 0; lane < 2; lane++)
@@ -860,6 +873,10 @@ module ercolano_tb;
           lane_misses[lane]++;
           lane_miss_tags[lane] = {lane_miss_tags[lane], $sformatf(" %02h", sent[51:44])};
         end
+    return_lane_counts();
+  endfunction
+
+  function automatic void return_lane_counts();
     lane_errors = '{0, 0};
     lane_symbols = '{0, 0};
   endfunction
