@@ -7,7 +7,8 @@ the design then made to the plan were reviewed in a third round. The revision
 after the first full pass was reviewed in a fourth, and each later macro
 move (rows 28 to 30) and functional fix (rows 31 to 37) in the same way. The
 second search was reviewed twice, as a design study and as the plan's text
-(rows 38 to 51).
+(rows 38 to 51). The lanes' gain shift and starting angle were reviewed on
+the specification's text and the RTL (rows 52 to 56).
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named by their plusargs (``test=basic``),
 and flow runs by their record in ``runs/``.
@@ -630,3 +631,66 @@ written from the text alone.
      - None in the outline, which stays as frozen. The figure stands in
        ``signoff/pending`` as ``utilization``.
      - the floorplan check's utilization line
+
+Lanes' gains and starting angles
+--------------------------------
+
+Row 52 is the fault seen at the ports that the change mends. Rows 53 to 56
+come from the review of the change, worked on the reference model and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 52
+     - Pairs 12.0 dB apart with offsets within 1/2,000 cycle a symbol, the
+       reset gains and three passes: lane B decided the weaker burst with
+       under 1% symbol errors in 152 of 200 pairs on the model. Its loop
+       had a quarter of lane A's gain, and every pass restarted it at B's
+       LS angle, read under A's data.
+     - high
+     - Lane B's gains are raised by its gain shift s_B from the LS gains,
+       each later pass starts at the angle of the lane's own preamble
+       correlation in the pass before, and the integral is kept from one
+       pass to the next. 200 of 200 pairs at 9.0, 10.8 and 12.0 dB.
+     - ``test=weak`` case ``weak_lanes`` (65 pairs at 10.8 and 12.0 dB),
+       ``model/lane_figures.py``
+   * - 53
+     - Lane B's pass 1 has only A's preamble removed, so its loop follows
+       A's carrier, and a kept integral started its next pass from A's
+       offset. With PASSES = 2, lane B had 10 and 14 of 896 symbols wrong
+       in two pairs at 12.0 dB.
+     - high
+     - Lane B starts passes 1 and 2 with a zero integral and keeps the
+       integral of pass 2 into pass 3. Lane B then has 0 and 2 wrong.
+     - ``test=weak`` case ``kept_integral`` slots 81 and 82
+   * - 54
+     - The 24-bit integral wrapped. With the stronger burst at +0.00196
+       cycle a symbol, above the 1/512 that it holds, lane A's integral
+       wrapped in pass 3 and lane A had 47 of 896 symbols wrong.
+     - medium
+     - The integral saturates at 2^23 - 1. Offsets between 1/512 and the
+       search's 1/500 remain a known limit of the specification (lane A 19
+       and lane B 770 of 896 wrong in the same slot).
+     - ``test=weak`` case ``kept_integral`` slot 83, a listed miss
+       (``signoff/pending``, ``lane_offset_limit``)
+   * - 55
+     - The loop timing text still gave one pair of held gains for both
+       lanes, while each lane holds its own raised gains, so stepping B's
+       gain cells would have been planned once.
+     - low
+     - Corrected. Stepping B's ECO adds gain cells to each lane.
+     - stepping B's ECO on run c40 (equiv passes)
+   * - 56
+     - The section Units gave the cell area and density from before the
+       change.
+     - low
+     - It gives run c40's figures (87,369 cells, 42.6% after global
+       placement, hub 59.6%).
+     - run c40
