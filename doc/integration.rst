@@ -325,8 +325,8 @@ estimates:
 Known functional limits
 -----------------------
 
-The design review leaves these cases open (Design review, rows 18, 37, 43
-and 44). They are limits of the specification:
+The design review leaves these cases open (Design review, rows 18, 37, 43,
+44 and 54). They are limits of the specification:
 
 * A 180-degree slip of one lane's loop inside a 64-symbol segment makes the
   interpolated phase sweep through that segment, so the other lane's rebuild
@@ -344,7 +344,10 @@ and 44). They are limits of the specification:
   confirms it.
 * The lanes are measured with carrier offsets up to 1/1,000 cycle a symbol on
   the weaker burst alone and up to 1/2,000 on both bursts. A lane's integral
-  holds offsets just below 1/512 cycle a symbol and saturates above that.
+  holds offsets just below 1/512 cycle a symbol and saturates above that,
+  so between 1/512 and the search's 1/500 both lanes can fail: with the
+  stronger burst at +0.00196 and the weaker one 12 dB down, lane A had 19
+  and lane B 770 of 896 symbols wrong.
   Stepping B loses more pairs at 1/2,000 on both bursts than stepping A
   (Ercolano-SIC specification, sections Cancellation lane and Stepping B
   option).
