@@ -48,9 +48,14 @@ and the lanes' fix add 13,145 cells at synthesis (87,369 against 74,224),
 and the frozen outline's hub can no longer hold the design: on the RTL
 before the lanes' fix (c39) the hub held 72.8% of its rows after the tree
 and its repair, against 64.7% in c36, and the first global route left 8,321
-overflows; with the lanes' fix (c40) the hub held 73.8% after the tree
-(`runs/c39_c40_f2_hub.rst`). No layout of the present RTL has reached
-detailed routing.
+overflows; with the lanes' fix the hub held 73.8% after the tree (c40,
+`runs/c39_c40_f2_hub.rst`), and on the present RTL 73.7%, with 8,131
+overflows after the global-route stage's full route (c41). The loops
+reach -0.1 to -0.8 ns with placement parasitics when repaired, but the
+repair grows their cells by about 12% where the placement leaves no room,
+and the legalizer's moves then cost them 0.3 to 3.3 ns
+(`runs/c41_c42_loop_legalization.rst`). No layout of the present RTL has
+reached detailed routing.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
 mutants and coverage, and from 7ac4054 its phase loops hold no register
@@ -182,7 +187,7 @@ recomputes the 46% outline for every database that it reads.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21); with the hub macros' channel blocked -0.539 and -0.693 ns placed, -0.577 and -0.824 ns after the tree, -2.532 ns after the second repair and -3.147 and -3.478 ns after the stage's full route (c27); -11.088 and -6.135 ns after the stage's full route, whose detours reach 4.8 mm (r2); with every macro's top edge on the router's grid and 30% of met1 and 25% of met2 kept in global route, -2.154 and -2.102 ns after the global-route stage (c33, repeated by a clean build in c35); with the functional fixes -2.030 and -2.450 ns after the global-route stage (c36); with the second search -1.199 and -3.431 ns after the tree (c39), with the lanes' fix -1.121 and -3.409 ns after the tree, TNS -460.4 ns (c40), neither past global route | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21, c27 (8c1b05b), r2 (dd352e7), c33 (a7e01cd with 7eb1e94's reserve), c35 (6ed11e2), c36 (77ed770), c39 (ae67f90), c40 (4048d46) |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 360 ps | 12.0 ns, slack >= 0 | -2.584 ns at sign-off on the first detailed route (extracted, lane A's loop; lane B -1.688 ns), 588 endpoints, TNS -669.7 ns (c21m); with global-route parasitics after the global-route stage -3.812 and -2.583 ns (c17), -2.564 and -2.706 ns with the second repair (e16); -0.959 and -1.037 ns after the tree with placement parasitics (c17); with the loop boxes by centroid -0.441 and -0.574 ns placed, -0.636 and -0.910 ns after the tree, -2.464 ns after the global-route stage's second repair on the worst path alone (c26); on c24's route, extracted, -2.026 ns, and -1.275 ns after the route ECO's repairs before its route (e21); with the hub macros' channel blocked -0.539 and -0.693 ns placed, -0.577 and -0.824 ns after the tree, -2.532 ns after the second repair and -3.147 and -3.478 ns after the stage's full route (c27); -11.088 and -6.135 ns after the stage's full route, whose detours reach 4.8 mm (r2); with every macro's top edge on the router's grid and 30% of met1 and 25% of met2 kept in global route, -2.154 and -2.102 ns after the global-route stage (c33, repeated by a clean build in c35); with the functional fixes -2.030 and -2.450 ns after the global-route stage (c36); with the second search -1.199 and -3.431 ns after the tree (c39), with the lanes' fix -1.121 and -3.409 ns after the tree, TNS -460.4 ns (c40), and on the present RTL -1.218 and -1.092 ns after the tree, TNS -566.5 ns (c41), none past global route | c21m (c21 at 48edfa9 on c17, cbfbc8b), e16 (234fe1d), c17, c26 (3b3e66f, fb9b967), e21, c27 (8c1b05b), r2 (dd352e7), c33 (a7e01cd with 7eb1e94's reserve), c35 (6ed11e2), c36 (77ed770), c39 (ae67f90), c40 (4048d46), c41 (129b8ec) |
 | placed timing | within about 5% of the period | -0.874 ns (7.3%) in the loops after detailed placement, on 7 threads (c14); -0.347 ns (2.9%) on c11's floorplan on 6 threads and -0.624 ns on 5 (srun) | c14, c11 (7afb4be), srun (1903cc6) |
 | phase loop at synthesis | about 9.2 ns arrival | 9.6 ns (flow drive settings); not measured on its own after the rework | b04d7ee |
 | hold, 50 ps | slack >= 0 | -0.048 ns at ss, -0.086 ns at tt and -0.083 ns at ff, on one path (scan_in[0] to a correlator tap's scan input), in both modes, at sign-off (c21m); at global route a delay cell cost that path more setup than it gave hold, and two plain buffers met both (xh: +0.001 ns, setup +0.187 ns), which the flow does from d1c6dce (not yet routed) | c21m (48edfa9), xh |
@@ -198,9 +203,9 @@ recomputes the 46% outline for every database that it reads.
 | port skew and clock slew (clocks) | sign-off limits | port skew passes; clock slew at register clock pins 224.5 ps at tt against 150 ps (2,516 of 8,861 pins over, all behind 185 clock gates) (c21m); c8 passed; the gates are cut by estimated load from d1c6dce (t1: 1,634 gate copies for 1,117), not yet extracted | c21m (48edfa9), c8 (0526174), t1 |
 | scan chains | 8 core chains within 10%, 1 APB chain | 1,098 to 1,099 flops, 88 on pclk, scan outputs gated by test_mode; the shift simulation passes through every chain and fails on a broken chain | p26 (ab6d658), `make check-scan scan-sim` |
 | utilization | 46% of core less macros and halos | 42.6% after global placement with the lanes' fix (c40); 41.6% with the second search, against 36.9% for c36's netlist, so about 47% after resizing (f1's 42.2% plus the difference); the hub 58.3% after global placement (pending, limit 55%) against c36's 51.3%, and 61.9% after the tree and its repair in f1, 64.7% in c36 | c40 (4048d46); CI at the final commit; f1 (ddaaf9c, floorplan trial); c36 |
-| hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32, c35); with the functional fixes 64.7% (98 bins, densest 97%) (c36); with the second search 72.8% (c39), and with the lanes' fix 59.6% after global placement and 73.8% after the tree and its repair (115 bins, densest 95%) (c40); with the slot buffers against the far edges 70.5% (f2, not kept) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd), c35, c36, c39 (ae67f90), c40 (4048d46), f2 |
+| hub density after repair and tree | at most 55% (the plan's aim) | 57.6% after detailed placement (80 bins of 100 um over 55%), 63.1% after the tree and its repair (109 bins, densest 81%) (c17); 64.7% after the tree and its repair with the gates cut by load (106 bins, densest 94%, east of the decision store) (c26); with the hub macros' channel blocked 64.4% (105 bins, densest 86%) (c27) and 65.0% (106 bins, densest 93%) (r1); 64.4% with the loops padded (109 bins, densest 96%) (r2); 65.8% with the macros' first move (112 bins, densest 90%) (c30) and 64.3% on a7e01cd's floorplan (98 bins, densest 94%) (c32, c35); with the functional fixes 64.7% (98 bins, densest 97%) (c36); with the second search 72.8% (c39), and with the lanes' fix 59.6% after global placement and 73.8% after the tree and its repair (115 bins, densest 95%) (c40), and 60.1% after global placement and 73.7% after the tree and its repair on the present RTL (c41); with the slot buffers against the far edges 70.5% (f2, not kept) | c17 (cbfbc8b), c26 (3b3e66f), c27 (8c1b05b), r1 (c6dfba3), r2 (dd352e7), c30 (9db337c), c32 (a7e01cd), c35, c36, c39 (ae67f90), c40 (4048d46), c41 (129b8ec), f2 |
 | clock tree | at most 4.0 ns insertion and 0.30 ns skew at ss, every sink (project's own) | `scripts/check_clock.tcl` on the extracted first route fails: clk 4.046 to 5.095 ns at ss (1.050 ns of skew), 1.490 to 1.842 ns at ff (0.352 ns) (c21m); 4.323 to 5.424 ns at ss with global-route parasitics (c17); 4.154 to 4.485 ns with placement parasitics after the tree (c17), 4.342 to 4.737 ns with the gates cut by load (c26); c20 (shorter trunk, not in the flow) 3.943 to 4.253 ns placed and 4.213 to 5.312 ns on its global route; pclk 1.62 to 1.78 ns at ss | c21m, c17 (cbfbc8b), c20 |
-| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33, and c35 from a clean checkout); none with the functional fixes (c36); with the second search 8,321 after the first route, on every signal layer (c39), where the stage was stopped | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33, c35 (6ed11e2), c36 (77ed770), c39 (ae67f90) |
+| global route | no overflow | none after about 20 rounds from a clean checkout of cbfbc8b (c17, 5.46 m) and after 43 on 8 threads at 234fe1d, whose stage then stopped in its first repair (GRT-0232, c22); with the gates cut by load (c23, d1c6dce) the first route ended without overflow and the first repair's incremental route left one in lane A's loop box (GRT-0116); the first route's detours reach 5 mm (a3: 99 nets over 1 mm longer than their half perimeter, at lane A's loop and the egress); a clean checkout of the s3 RTL left 1,498 after its first route, with lane A's loop box 900 um from its lane (c25, 7bb5423); with the boxes by centroid 135 after the first route, on three cells of lane A's loop box (c26, 3b3e66f), whose last incremental route, told to allow none, ran over 30 minutes without a line, so from 7716ea6 a full route of 100 rounds follows any overflow that it leaves; that stage (c26 at 7716ea6) ended its full route at round 88 with 160 overflows of one track, at the mouth of the channel between the hub's macros, under the decision store and on its pin cells (GRT-0116), and from 8c1b05b global placement blocks that channel and the rows under the macros; with that, none after the first route (26 rounds) and none after the stage's full route (27 rounds), antennas repaired at global route to 3 (c27, 8c1b05b); a clean build of c6dfba3, whose netlist differs from c27's in its net numbers alone, left 155 after its first route (r1), and with the loops' cells padded at legalization none (c29); r1 and c29 then stopped their stage on GRT-0116 after the full route (166 and 151 overflows); a clean build of dd352e7 ended its stage without overflow after a full route of 82 rounds that detoured 416 nets by more than 500 um (r2); on a7e01cd's floorplan 166 after the first route, 940 cells congested after the last incremental route and 1,256 after the full route, GRT-0116 (c32), and none after the first route in 2 minutes and none after the stage with 30% and 25% of met1 and met2 kept (c33, and c35 from a clean checkout); none with the functional fixes (c36); with the second search 8,321 after the first route, on every signal layer (c39), where the stage was stopped; on the present RTL 1,834 after the first route and 8,131 after the stage's full route, GRT-0116 (c41) | c17 (cbfbc8b), c22 (234fe1d), c23 (d1c6dce), a3, c25, c26, c27 (8c1b05b), r1 (c6dfba3), c29, r2 (dd352e7), c32 (a7e01cd), c33, c35 (6ed11e2), c36 (77ed770), c39 (ae67f90), c41 (129b8ec) |
 | detailed route, DRC | no violation | 15 router violations after iteration 24, where the schedule ends (12 met1 shorts, 3 spacing faults, all in 60 x 30 um of lane A's loop box), 4 h 7 min on 14 threads; the antenna round's route started over (61,434 after its first iteration) and did not finish (c21); 46 after iteration 24 in 4 h 13 min on 12 threads (c24, e16's global route, 4eb5092's route stage); with the smaller reserve 5,513 after iteration 8 and 2,309 after iteration 11 on 8 threads, still converging when stopped (c35); with the functional fixes 3,591 after iteration 7 on 6 threads, still routing at the landing (c36) | c21 (48edfa9 on c17), c24, c35 (6ed11e2), c36 (77ed770) |
 | antennas | none | 640 nets on the first route, judged before the antenna rounds (c21m); 623 on c24's route, whose antenna stage put in 2,719 diodes and then routed from 20,663 violations (3,625 after iteration 5, stopped); from fb9b967 the diodes go in on the global route, not yet routed | c21m (48edfa9), c24 |
 | static IR drop | at most 3% per rail | 0.054% (vccd1) and 0.044% (vssd1), fed from the met5 strap pins as ideal supplies, SRAMs at their stated power: an estimate | c8, 0526174 |
