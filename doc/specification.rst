@@ -1185,6 +1185,12 @@ open to it. Registers that belong beside a macro go into its channel.
 Routability-driven placement slowed the loops and broke legalization at the
 tree (run p14), so it comes back only with that result explained.
 
+Setup repair grows each loop's cells by about 12%, and the loops need that
+room where they sit. Placed at the placer's density, the repaired loops were
+pushed apart by the legalizer, which cost them 0.3 to 3.3 ns of the slack
+that the repair had won (runs c40 and c41). Sizing them before the second
+placement did not help (run c42), because the later repairs grew them again.
+
 Clock tree
 ----------
 
