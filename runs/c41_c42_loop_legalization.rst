@@ -103,7 +103,11 @@ the loops at -3.234 and -2.910 ns, so the run was stopped at the tree.
      - not run
 
 After c41's tree, each loop's own registers arrive over a spread of 0.19 ns
-(lane A, 4.167 to 4.359 ns) and 0.48 ns (lane B, 3.847 to 4.331 ns) at ss.
+(lane A, 4.167 to 4.359 ns) and 0.48 ns (lane B, 3.847 to 4.331 ns) at ss,
+and the same after the tree stage alone (3.840 to 4.336 ns in lane B). Lane
+B's four earliest registers hang on copies of lane A's loop gate that the
+flow made for bank gates (``u_cell_copy27_for_*``), which the balancing
+does not reach, and the next is at 4.19 ns.
 Lane B's worst path launches from a leaf behind two balancing cells of its
 own and captures on another leaf, so 1.3 ns of the launch clock and 1.1 ns
 of the capture clock are not shared, and the path pays their difference and
