@@ -107,7 +107,7 @@ After c41's tree, each loop's own registers arrive over a spread of 0.19 ns
 and the same after the tree stage alone (3.840 to 4.336 ns in lane B). Lane
 B's four earliest registers hang on copies of lane A's loop gate that the
 flow made for bank gates (``u_cell_copy27_for_*``), which the balancing
-does not reach, and the next is at 4.19 ns.
+does not reach, and the rest arrive after 4.12 ns.
 Lane B's worst path launches from a leaf behind two balancing cells of its
 own and captures on another leaf, so 1.3 ns of the launch clock and 1.1 ns
 of the capture clock are not shared, and the path pays their difference and
