@@ -1,7 +1,7 @@
 # tclsh scripts/check_logs.tcl, with CHECK_LOGS listing stage logs. Fails on a
 # constraint or object name that matched nothing, on a placer that raised its
-# density target, and on a stage that was cut short or left router
-# markers.
+# density target or diverged, and on a stage that was cut short or left
+# router markers.
 
 set found 0
 foreach log $::env(CHECK_LOGS) {
@@ -13,7 +13,8 @@ foreach log $::env(CHECK_LOGS) {
     set channel [open $log r]
     while {[gets $channel line] >= 0} {
         if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\] .*(not found|no valid objects|matches nothing)} $line]
-                || [regexp {\[WARNING GPL-0302\]} $line]} {
+                || [regexp {\[WARNING GPL-0302\]} $line]
+                || [regexp {\[WARNING GPL-0(323|999)\]} $line]} {
             puts "FAIL [file tail $log]: $line"
             incr found
         }
