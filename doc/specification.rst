@@ -1107,6 +1107,10 @@ Each macro keeps a 20 um halo. The NW quadrant holds slot buffer 0 as a
 two-by-two block and the SE quadrant holds slot buffer 1, with 40 um from the
 quadrant's hub-side edges to the macros, a 90 um gap between the two macro
 columns and an 80 um channel between the two rows.
+Moved against the die's far edges, the two blocks would leave about 85 um
+of rows on the hub's side, but with more than about 20 um of rows there
+global placement diverges (runs c43 to c45), and closed to it those rows
+take few cells. The blocks therefore stay at 40 um from the hub.
 
 An unflipped macro has its read port on the top edge and its write port on
 the bottom edge. In the NW quadrant both rows are flipped. The bottom row

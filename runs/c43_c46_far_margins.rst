@@ -1,0 +1,152 @@
+c43 to c46: the far margins and the placer's divergence
+=======================================================
+
+Runs f1 and f2 had moved both slot buffers against the die's far edges, to
+give the hub's side of each macro quadrant the spare room, and both had
+left the loops slower. c43 tried it again on the present RTL (working copy
+of 5fb9b8e, not committed, 7 threads): the NW block stacked down from the
+north edge and the SE block in from the east edge, 40 um from the die edge,
+with 60 um for the column gap and the middle channel, so that the NW
+quadrant's south margin and the SE quadrant's west margin grew to 84.7 and
+84.6 um. The floorplan check passed.
+
+Both global placements of stage 5 diverged and fell back to an earlier
+iteration that was not spread:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0999] Revert to iter:  443 overflow: 0.166 HPWL: 3284520817
+   ...
+   [WARNING GPL-0999] Revert to iter:  570 overflow: 0.250 HPWL: 2983091989
+
+The legalizer then had to spread a quarter of the cell area, and after the
+setup repair of stage 7 (-0.665 ns) the second legalization left the loops
+at -2.692 and -8.410 ns. After the tree they stood at -2.388 and -4.786 ns,
+and lane A's loop registers arrived over 0.54 ns. The hub held 70.1% of its
+rows after the tree (73.7% in c41), but the first global route left 15,023
+overflows after 35 minutes (met1 3,602, met2 4,970, met3 3,647, met4 2,804),
+against c41's 1,834, and the run was stopped. f2's log holds the same two
+reverts (overflow 0.247 and 0.250), so the divergence, not the margins'
+width as such, explains f1 and f2 as well.
+
+c44 padded the loops' cells for the second global placement, which the
+placer does not read (its cell area stayed 746,809 um2), and kept one more
+free site at the first legalization for the repair's growth. On the same
+diverged placement its loops came out at -5.833 and -4.364 ns. The worst
+path of lane A ends in six unit-size gates in a row, each driving about
+40 fF of wire at 0.8 to 1.3 ns.
+
+We then placed stage 5 alone on c43's scan database, on 4 threads, to find
+what makes the placer diverge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against c43
+     - first placement
+     - second placement
+   * - gv1
+     - density 0.74
+     - reverted (0.168)
+     - reverted (0.167)
+   * - gv2
+     - ``-max_phi_coef 1.02``
+     - reverted (0.250)
+     - not read
+   * - gv3
+     - NW block against the far edge alone
+     - reverted (0.244)
+     - reverted (0.250)
+   * - gv4
+     - SE block against the far edge alone
+     - reverted (0.249)
+     - reverted (0.249)
+   * - gv5
+     - c41's macro positions with 60 um gaps and channels
+     - converged
+     - converged
+   * - gv6
+     - far edges with c41's 90 um gaps and 80 um channels
+     - reverted (0.247)
+     - reverted (0.247)
+   * - gv7
+     - ``-disable_revert_if_diverge``
+     - stopped (GPL-0307)
+     - not run
+   * - gv8
+     - ``-init_density_penalty 0.00004``
+     - reverted (0.169)
+     - reverted (0.249)
+   * - gv9
+     - each hub-side margin blocked beyond 20 um from the hub
+     - converged
+     - converged
+   * - gv10
+     - as gv9 for the first placement only
+     - converged
+     - reverted (0.246)
+
+The placer diverges whenever a hub-side margin offers more than about 20 um
+of rows next to the hub, on either quadrant, whatever its density target or
+penalty. c45 (7 threads) took gv9's placement through stage 7. Both
+placements converged and the loops came out at -1.027 and -2.135 ns, TNS
+-317.6 ns in the functional mode, but the hub held 66.0% after detailed
+placement against c41's 65.2%, because the legalizer puts few cells into
+rows that global placement left empty. c46 was c45 with c44's extra free
+site at the first legalization, and its loops came out at -1.893 and
+-3.388 ns, so that site does not help either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c41 (129b8ec)
+     - c43
+     - c44
+     - c45
+     - c46
+   * - global placement
+     - converged
+     - reverted twice
+     - reverted twice
+     - converged
+     - converged
+   * - loops after setup repair (stage 7, ns)
+     - -0.791 and -0.786 (replay)
+     - WNS -0.665
+     - WNS -0.699
+     - WNS -0.294
+     - WNS -0.650
+   * - loops placed (ns)
+     - -1.071 and -1.085
+     - -2.692 and -8.410
+     - -5.833 and -4.364
+     - -1.027 and -2.135
+     - -1.893 and -3.388
+   * - hub after detailed placement
+     - 65.2%
+     - not read
+     - not read
+     - 66.0%
+     - not read
+   * - hub after the tree and its repair
+     - 73.7%
+     - 70.1%
+     - not run
+     - not run
+     - not run
+   * - first global route
+     - 1,834 overflows
+     - 15,023 overflows
+     - not run
+     - not run
+     - not run
+
+None of these changes was kept. The far margins give the hub room only if
+global placement may use it, and then the placer diverges. From this run
+on, ``scripts/check_logs.tcl`` fails a stage log that holds GPL-0323 or
+GPL-0999, as it fails GPL-0302: it fails on c43's log (three lines) and
+passes on c41's. Not run: the tree of c44 to c46, global route of c44 to c46,
+detailed routing and sign-off of any of them.

@@ -54,7 +54,11 @@ overflows after the global-route stage's full route (c41). The loops
 reach -0.1 to -0.8 ns with placement parasitics when repaired, but the
 repair grows their cells by about 12% where the placement leaves no room,
 and the legalizer's moves then cost them 0.3 to 3.3 ns
-(`runs/c41_c42_loop_legalization.rst`). No layout of the present RTL has
+(`runs/c41_c42_loop_legalization.rst`). Moving the slot buffers against
+the die's far edges made global placement diverge, which left the loops
+up to 8 ns slower and the first global route with 15,023 overflows (c43),
+and closing the wider margins to it gave the hub nothing (c45,
+`runs/c43_c46_far_margins.rst`). No layout of the present RTL has
 reached detailed routing.
 
 **The design is not signed off.** The RTL is complete and passes its bench,
