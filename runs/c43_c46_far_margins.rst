@@ -144,6 +144,17 @@ site at the first legalization, and its loops came out at -1.893 and
      - not run
      - not run
 
+Two other levers on the hub were read on c41's databases. With buf_16 and
+buf_12 withheld from stage 6 (t44, c41's scan database, 4 threads),
+repair_design inserted the same area (+1.2%), and setup repair ended at
+-0.629 ns for +0.7% of area against c41's -1.062 ns for +0.5%, so the
+large repair buffers are not where the area goes. c41's tree holds 2,763
+clock gates of 22.5 um2 (223 from synthesis, 1,992 copies cut by load and
+548 copies of lane gates for bank gates), 62,000 um2 in all, for 10,352
+sinks. A bank's registers are spread, so a copy drives about four of them
+within its 35 fF. One gate a bank with clock buffers under it would save
+an estimated 15,000 to 30,000 um2, at one or two more levels of tree.
+
 None of these changes was kept. The far margins give the hub room only if
 global placement may use it, and then the placer diverges. From this run
 on, ``scripts/check_logs.tcl`` fails a stage log that holds GPL-0323 or
