@@ -33,7 +33,9 @@ width as such, explains f1 and f2 as well.
 c44 padded the loops' cells for the second global placement, which the
 placer does not read (its cell area stayed 746,809 um2), and kept one more
 free site at the first legalization for the repair's growth. On the same
-diverged placement its loops came out at -5.833 and -4.364 ns. The worst
+diverged placement its loops came out at -5.833 and -4.364 ns, and -2.858
+and -3.230 ns after the tree, where the hub held 70.1% again and the first
+global route left 34,387 overflows after 52 minutes. The worst
 path of lane A ends in six unit-size gates in a row, each driving about
 40 fF of wire at 0.8 to 1.3 ns.
 
@@ -93,8 +95,10 @@ of rows next to the hub, on either quadrant, whatever its density target or
 penalty. c45 (7 threads) took gv9's placement through stage 7. Both
 placements converged and the loops came out at -1.027 and -2.135 ns, TNS
 -317.6 ns in the functional mode, but the hub held 66.0% after detailed
-placement against c41's 65.2%, because the legalizer puts few cells into
-rows that global placement left empty. c46 was c45 with c44's extra free
+placement against c41's 65.2%, and 74.0% after the tree and its repair
+against 73.7%, because the legalizer puts few cells into rows that global
+placement left empty. Its loops stood at -0.826 and -1.634 ns after the
+tree, TNS -397.6 ns (c41: -1.218 and -1.092 ns, -566.5 ns). c46 was c45 with c44's extra free
 site at the first legalization, and its loops came out at -1.893 and
 -3.388 ns, so that site does not help either.
 
@@ -134,13 +138,13 @@ site at the first legalization, and its loops came out at -1.893 and
    * - hub after the tree and its repair
      - 73.7%
      - 70.1%
-     - not run
-     - not run
+     - 70.1%
+     - 74.0%
      - not run
    * - first global route
      - 1,834 overflows
      - 15,023 overflows
-     - not run
+     - 34,387 overflows
      - not run
      - not run
 
@@ -156,8 +160,9 @@ within its 35 fF. One gate a bank with clock buffers under it would save
 an estimated 15,000 to 30,000 um2, at one or two more levels of tree.
 
 None of these changes was kept. The far margins give the hub room only if
-global placement may use it, and then the placer diverges. From this run
-on, ``scripts/check_logs.tcl`` fails a stage log that holds GPL-0323 or
+global placement may use it, and then the placer diverges. From this run on,
+``scripts/check_logs.tcl`` fails a stage log that holds GPL-0323 or
 GPL-0999, as it fails GPL-0302: it fails on c43's log (three lines) and
-passes on c41's. Not run: the tree of c44 to c46, global route of c44 to c46,
-detailed routing and sign-off of any of them.
+passes on c41's. Not run: the tree of c46, global route of c45 and c46, the
+rest of the global-route stage of c43 and c44, detailed routing and sign-off
+of any of them.
