@@ -98,7 +98,9 @@ placements converged and the loops came out at -1.027 and -2.135 ns, TNS
 placement against c41's 65.2%, and 74.0% after the tree and its repair
 against 73.7%, because the legalizer puts few cells into rows that global
 placement left empty. Its loops stood at -0.826 and -1.634 ns after the
-tree, TNS -397.6 ns (c41: -1.218 and -1.092 ns, -566.5 ns). c46 was c45 with c44's extra free
+tree, TNS -397.6 ns (c41: -1.218 and -1.092 ns, -566.5 ns), and its first
+global route left 2,298 overflows in 15 minutes (met1 364, met2 621, met3
+735, met4 578) against c41's 1,834. c46 was c45 with c44's extra free
 site at the first legalization, and its loops came out at -1.893 and
 -3.388 ns, so that site does not help either.
 
@@ -145,7 +147,7 @@ site at the first legalization, and its loops came out at -1.893 and
      - 1,834 overflows
      - 15,023 overflows
      - 34,387 overflows
-     - not run
+     - 2,298 overflows
      - not run
 
 Two other levers on the hub were read on c41's databases. With buf_16 and
@@ -163,6 +165,6 @@ None of these changes was kept. The far margins give the hub room only if
 global placement may use it, and then the placer diverges. From this run on,
 ``scripts/check_logs.tcl`` fails a stage log that holds GPL-0323 or
 GPL-0999, as it fails GPL-0302: it fails on c43's log (three lines) and
-passes on c41's. Not run: the tree of c46, global route of c45 and c46, the
-rest of the global-route stage of c43 and c44, detailed routing and sign-off
-of any of them.
+passes on c41's. Not run: the tree of c46, global route of c46, the rest of
+the global-route stage of c43 to c45, detailed routing and sign-off of any
+of them.
