@@ -1202,9 +1202,11 @@ One tree serves ``clk`` over the hub, both macro quadrants and every SRAM
 clock pin, and one serves ``pclk``. The ``clk`` tree is the flow's own
 (``flow/8_cts.tcl``), built in five levels:
 
-* each clock gate is copied so that every copy drives at most 16 registers
-  directly, at their centre, with an estimated load of at most 35 fF, and a
-  bank gate behind a lane gate gets a copy of the lane gate beside it;
+* each clock gate drives a small tree of its own: its registers are cut into
+  leaves of clkbuf_8 with at most 24 registers and 55 fF of estimated load,
+  the leaves into clkbuf_16 of at most 85 fF where that reduces their count,
+  and the gate is copied only where its loads do not fit its own 35 fF; a
+  lane gate's copies for the bank gates behind it drive gates only;
 * the gates, the free registers and the SRAM clock pins are dealt into leaves
   of at most 24 sinks of one kind, so that each leaf sits the same number of
   gates above its registers;
@@ -1229,13 +1231,15 @@ tree builder's tree and the same balancing.
      - 0.30 ns
 
 The sign-off also holds the clock slew at every register clock pin to 150
-ps at tt. The gates' own nets set it, since a gate drives its registers with
-no buffer between. On the extracted gate nets of run c21m the slew at tt
+ps at tt. Run c21m's gates drove their registers with no buffer between, and
+on its extracted gate nets the slew at tt
 follows 0.024 ns plus 2.7 ps per fF of load (up to 31 ps above that line),
 and the load is about 2.1 fF a register and 0.21 fF per um of the
 registers' half perimeter. 35 fF of estimated load therefore keeps a gate
 below 150 ps. With 16 registers within 150 um, 185 gates missed, the worst
-at 224.5 ps.
+at 224.5 ps. The tt library gives 150 ps at about 48 fF for sdlclkp_4, 81 fF
+for clkbuf_8 and 133 fF for clkbuf_16, so the buffers under a gate take the
+same share of their own figure (55 and 85 fF).
 
 Both trees are held to these limits. ``scripts/check_clock.tcl`` measures
 them on the final database with the extracted parasitics of each corner, and

@@ -5,21 +5,25 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# CLOCK GATES AT THEIR REGISTERS
-# A gate of a register bank drives its registers directly, with no tree
-# below it. Its registers are cut into clusters of at most gate_cluster_size
-# by halving the longer side of their bounding box, each cluster gets a copy
-# of the gate at its centre, and no tree is built below it.
-# A bank spread over the hub, or split between the hub and a macro, then
-# never puts a long net or a deep subtree behind one gate. A cluster is cut
-# again while its estimated load is over gate_cluster_load, which holds the
-# gate's slew at tt under the sign-off's clock slew limit.
+# CLOCK GATES AND THEIR TREES
+# A bank's registers are spread over the hub, and one gate drives only
+# gate_cluster_load within the sign-off's clock slew limit. Each gate
+# therefore drives a small tree of its own: its registers are cut into
+# leaves of clock buffers by halving the longer side of their bounding box
+# until each leaf's estimated load fits, and the leaves into mid buffers in
+# the same way, until the gate's own load fits. Only where the buffers lie
+# too far apart to share a driver does the gate get copies, each at the
+# centre of its loads. A gate that drives other gates (synthesis puts its
+# bank gates behind the RTL's lane gates) gets copies of its own for those
+# loads alone, so that each copy drives gates only or buffers and
+# registers only.
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
 }
 
-proc cluster_pins {pins size span_limit {load_limit 0}} {
+proc cluster_pins {pins size span_limit {load_limit 0} {pin_load ""}} {
+    if {$pin_load eq ""} { set pin_load $::gate_register_load }
     if {[llength $pins] <= 1} { return [list $pins] }
     set xs {}
     set ys {}
@@ -30,7 +34,7 @@ proc cluster_pins {pins size span_limit {load_limit 0}} {
     }
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set load [expr {[llength $pins] * $::gate_register_load + double($span_x + $span_y) / $::dbu * $::gate_wire_load}]
+    set load [expr {[llength $pins] * $pin_load + double($span_x + $span_y) / $::dbu * $::gate_wire_load}]
     if {[llength $pins] <= $size && ($span_limit == 0 || $span_x + $span_y <= $span_limit)
         && ($load_limit == 0 || $load <= $load_limit)} {
         return [list $pins]
@@ -43,8 +47,75 @@ proc cluster_pins {pins size span_limit {load_limit 0}} {
     set sorted {}
     foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span_limit $load_limit] \
-        [cluster_pins [lrange $sorted $half end] $size $span_limit $load_limit]]
+    return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span_limit $load_limit $pin_load] \
+        [cluster_pins [lrange $sorted $half end] $size $span_limit $load_limit $pin_load]]
+}
+
+proc centre {pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+# One level of a gate's tree: a buffer for each cluster of pins, at its
+# centre. Returns the buffers' inputs, or the pins themselves where the
+# level would not reduce their count.
+proc gate_buffer_level {pins pin_load master load_limit size} {
+    set clusters [cluster_pins $pins $size 0 $load_limit $pin_load]
+    if {[llength $clusters] >= [llength $pins]} { return $pins }
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach cluster $clusters {
+        set name clk_gate_buffer_[incr ::gate_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        lassign [centre $cluster] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        move_pins $cluster $net
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+
+# The gate, or a copy of it, for each cluster of pins that its drive holds.
+proc gate_copies {gate net pins pin_load} {
+    set block [ord::get_db_block]
+    set first 1
+    foreach cluster [cluster_pins $pins $::gate_cluster_size 0 $::gate_cluster_load $pin_load] {
+        if {$first} {
+            set driver $gate
+            move_pins $cluster $net
+            set first 0
+        } else {
+            set driver [odb::dbInst_create $block $::gate_master [$gate getName]_copy[incr ::gate_copy_count]]
+            foreach pin {CLK GATE SCE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set cluster_net [odb::dbNet_create $block [$driver getName]_clk]
+            $cluster_net setSigType CLOCK
+            [$driver findITerm GCLK] connect $cluster_net
+            move_pins $cluster $cluster_net
+            incr ::gate_copies
+        }
+        lassign [centre $cluster] x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+    }
 }
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
@@ -52,77 +123,67 @@ set gates {}
 foreach inst [$block getInsts] {
     if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set gate_copies 0
+foreach gate $gates { $gate swapMaster $gate_master }
+
+# Gates that drive gates come last, so that they see their loads' copies.
+set bank_gates {}
+set lane_gates {}
 foreach gate $gates {
-    $gate swapMaster $gate_master
+    set drives_gates 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] eq $gate_master && [[$iterm getMTerm] getName] eq "CLK"} { set drives_gates 1 }
+    }
+    if {$drives_gates} { lappend lane_gates $gate } else { lappend bank_gates $gate }
+}
+set gate_buffers 0
+set gate_copies 0
+set gate_copy_count 0
+foreach gate [concat $bank_gates $lane_gates] {
     set output [$gate findITerm GCLK]
     set net [$output getNet]
-    set loads {}
+    set registers {}
+    set gate_loads {}
     foreach iterm [$net getITerms] {
-        if {$iterm ne $output} { lappend loads $iterm }
-    }
-    if {[llength $loads] == 0} continue
-    set copy 0
-    foreach cluster [cluster_pins $loads $gate_cluster_size 0 $gate_cluster_load] {
-        if {$copy == 0} {
-            set driver $gate
-            set cluster_net $net
+        if {$iterm eq $output} continue
+        if {[[$iterm getInst] getMaster] eq $gate_master} {
+            lappend gate_loads $iterm
         } else {
-            set driver [odb::dbInst_create $block $gate_master [$gate getName]_copy$copy]
+            lappend registers $iterm
+        }
+    }
+    if {[llength $gate_loads]} {
+        set upstream_net $net
+        if {[llength $registers]} {
+            set upstream [odb::dbInst_create $block $gate_master [$gate getName]_copy[incr gate_copy_count]]
             foreach pin {CLK GATE SCE} {
-                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                [$upstream findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set cluster_net [odb::dbNet_create $block [$net getName]_copy$copy]
-            $cluster_net setSigType CLOCK
-            [$driver findITerm GCLK] connect $cluster_net
-            foreach iterm $cluster {
-                $iterm disconnect
-                $iterm connect $cluster_net
-            }
+            set upstream_net [odb::dbNet_create $block [$upstream getName]_clk]
+            $upstream_net setSigType CLOCK
+            [$upstream findITerm GCLK] connect $upstream_net
+            move_pins $gate_loads $upstream_net
             incr gate_copies
+        } else {
+            set upstream $gate
         }
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $cluster {
-            lassign [pin_xy $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $cluster]
-        $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $driver setPlacementStatus PLACED
-        incr copy
+        gate_copies $upstream $upstream_net $gate_loads $gate_clock_pin_load
     }
-}
-puts "clock gates: [llength $gates], copies added: $gate_copies"
-
-# GATES BEHIND GATES
-# Synthesis puts its bank gates behind the RTL's lane gates, and a bank gate
-# then waits for a lane gate that drives a dozen loads across its lane. Each
-# bank gate gets a copy of its lane gate of its own, beside it.
-set cascade_copies 0
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $gate_master} continue
-    set clock_pin [$inst findITerm CLK]
-    set clock_net [$clock_pin getNet]
-    set driver [$clock_net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $gate_master} continue
-    set upstream [$driver getInst]
-    if {[llength [$clock_net getITerms]] <= 2} continue
-    set copy [odb::dbInst_create $block $gate_master [$upstream getName]_for_[incr cascade_copies]]
-    foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$upstream findITerm $pin] getNet]
+    if {![llength $registers]} continue
+    set pins $registers
+    set pin_load $gate_register_load
+    if {[llength [cluster_pins $pins $gate_cluster_size 0 $gate_cluster_load $pin_load]] > 1} {
+        set pins [gate_buffer_level $registers $pin_load $gate_leaf_buffer $gate_leaf_load $gate_leaf_size]
+        if {$pins ne $registers} { set pin_load $gate_leaf_pin_load }
     }
-    set net [odb::dbNet_create $block [$copy getName]_clk]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
+    while {[llength [cluster_pins $pins $gate_cluster_size 0 $gate_cluster_load $pin_load]] > 1} {
+        set inputs [gate_buffer_level $pins $pin_load $gate_mid_buffer $gate_mid_load $gate_leaf_size]
+        if {$inputs eq $pins} break
+        set pins $inputs
+        set pin_load $gate_mid_pin_load
+    }
+    gate_copies $gate $net $pins $pin_load
 }
-puts "lane gate copies for bank gates: $cascade_copies"
+puts "clock gates: [llength $gates] ([llength $lane_gates] driving gates), copies added: $gate_copies, buffers under them: $gate_buffers"
 
 # ROOT BUFFER AT THE PORT
 # The port is modelled with a small driver, so the root buffer sits beside
@@ -187,17 +248,6 @@ proc add_clock_buffer {master name x y input_net} {
     return $buffer
 }
 
-proc centre {pins} {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [pin_xy $pin] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
 proc drive_group {buffer pins} {
     set net [[$buffer findITerm X] getNet]
     foreach pin $pins {
@@ -218,9 +268,14 @@ foreach iterm [$root_net getITerms] {
 # on one branch, so that the loop's paths share the tree down to the leaves.
 proc sink_registers {iterm} {
     set inst [$iterm getInst]
-    if {[$inst getMaster] ne $::gate_master} { return [list [$inst getName]] }
+    if {[$inst getMaster] eq $::gate_master} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match clk_gate_buffer_* [$inst getName]]} {
+        set output [$inst findITerm X]
+    } else {
+        return [list [$inst getName]]
+    }
     set names {}
-    set output [$inst findITerm GCLK]
     foreach load [[$output getNet] getITerms] {
         if {$load eq $output} continue
         lappend names {*}[sink_registers $load]

@@ -183,6 +183,16 @@ set gate_cluster_size 16      ;# registers a gate drives directly
 set gate_register_load 2.08   ;# fF, clock pin and its share of wire
 set gate_wire_load 0.207      ;# fF per um of half perimeter
 set gate_cluster_load 35.0    ;# fF
+# Buffers under a gate, with their loads estimated in the same way. Pin
+# loads are the tt input capacitance plus a share of wire.
+set gate_clock_pin_load 4.5   ;# fF, a gate's clock pin
+set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set gate_leaf_load 55.0       ;# fF
+set gate_leaf_size 24
+set gate_leaf_pin_load 4.1    ;# fF
+set gate_mid_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_mid_load 85.0        ;# fF
+set gate_mid_pin_load 7.6     ;# fF
 set clock_leaf_size 24
 set clock_leaf_span 250.0       ;# um, half perimeter of a leaf's sinks
 set clock_branch_size 12
