@@ -1281,11 +1281,13 @@ ns or less above the shortest cell of 0.19 ns (``flow/clock_balance.tcl``).
 It does not balance again with global-route parasitics, nor reserve
 stepping B's leaf. These stand in ``signoff/pending``. A second balancing
 pass on a global route of the repaired placement (run c20) did not hold on
-the global-route stage's own route. The router is told to keep clock nets
-on met3 and met4, but 20 of c17's 108 trunk and branch nets still have
-more than 100 um of met1 and met2 beyond their pin stacks, and two routes
-of nearly the same placement give them different detours (a branch net of
-734 um half perimeter took 2.1 mm of met1 and met2 in c20). The tree's nets need their routes fixed before the signal
+the global-route stage's own route. The tree is estimated on met3 and met4, but the router takes clock nets on
+every signal layer, because held to met3 and met4 they filled those two
+layers where the egress FIFO's 32 gate trees overlap its read multiplexer
+(1,378 overflows after the first global route of c49, 715 with every layer
+open in g3). Two routes of nearly the same placement can give a branch
+net different detours (one of 734 um half perimeter took 2.1 mm of met1
+and met2 in c20). The tree's nets need their routes fixed before the signal
 nets are routed, or the hub less dense, before a second pass can hold.
 
 Order of closure

@@ -4,7 +4,7 @@ source flow/load.tcl
 set_dont_use $delay_cells
 
 # ROUTING RESOURCES
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

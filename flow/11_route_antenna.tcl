@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 set input_db 11_route_detail.odb
 source flow/load.tcl
 source flow/route_tools.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # ANTENNAS
 # Each round repairs on the router's own wires, which are exact, so one

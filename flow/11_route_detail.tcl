@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 set input_db 10_route_global.odb
 source flow/load.tcl
 source flow/route_tools.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # DETAILED ROUTE
 # ROUTE_END_ITERATION cuts the router's search short on a placement that is

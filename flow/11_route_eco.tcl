@@ -3,7 +3,7 @@ set input_db 11_route_antenna.odb
 source flow/load.tcl
 source flow/route_tools.tcl
 set_dont_use $delay_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -227,6 +227,12 @@ set balance_fractions {0.8 0.9 1.0 1.0}   ;# of the spread, aimed at in each rou
 # 22 on (3.8 hours), 11 at iteration 32 (4.3 hours) and 9 at iteration 50
 # (5.7 hours); what is left goes to the route ECO.
 set route_end_iteration 24
+# Routed clock nets may use every signal layer. Held to met3 and met4, the
+# first global route on c47's tree left 1,378 overflows (703 on met3) in the
+# egress pocket, where the FIFO's 32 gate trees overlap its read multiplexer,
+# 1,204 with met2 to met4 (g2) and 715 with met1 to met4 (g3). Placement and
+# the tree still estimate clock wires on met3 and met4.
+set clock_route_layers met1-met4
 set antenna_iterations 5         ;# the global-route stage's jumpers
 set antenna_route_iterations 1   ;# each round after detailed routing
 set antenna_ratio_margin 30
